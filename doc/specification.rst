@@ -1,0 +1,476 @@
+.. ===========================================================================
+.. specification.rst
+.. Bulldog-VAR datasheet: function, clocking and floorplan
+.. ===========================================================================
+
+=====================================================
+Bulldog-VAR velocity-acceleration fold resolver
+=====================================================
+
+1 Description
+=============
+
+Bulldog-VAR resolves the velocity fold and the acceleration of each radar
+detection in a corner-radar processor. A detection carries one complex
+snapshot from each of eight identical sub-frames and a descriptor with its
+range and Doppler bins. The block converts each snapshot to a phase, scores
+1,024 hypotheses (16 fold numbers by 64 acceleration steps) by the coherent
+sum of eight unit phasors, and reports the hypothesis with the largest
+magnitude.
+
+The block is built on IHP SG13G2 with the kit's standard cells and nine
+RM_IHPSG13_1P_256x32_c2_bm_bist SRAM macros. It runs at 133 MHz on clk_core
+(SDC period 7.519 ns). Results leave on clk_fab at 100 MHz, which is
+asynchronous to clk_core.
+
+The design has two levels. The tile ``resolver_tile`` is hardened once and
+placed four times (``u_tile0`` to ``u_tile3``). The top ``bulldog_var``
+holds the tiles, the SRAMs, the ingest, the feeder, the center reduction and
+the output FIFO.
+
+With L hypothesis lanes per tile (the package parameter ``LANES``, planned
+at 16) one detection resolves every ceil(1024/L) cycles of clk_core, which
+is 64 cycles at L = 16.
+
+2 Function
+==========
+
+The reference model (``model/bulldog_model.py``) defines every value in this
+section bit for bit. All phases are unsigned fractions of a turn held in 16
+bits, and all phase arithmetic wraps modulo 2^16.
+
+2.1 Snapshot phase
+------------------
+
+A snapshot holds I and Q as 15-bit two's complement numbers. Its phase psi
+is taken by a fixed-point CORDIC vectoring iteration and rounded to 10 bits
+(1,024 steps per turn).
+
+1. Pre-rotation. If I < 0 then x = -I, y = -Q and z = 32768. Otherwise
+   x = I, y = Q and z = 0.
+2. Scaling. x and y are multiplied by 4 (two guard bits) and held as 20-bit
+   two's complement numbers. No overflow can occur at this width.
+3. Iteration. For i = 0 to 11: if y >= 0 then x' = x + (y >> i),
+   y' = y - (x >> i), z' = z + A(i); otherwise x' = x - (y >> i),
+   y' = y + (x >> i), z' = z - A(i). The shift is arithmetic (it rounds
+   towards minus infinity), and z wraps modulo 2^16.
+4. Rounding. psi = ((z + 32) >> 6) mod 1024.
+
+The arctangent table A(i) is round(atan(2^-i) x 65536 / 2 pi). The
+following table gives its twelve entries.
+
+=====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+A(0)   A(1)   A(2)   A(3)   A(4)   A(5)   A(6)   A(7)   A(8)   A(9)   A(10)  A(11)
+=====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+8192   4836   2555   1297   651    326    163    81     41     20     10     5
+=====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+2.2 Base phase
+--------------
+
+The base phase of sub-frame s (s = 0 to 7) is
+
+    b(s) = 64 psi(s) - s D Kd - s^2 Ka0   (mod 2^16)
+
+with D the detection's 10-bit unsigned Doppler bin, and Kd and Ka0 16-bit
+phase constants from the configuration.
+
+2.3 Hypotheses and residual
+---------------------------
+
+Hypothesis h (0 to 1,023) has fold f = h div 64 and acceleration step
+a = h mod 64. Its model phase in sub-frame s is
+
+    m(h, s) = s f Kf + s^2 a Ka   (mod 2^16)
+
+with Kf and Ka 16-bit constants from the configuration. The residual is
+rounded to an 8-bit table index
+
+    r(h, s) = ((b(s) - m(h, s) + 128) mod 2^16) >> 8
+
+2.4 Phasor table
+----------------
+
+A 256-entry table gives cos and sin of the index as 8-bit two's complement
+values, each rounded to nearest:
+
+    C(r) = floor(127 cos(2 pi r / 256) + 0.5)
+    S(r) = floor(127 sin(2 pi r / 256) + 0.5)
+
+Both lie in -127 to 127. The table has quarter-wave symmetry, so the RTL
+holds only C and S for r = 0 to 64. The sub-frame's phasor is (C(r), S(r))
+when its snapshot's ``valid`` flag is set, and (0, 0) when it is clear.
+
+2.5 Sums, magnitude and best hypothesis
+---------------------------------------
+
+For each h the eight phasors are added: I(h) and Q(h) lie in -1,016 to
+1,016 and are held as 11-bit two's complement numbers. In hardware each tile
+lane adds its two sub-frames (9 bits) and the center adds the four tiles.
+
+The magnitude is
+
+    M(h) = max(|I|, |Q|) + floor(min(|I|, |Q|) / 2)
+
+which lies in 0 to 1,524 and is held in 11 bits. The result is the h with
+the largest M(h). On equal magnitudes the lower h wins.
+
+2.6 Configuration and frames
+----------------------------
+
+The configuration holds Kd, Kf, Ka, Ka0 (16 bits each) and the frame count
+N (1 to 256). After a core reset all four constants are 0 and N is 256.
+
+Results are counted in frames of N words. The first counted word after a
+core reset, after a configuration packet or after a frame's last word is
+the first of a frame, and the Nth is its last (TLAST). Every configuration
+packet that is applied restarts the count. A malformed packet whose header
+had the detection type counts as one of the frame's N words, and so keeps
+TLAST aligned. A report for any other malformed packet is not counted.
+
+3 Interfaces, clocks and modes
+==============================
+
+Ports, packets, result words and the outcome of colliding requests are
+given in the interface description (Bulldog-VAR Interface, sections 1 to
+7). This section gives the clocking and reset rules.
+
+3.1 Clocks
+----------
+
+The following table lists the clocks.
+
+============  ==========  ===========  ===================================
+Clock         Frequency   SDC period   Domain
+============  ==========  ===========  ===================================
+clk_core      133 MHz     7.519 ns     ingest, store, feeder, tiles,
+                                       reduction, FIFO write side
+clk_fab       100 MHz     10.0 ns      FIFO read side, m_axis register
+scan shift    25 MHz      40.0 ns      both clock ports in mode shift
+============  ==========  ===========  ===================================
+
+clk_core and clk_fab are asynchronous. Setup uncertainty is 3% of each
+period (0.226 ns on clk_core, 0.3 ns on clk_fab, 1.2 ns in shift) and hold
+uncertainty is 50 ps. Timing uses 5% on-chip variation on cells and nets.
+
+3.2 Modes
+---------
+
+In mode ``func`` scan_en and test_mode are 0. In mode ``shift`` both are 1
+and clk_core and clk_fab each carry the 40 ns scan clock. Each scan chain
+stays within one clock domain, so no lockup latches are needed.
+
+3.3 Resets
+----------
+
+Each reset port is active low and asserted asynchronously. Its release is
+synchronized by a two-flop reset synchronizer in its own domain. While
+test_mode is 1 the raw port drives the reset pins instead, so that scan
+controls every reset pin.
+
+rst_core_n clears the ingest, the buffer pointers, the feeder, the tiles
+and the reduction. s_axis_tready falls with it, and rises in the second
+clk_core cycle after the core synchronizer has released, so no beat is
+accepted while the core logic is in reset.
+
+rst_fab_n clears the m_axis register, so m_axis_tvalid falls with it. It is
+the only reset that can withdraw an offered word, as AXI4-Stream allows for
+the interface's own reset. A fab reset alone does not stop the core.
+
+The FIFO between the domains is flushed by either reset in three steps.
+
+1. Hold. Each reset's assertion is passed through a two-flop synchronizer
+   into the other domain. In the core domain the hold is asserted by
+   rst_core_n itself or by the synchronized rst_fab_n. In the fab domain it
+   is asserted by rst_fab_n itself or by the synchronized rst_core_n. While
+   the core hold is asserted the feeder starts no detection and no result
+   is written into the FIFO. While the fab hold is asserted the m_axis
+   register loads no word from the FIFO.
+2. Clear. Once both holds are asserted, the FIFO's pointers, their
+   synchronizers and the credit count are cleared asynchronously on both
+   sides together. The clear is launched by a register edge, and each side
+   is already holding, so no register samples a pointer or the read
+   multiplexer as it changes. Both Gray pointers go to zero together and
+   never make a one-sided jump.
+3. Release. The clear ends when either hold ends. Each side then leaves
+   the clear through its own reset synchronizer.
+
+A word already in the m_axis register stays offered through a core reset.
+Words in the FIFO when the clear asserts are lost. A result that completes
+while the core hold is asserted is discarded, and its frame position is
+still counted. Detections in flight otherwise finish, and the feeder waits
+for credits, which are the FIFO depth less the words stored and the
+detections in flight, so a flush never grants a slot twice.
+
+The minimum length of each reset follows from the handshake it must clear.
+The other domain sees the assertion after at most three of its edges, and
+the clear then follows at once. Every pipeline register is cleared
+asynchronously and needs no clock edge. The following table gives the
+minimum lengths.
+
+==========  ==================  ==========================================
+Reset       Minimum low time    Reason
+==========  ==================  ==========================================
+rst_core_n  40 ns               three clk_fab edges to reach the fab hold,
+                                and one more for the clear (4 x 10 ns)
+rst_fab_n   40 ns               three clk_core edges to reach the core
+                                hold (3 x 7.519 ns), rounded up to the
+                                same length as rst_core_n
+==========  ==================  ==========================================
+
+Both resets may be asserted together, in either order and overlapping in
+any way, with each held for at least its minimum.
+
+4 Units and pipeline
+====================
+
+The units below form one pipeline, in data-flow order.
+
+===================  ===============  ========================================
+Unit                 Level            Function
+===================  ===============  ========================================
+Ingest               top              s_axis pin registers, packet parser,
+                                      SRAM writes, configuration registers
+Store                top              nine SRAMs as a circular buffer of 256
+                                      detections
+Feeder               top              reads a detection from all nine SRAMs
+                                      in one cycle, eight CORDIC phases,
+                                      base phases, broadcast
+Tile (x4)            resolver_tile    L lanes by 2 sub-frames: residual
+                                      accumulators, phasor table, lane sum
+Center reduction     top              four-tile sum, magnitude, argmax,
+                                      running best, result word
+Output               top              asynchronous FIFO of 4 words, m_axis
+                                      register
+===================  ===============  ========================================
+
+4.1 Ingest
+----------
+
+Every s_axis input goes straight into a pin register that captures it in
+every cycle, and s_axis_tready comes straight from a register. A beat is
+taken when the registered tvalid and the registered tready are both set.
+Taken beats enter a two-entry queue. s_axis_tready is set for the next
+cycle only while the queue will have room for two more beats, so the one
+cycle of ready latency never loses a beat.
+
+The parser takes one beat from the queue each cycle unless it must wait.
+It waits at a header while the buffer holds 256 entries, at a
+configuration header until every earlier detection has left the reduction,
+and at a snapshot beat whose SRAMs the feeder reads in that cycle. A
+detection's descriptor is held in a register and written to the descriptor
+SRAM together with the packet's status at its last beat. The write pointer
+advances after that write, so the feeder never reads a partly written
+detection.
+
+4.2 Store
+---------
+
+Each SRAM sits behind the wrapper ``store_sram``, which ties the BIST pins
+low, A_DLY high and the bit mask to all ones. Sub-frame s is stored in
+S(s), and descriptors in D. The buffer has 9-bit write and read pointers
+over 256 entries. The feeder's read has priority over a write to the same
+SRAM, and the ingest holds that beat for one cycle.
+
+4.3 Feeder
+----------
+
+The feeder works one detection ahead of the tiles. It starts a detection
+only when the buffer is not empty and it holds a credit for an output FIFO
+slot. It reads the nine SRAMs at the read pointer in one cycle, runs eight
+iterative CORDIC units (one iteration per cycle), computes the eight base
+phases of section 2.2, and sends them to the tiles' shadow registers over
+the spine. At the next detection boundary the tiles move the shadow
+registers into their active registers and start scoring. The feeder needs
+fewer than 40 cycles per detection, so it is never the bottleneck.
+
+At configuration time the feeder computes each sub-frame's constants
+B(s) = s^2 Ka, the normal step L B(s) and the wrap step
+(L - 64) B(s) + s Kf, all modulo 2^16, and shifts the lane offsets
+j B(s) (j = 0 to L - 1) into the tiles.
+
+4.4 Tile
+--------
+
+Tile t scores sub-frames 2t and 2t + 1. Lane l scores hypothesis
+h = L k + l in cycle k of a detection (k = 0 to ceil(1024/L) - 1). Each lane
+keeps, for each of its two sub-frames, a 16-bit accumulator that holds
+b(s) - m(h, s) + 128. At k = 0 it is loaded with b(s) + 128 - l B(s), from
+the lane's offset register. At each later cycle it is decreased by the
+normal step, or by the wrap step when a = h mod 64 passes 63. A 6-bit
+counter per lane tracks a. The top 8 bits of the accumulator index the
+phasor table, the phasor is zeroed when the sub-frame is not valid, and the
+lane adds its two phasors.
+
+The tiles are identical and take no parameter. Shared broadcast registers
+are duplicated by groups of lanes to keep the fan-out near 8.
+
+4.5 Center reduction
+--------------------
+
+The reduction has six register stages after the tile output registers.
+The running best updates in one cycle, so the latency from a tile output
+register to the running best is six cycles, within the bound of seven.
+
+=====  ========================================================
+Stage  Work
+=====  ========================================================
+R1     west plus east tile sums, for the north and the south pair
+R2     north plus south, 11-bit I and Q per lane
+R3     magnitude per lane
+R4     argmax of L lanes to groups of 4
+R5     argmax of the groups to 1
+R6     running best (compare and update)
+=====  ========================================================
+
+Lanes whose h exceeds 1,023 in the last cycle of a detection are excluded
+at R3. After the last cycle the running best and the detection's
+descriptor form the result word, which is written into the FIFO.
+
+4.6 Output
+----------
+
+The FIFO has 4 words of 64 bits plus the TLAST bit. Its storage is written
+on clk_core and read on clk_fab through a multiplexer. The write and read
+pointers are 3-bit Gray counts, each passed to the other domain through a
+two-flop synchronizer. The m_axis register loads the next word whenever it
+is empty or its word is taken in that cycle.
+
+4.7 Throughput and latency
+--------------------------
+
+A detection takes ceil(1024/L) cycles. With the input offered back to back
+and m_axis_tready high, a 256-detection frame is measured from the
+acceptance of its first beat to the acceptance of its last result. The
+limit is floor(256 x 1024 / L) + 300 cycles of clk_core, which is 16,684
+at L = 16. The fill is the time from the first beat to the first
+detection's start, plus the tile, reduction and FIFO latency after the last
+detection.
+
+5 Timing budgets
+================
+
+5.1 Top ports
+-------------
+
+Budgets count from the mean clock arrival at the registers. The following
+table gives the delay outside the block.
+
+===========================  ==========  ==============  ==================
+Ports                        Clock       Outside         Inside the block
+===========================  ==========  ==============  ==================
+s_axis_* in, s_axis_tready   clk_core    4.9 ns (65%)    2.393 ns
+m_axis_* in and out          clk_fab     4.5 ns          5.2 ns
+scan_*, test_mode, resets    own clock   3.0 ns          rest of period
+===========================  ==========  ==============  ==================
+
+Inside the block the snapshot interface leaves 7.519 - 4.9 - 0.226 =
+2.393 ns, which holds only a pin buffer and a register. The peak extractor
+drives s_axis across the die through repeaters with no pipeline stage.
+
+5.2 Tile ports
+--------------
+
+The tile's inputs are driven by spine registers of the top, and its lane
+sums are added in the top ahead of R1. Every tile input goes straight into
+a port register and every output comes straight from one, so the budget
+is split to give the top the longer share. The following table gives the
+tile budgets, outside the tile, against the mean clock arrival.
+
+====================  =========  ==========  ==============================
+Ports                 Direction  Outside     Reason
+====================  =========  ==========  ==============================
+ctl_*                 in         4.0 ns      top register, up to 600 um of
+                                             spine and channel wire
+lane_sum              out        5.0 ns      channel wire and the 9-bit
+                                             R1 adder in the top
+scan_*, test_mode     in, out    3.0 ns      as the top's scan ports
+rst_core_n            in         3.0 ns      synchronized in the top
+====================  =========  ==========  ==============================
+
+Inside the tile an input then has 7.519 - 4.0 - 0.226 = 3.29 ns to its port
+register, and an output has 7.519 - 5.0 - 0.226 = 2.29 ns from its
+register.
+
+6 Floorplan
+===========
+
+The data flows from the south edge to the north edge, and each level keeps
+the registers of a unit near those of its neighbours in this order.
+
+6.1 Tile
+--------
+
+The tile is a rectangle near 1.6:1, standing with its long edges
+vertical, at 58% starting utilization. At the planned 17,000 cells the
+outline is about 570 by 910 um. Every port is on Metal3 on the east edge
+in R0. The lane sums are grouped at the north end of that edge, the clock
+in its middle, and the control inputs, reset and scan at the south end.
+Signals use Metal1 to Metal4. The grid uses Metal4 and Metal5 straps, and
+the supply pins are on Metal5.
+
+6.2 Top
+-------
+
+The tiles stand in a 2x2 array, mirrored about a central spine that their
+port edges face: u_tile0 in R0 (south-west), u_tile1 in MX (north-west),
+u_tile2 in MY (south-east) and u_tile3 in R180 (north-east). The mirroring
+brings all four groups of lane sums to the middle of the spine, where R1
+and R2 sit. The channel between the two tiles of a column is at most
+20 um, and so is the channel between a tile and the spine. The spine is
+about 250 um wide.
+
+The SRAMs stand below the tiles in two stacks, S0 to S3 under the west
+column and S4 to S7 under the east one, alternating MX and R0 so that each
+facing pair shares one channel with its pins. The channels hold the read
+capture registers and the hold buffers of the SRAM inputs, and open onto
+the central column. An SRAM blocks Metal1 to Metal4, and Metal5 runs east
+to west, so no signal crosses one north to south. The descriptor SRAM D
+therefore sits at the south end of the central column in MX, with its pins
+facing the ingest above it, and routing gaps of about 50 um on each side
+carry the s_axis pins, clk_core and rst_core_n past it. The feeder ends
+directly below the spine, and the base phases run up the spine without
+crossing an SRAM.
+
+s_axis_*, clk_core and rst_core_n are on the south edge, m_axis_*, clk_fab
+and rst_fab_n on the north edge, and scan_en, test_mode and the scan chains
+on the west edge. Signals use up to Metal5. The grid uses Metal5, TopMetal1
+and TopMetal2, joins each tile's Metal5 pins from TopMetal1, and joins each
+SRAM's Metal4 supply pins (VDD!, VDDARRAY!, VSS!) by Metal5 straps in a
+macro grid.
+
+6.3 Supply drop
+---------------
+
+The static drop limit of 3% per rail is shared as 1.5% in the tile and
+1.5% in the top, since the two drops add. The grid stays within the
+technology LEF's DC current limits.
+
+7 Test
+======
+
+Full scan is inserted after synthesis, with chains of at most 400 flops,
+each within one clock domain, and none ending on a synchronizer's first
+stage. A tile has its own chains on its own scan ports, declared in its
+RTL. The top connects every chain to the top's scan_in and scan_out ports
+on the west edge.
+
+Clock gates are the kit's sg13g2_slgcp_1 behind the wrapper
+``clock_gate``, with scan_en on their test enable. They gate the idle
+lanes, the feeder's capture and CORDIC registers, the configuration
+registers, the active base-phase registers and the FIFO storage. Registers
+that capture a port of either level stay on the ungated clock with a
+load-enable multiplexer, because the tree builder balances gated branches
+only to about 300 ps and sign-off holds port registers to 300 ps of the
+mean arrival.
+
+8 Sizing
+========
+
+The number of lanes L is set after the first synthesis, within 12 to 20,
+to bring the whole block (four tiles and the top) nearest 84,000 placed
+cells. Where two values come equally near, the one with the smaller
+rounding loss 256 ceil(1024/L) - floor(256 x 1024/L) is taken. The counts
+and the choice are recorded in the run records. The frame limit is always
+floor(256 x 1024/L) + 300 cycles, so any rounding loss comes out of the
+300-cycle fill.
