@@ -310,3 +310,45 @@ def test_word_check_catches_wrong_value():
     wrong = [expected[0], (0x0000_0002_0000_0001, True)]
     assert bm.word_mismatches(expected, wrong) == [(1, expected[1], wrong[1])]
     assert bm.word_mismatches(expected, expected[:1]) == [(1, expected[1], None)]
+
+
+# ############################################################################
+# Bench cases
+# ############################################################################
+
+CASES_DIR = Path(__file__).resolve().parent / "cases"
+
+
+def read_hex(path):
+    values = [int(line, 16) for line in path.read_text().split()]
+    assert values[-1] == 1 << 67
+    return values[:-1]
+
+
+def split_segments(values):
+    segments = []
+    for value in values:
+        if value >> 66 & 1:
+            segments.append([])
+        segments[-1].append(value)
+    return segments
+
+
+def test_stored_cases_decode_to_model_results():
+    for case in ("malformed", "random", "reset_core"):
+        beats = split_segments(read_hex(CASES_DIR / case / "beats.hex"))
+        results = split_segments(read_hex(CASES_DIR / case / "results.hex"))
+        assert len(beats) == len(results)
+        for segment_beats, segment_results in zip(beats, results):
+            stream = [(value & bm.WORD_MASK, value >> 64 & 1, value >> 65 & 1) for value in segment_beats]
+            expected = [(value & bm.WORD_MASK, bool(value >> 64 & 1)) for value in segment_results]
+            assert all(value >> 65 & 1 == 0 for value in segment_results)
+            assert bm.word_mismatches(expected, bm.run_stream(stream)) == []
+
+
+def test_stored_cases_are_current():
+    import generate_cases
+    files = generate_cases.all_files()
+    stale = [name for name, text in files.items()
+             if not (CASES_DIR / name).is_file() or (CASES_DIR / name).read_text() != text]
+    assert stale == []
