@@ -1,0 +1,53 @@
+# ============================================================================
+# Makefile
+# Tile stages through the ORFS Makefile, pinned to eight cores
+# ============================================================================
+
+PROJECT_ROOT := $(abspath $(CURDIR)/../..)
+FLOW_HOME    ?= /opt/orfs/flow
+CORE_LIST    ?= 0-7
+FLOW_VARIANT ?= base
+
+# RTL_COMMIT builds from that commit's RTL instead of the working tree.
+ifdef RTL_COMMIT
+RTL_SNAPSHOT := $(PROJECT_ROOT)/build/resolver_tile/rtl/$(RTL_COMMIT)
+RTL_ARGS     := RTL_DIR=$(RTL_SNAPSHOT)/rtl
+endif
+
+ORFS = taskset -c $(CORE_LIST) $(MAKE) --no-print-directory -C $(PROJECT_ROOT) \
+       --file=$(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+       DESIGN_CONFIG=$(CURDIR)/config.mk FLOW_VARIANT=$(FLOW_VARIANT) $(RTL_ARGS)
+
+.PHONY: snapshot synth floorplan place ci check clean
+
+snapshot:
+ifdef RTL_COMMIT
+	mkdir -p $(RTL_SNAPSHOT)
+	git -C $(PROJECT_ROOT) archive $(RTL_COMMIT) rtl | tar -x -C $(RTL_SNAPSHOT)
+endif
+
+synth: snapshot
+	$(ORFS) synth
+	python3 $(PROJECT_ROOT)/flow/common/synth_counts.py \
+	  $(PROJECT_ROOT)/build/resolver_tile/reports/ihp-sg13g2/resolver_tile/$(FLOW_VARIANT)/synth_stat.txt
+
+floorplan: snapshot
+	$(ORFS) floorplan
+
+place: snapshot
+	$(ORFS) place
+
+ci:
+	$(CURDIR)/ci_place.sh
+
+check:
+	cd $(PROJECT_ROOT) && openroad -python -exit scripts/check_floorplan.py \
+	  build/resolver_tile/results/ihp-sg13g2/resolver_tile/$(FLOW_VARIANT)/3_place.odb \
+	  flow/resolver_tile/config.mk
+
+clean:
+	$(ORFS) clean_all
+
+.PHONY: timing
+timing:
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/report_placed.tcl RUN_LOG_NAME_STEM=placed_timing
