@@ -1,0 +1,77 @@
+# ============================================================================
+# Makefile
+# Top stages through the ORFS Makefile, pinned to eight cores
+# ============================================================================
+
+PROJECT_ROOT := $(abspath $(CURDIR)/../..)
+FLOW_HOME    ?= /opt/orfs/flow
+CORE_LIST    ?= 0-7
+FLOW_VARIANT ?= base
+WORK_HOME    := $(PROJECT_ROOT)/build/bulldog_var
+RESULTS      := $(WORK_HOME)/results/ihp-sg13g2/bulldog_var/$(FLOW_VARIANT)
+REPORTS      := $(WORK_HOME)/reports/ihp-sg13g2/bulldog_var/$(FLOW_VARIANT)
+
+ORFS = taskset -c $(CORE_LIST) $(MAKE) --no-print-directory -C $(PROJECT_ROOT) \
+       --file=$(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+       DESIGN_CONFIG=$(CURDIR)/config.mk FLOW_VARIANT=$(FLOW_VARIANT)
+
+# ============================================================================
+# Tile views
+# ============================================================================
+
+# The abstract comes from the tile's placed (or later) database. Each corner
+# is written in a session of its own, from the tile's SDC without its
+# driving cell, whose delay write_timing_model would count into every arc.
+TILE_CONFIG  := $(PROJECT_ROOT)/flow/resolver_tile/config.mk
+TILE_SOURCE  ?= 3_place
+TILE_RESULTS ?= $(PROJECT_ROOT)/build/resolver_tile/results/ihp-sg13g2/resolver_tile/base
+TILE_VIEWS   := $(WORK_HOME)/tile_views
+VIEW_WORK    := $(TILE_VIEWS)/work
+VIEW_RESULTS := $(VIEW_WORK)/results/ihp-sg13g2/resolver_tile/base
+
+ABSTRACT = taskset -c $(CORE_LIST) $(MAKE) --no-print-directory -C $(PROJECT_ROOT) \
+           --file=$(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+           DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(VIEW_WORK) ABSTRACT_SOURCE=$(TILE_SOURCE)
+
+.PHONY: tile_views synth counts floorplan place check early clean
+
+tile_views:
+	test -f $(TILE_RESULTS)/$(TILE_SOURCE).odb
+	rm -rf $(VIEW_WORK)
+	mkdir -p $(VIEW_RESULTS)
+	cp $(TILE_RESULTS)/$(TILE_SOURCE).odb $(VIEW_RESULTS)/
+	sed '/set_driving_cell/d' $(PROJECT_ROOT)/constraints/resolver_tile.sdc > $(VIEW_RESULTS)/$(TILE_SOURCE).sdc
+	for corner in slow fast typ; do \
+	  $(ABSTRACT) do-generate_abstract CORNERS=$$corner || exit 1; \
+	  cp $(VIEW_RESULTS)/resolver_tile_$$corner.lib $(TILE_VIEWS)/ || exit 1; \
+	done
+	cp $(VIEW_RESULTS)/resolver_tile.lef $(TILE_VIEWS)/
+
+# ============================================================================
+# Top stages
+# ============================================================================
+
+synth:
+	$(ORFS) synth
+
+counts: synth
+	python3 $(CURDIR)/unit_counts.py $(REPORTS)/synth_stat.txt
+
+floorplan:
+	test -f $(TILE_VIEWS)/resolver_tile.lef
+	test -f $(TILE_VIEWS)/resolver_tile_slow.lib
+	test -f $(TILE_VIEWS)/resolver_tile_fast.lib
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) place
+
+check:
+	cd $(PROJECT_ROOT) && openroad -python -exit scripts/check_floorplan.py \
+	  $(RESULTS)/3_place.odb flow/bulldog_var/config.mk
+
+early:
+	cd $(PROJECT_ROOT) && signoff run signoff/bulldog_var.toml --early $(RESULTS)/3_place.odb
+
+clean:
+	$(ORFS) clean_all

@@ -1,0 +1,149 @@
+# ============================================================================
+# config.mk
+# ORFS settings for the Bulldog-VAR top on ihp-sg13g2
+# ============================================================================
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+COMMON_DIR   := $(PROJECT_ROOT)/flow/common
+export BULLDOG_FLOW_DIR := $(PROJECT_ROOT)/flow/bulldog_var
+
+# ============================================================================
+# Design
+# ============================================================================
+
+export DESIGN_NAME     = bulldog_var
+export DESIGN_NICKNAME = bulldog_var
+export PLATFORM        = ihp-sg13g2
+export WORK_HOME       = $(PROJECT_ROOT)/build/bulldog_var
+export NUM_CORES      ?= 8
+
+export RTL_DIR        ?= $(PROJECT_ROOT)/rtl
+export VERILOG_FILES   = $(addprefix $(RTL_DIR)/, \
+                           bulldog_pkg.sv \
+                           clock_gate.sv \
+                           reset_sync.sv \
+                           bit_sync.sv \
+                           store_sram.sv \
+                           cordic_phase.sv \
+                           ingest.sv \
+                           feeder.sv \
+                           reduction_argmax.sv \
+                           center_reduction.sv \
+                           result_fifo.sv \
+                           bulldog_var.sv)
+export SDC_FILE        = $(PROJECT_ROOT)/constraints/bulldog_var.sdc
+export TOP_SDC_FILE    = $(SDC_FILE)
+
+# Both corners are loaded in every stage, so that setup and hold are
+# repaired together.
+export CORNERS         = slow fast
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+# The tile is placed as an abstract written from its own placed database,
+# one Liberty view per corner. The SRAM views stay in the kit.
+export TILE_VIEWS ?= $(WORK_HOME)/tile_views
+export TILE_LEF    = $(TILE_VIEWS)/resolver_tile.lef
+SRAM_DIR          := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_NAME         := RM_IHPSG13_1P_256x32_c2_bm_bist
+export SRAM_LEF    = $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+
+export ADDITIONAL_LEFS      = $(TILE_LEF) $(SRAM_LEF)
+export ADDITIONAL_SLOW_LIBS = $(TILE_VIEWS)/resolver_tile_slow.lib $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(TILE_VIEWS)/resolver_tile_fast.lib $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS  = $(TILE_VIEWS)/resolver_tile_typ.lib  $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
+export ADDITIONAL_LIBS      = $(ADDITIONAL_SLOW_LIBS)
+export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+# The tile is a hardened block, known to synthesis by its Liberty view
+# alone: its RTL would bring the tile's internal parameters onto the black
+# box instances, which OpenROAD's Verilog reader refuses. Module hierarchy
+# is kept so that the cells can be counted per unit.
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_BLACKBOXES       = resolver_tile
+export SYNTH_HIERARCHICAL     = 1
+export ABC_AREA               = 1
+export REMOVE_ABC_BUFFERS     = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7519
+export LIB_FILES              = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_LIBS)
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# geometry.tcl derives the die from the tile LEF, the SRAM outline, the
+# spine and the channels, and the hooks place every macro from the same
+# numbers. With the planned 570 x 910 um tile the die is 1466.88 x 2547.72 um.
+ifneq ($(wildcard $(TILE_LEF)),)
+export DIE_AREA  := $(shell tclsh $(BULLDOG_FLOW_DIR)/geometry.tcl die  $(TILE_LEF) $(SRAM_LEF))
+export CORE_AREA := $(shell tclsh $(BULLDOG_FLOW_DIR)/geometry.tcl core $(TILE_LEF) $(SRAM_LEF))
+endif
+
+export MAKE_TRACKS               = $(COMMON_DIR)/make_tracks.tcl
+export FASTROUTE_TCL             = $(COMMON_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER         = Metal2
+export MAX_ROUTING_LAYER         = Metal5
+export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+
+# Keep-outs are added after the macro placer has found every macro fixed:
+# placement blockages present while it runs make it report that the cells
+# do not fit (MPL-0065).
+export MACRO_PLACEMENT_TCL     = $(BULLDOG_FLOW_DIR)/macro_place.tcl
+export POST_MACRO_PLACE_TCL    = $(BULLDOG_FLOW_DIR)/keepouts.tcl
+export IO_CONSTRAINTS      = $(BULLDOG_FLOW_DIR)/io.tcl
+export PDN_TCL             = $(BULLDOG_FLOW_DIR)/pdn.tcl
+
+# Scan flops replace plain ones before the grid, since odb edits of flops
+# crash once the grid is built on this kit.
+export POST_FLOORPLAN_TCL     = $(COMMON_DIR)/scan_swap.tcl
+export SCAN_CELL_MAP          = sg13g2_dfrbp_1:sg13g2_sdfrbp_1 \
+                                sg13g2_dfrbp_2:sg13g2_sdfrbp_2 \
+                                sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 \
+                                sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2
+export SCAN_DATA_PIN          = SCD
+export SCAN_ENABLE_PIN        = SCE
+export SCAN_ENABLE_PORT       = scan_en
+export SCAN_IN_PORT           = scan_in
+export SCAN_OUT_PORT          = scan_out
+export SCAN_MAX_LENGTH        = 400
+export SCAN_NO_END_PATTERNS   = *stage1*
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+# The top's own chains take the free port pairs after the tile chains:
+# clk_core's first, then the one clk_fab chain.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export SCAN_DOMAIN_CHAINS            = clk_core:10 clk_fab:1
+export SCAN_REPORT                   = $(WORK_HOME)/reports/scan_chains.txt
+
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal4
+
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY_LB_ADDON = 0.2
+export SETUP_SLACK_MARGIN     = 0.0
+export HOLD_SLACK_MARGIN      = 0.03
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The kit's fanout limit of 8 binds the tree as well.
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# ============================================================================
+# Routing and finish
+# ============================================================================
+
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
