@@ -31,7 +31,7 @@ m_axis_tvalid          out    1          clk_fab    word valid
 m_axis_tlast           out    1          clk_fab    last word of a frame
 m_axis_tready          in     1          clk_fab    word accepted
 scan_en                in     1          shift      scan shift enable
-test_mode              in     1          shift      reset bypass, clock gate test
+test_mode              in     1          shift      reset bypass
 scan_in                in     K          shift      chain inputs
 scan_out               out    K          shift      chain outputs
 =====================  =====  =========  =========  ==============================
@@ -312,8 +312,8 @@ Code   Name          Action
                      takes lane l + 1's
 3      step_normal   normal steps take ctl_phase
 4      step_wrap     wrap steps take ctl_phase
-5      start         active registers take the shadow ones, and scoring of a
-                     detection starts at k = 0
+5      start         the accumulators load from the shadow phases, the valid
+                     flags become active, and scoring starts at k = 0
 =====  ============  ========================================================
 
 After ``start`` the tile scores ceil(1024/L) cycles and then idles with its

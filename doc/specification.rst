@@ -281,7 +281,7 @@ slot. It reads the nine SRAMs at the read pointer in one cycle, runs eight
 iterative CORDIC units (one iteration per cycle), computes the eight base
 phases of section 2.2, and sends them to the tiles' shadow registers over
 the spine. At the next detection boundary the tiles move the shadow
-registers into their active registers and start scoring. The feeder needs
+registers into their accumulators and start scoring. The feeder needs
 fewer than 40 cycles per detection, so it is never the bottleneck.
 
 At configuration time the feeder computes each sub-frame's constants
@@ -458,7 +458,8 @@ on the west edge.
 Clock gates are the kit's sg13g2_slgcp_1 behind the wrapper
 ``clock_gate``, with scan_en on their test enable. They gate the idle
 lanes, the feeder's capture and CORDIC registers, the configuration
-registers, the active base-phase registers and the FIFO storage. Registers
+registers, the tiles' shadow phase, step and offset registers and the FIFO
+storage. Registers
 that capture a port of either level stay on the ungated clock with a
 load-enable multiplexer, because the tree builder balances gated branches
 only to about 300 ps and sign-off holds port registers to 300 ps of the

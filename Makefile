@@ -1,0 +1,81 @@
+# ============================================================================
+# Makefile
+# Bulldog-VAR build, test and sign-off entry points
+# ============================================================================
+
+PYTHON    ?= python3
+TILE_CORES ?= 0-7
+TOP_CORES  ?= 7-14
+
+TILE_MAKE = $(MAKE) --no-print-directory -C flow/resolver_tile CORE_LIST=$(TILE_CORES)
+TOP_MAKE  = $(MAKE) --no-print-directory -C flow/bulldog_var CORE_LIST=$(TOP_CORES)
+
+TILE_RESULTS = build/resolver_tile/results/ihp-sg13g2/resolver_tile/base
+TOP_RESULTS  = build/bulldog_var/results/ihp-sg13g2/bulldog_var/base
+
+.PHONY: test model-test cases function tile-synth tile-place tile-ci tile-check \
+        tile-early top-views top-synth top-place top-check top-early latency signoff clean
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+test:
+	bash scripts/run_ci_checks.sh
+
+# ============================================================================
+# Model, cases and bench
+# ============================================================================
+
+model-test:
+	$(PYTHON) -m pytest -q tests/test_model.py
+
+cases:
+	$(PYTHON) model/generate_cases.py
+
+function:
+	signoff run signoff/bulldog_var.toml --only lock,design,bench,mutants --out build/signoff/function
+
+latency:
+	bash tests/reduction_latency/run.sh
+
+# ============================================================================
+# Tile
+# ============================================================================
+
+tile-synth:
+	$(TILE_MAKE) synth
+
+tile-place:
+	$(TILE_MAKE) place
+
+tile-ci:
+	$(TILE_MAKE) ci
+
+tile-check:
+	$(TILE_MAKE) check
+
+tile-early:
+	signoff run signoff/resolver_tile.toml --early $(TILE_RESULTS)/3_place.odb --out build/signoff/resolver_tile.early
+
+# ============================================================================
+# Top
+# ============================================================================
+
+top-views:
+	$(TOP_MAKE) tile_views
+
+top-synth: top-views
+	$(TOP_MAKE) synth
+
+top-place: top-views
+	$(TOP_MAKE) place
+
+top-check:
+	$(TOP_MAKE) check
+
+top-early:
+	signoff run signoff/bulldog_var.toml --early $(TOP_RESULTS)/3_place.odb --out build/signoff/bulldog_var.early
+
+clean:
+	rm -rf build/resolver_tile build/bulldog_var build/signoff
