@@ -19,24 +19,69 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 7.519, "target_ns": 7.519},
-    {"port": "clk_fab", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 7.519,
+      "target_ns": 7.519
+    },
+    {
+      "port": "clk_fab",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_fab_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_fab_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "bulldog_var_tb",
-    "files": ["tb/bulldog_var_tb.sv"],
+    "files": [
+      "tb/bulldog_var_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=malformed",
+      "+test=full",
+      "+test=reset_core +seed=3",
+      "+test=reset_fab +seed=4",
+      "+test=reset_both +seed=5",
+      "+test=reset_packet +seed=6"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/bulldog_model.py",
-  "macros": ["RM_IHPSG13_1P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/bulldog_var/config.mk", "sdc": ["constraints/bulldog_var.sdc"]},
-  "goal": {"figure": "bench_frame_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/bulldog_var/config.mk",
+    "sdc": [
+      "constraints/bulldog_var.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_frame_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
