@@ -16,4 +16,5 @@ estimate_parasitics -placement
 repair_timing_helper
 
 detailed_placement
+global_connect
 estimate_parasitics -placement

@@ -18,7 +18,7 @@ ORFS = taskset -c $(CORE_LIST) $(MAKE) --no-print-directory -C $(PROJECT_ROOT) \
        --file=$(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
        DESIGN_CONFIG=$(CURDIR)/config.mk FLOW_VARIANT=$(FLOW_VARIANT) $(RTL_ARGS)
 
-.PHONY: snapshot synth floorplan place ci check clean
+.PHONY: snapshot synth floorplan global_place place ci check clean
 
 snapshot:
 ifdef RTL_COMMIT
@@ -33,6 +33,9 @@ synth: snapshot
 
 floorplan: snapshot
 	$(ORFS) floorplan
+
+global_place: snapshot
+	$(ORFS) 3_3_place_gp
 
 place: snapshot
 	$(ORFS) place
@@ -51,3 +54,9 @@ clean:
 .PHONY: timing
 timing:
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/report_placed.tcl RUN_LOG_NAME_STEM=placed_timing
+
+.PHONY: timing_checks
+timing_checks:
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/ci_checks.tcl \
+	  CHECK_ODB=$(or $(CHECK_ODB),3_3_place_gp.odb) CHECK_MODE=$(CHECK_MODE) \
+	  RUN_LOG_NAME_STEM=ci_checks_$(CHECK_MODE)

@@ -106,6 +106,10 @@ export PIN_GROUPS           = right:0.50:0.98:lane_sum* \
                               right:0.02:0.28:ctl_*,rst_core_n,scan_*,test_mode
 export PLACE_PINS_ARGS      = -exclude top:* -exclude bottom:* -exclude left:*
 
+export POST_GLOBAL_PLACE_TCL  = $(COMMON_DIR)/global_connect.tcl
+export POST_RESIZE_TCL        = $(COMMON_DIR)/global_connect.tcl
+export POST_DETAIL_PLACE_TCL  = $(COMMON_DIR)/global_connect.tcl
+
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY_LB_ADDON = 0.15
