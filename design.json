@@ -56,12 +56,15 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=malformed",
-      "+test=full",
-      "+test=reset_core +seed=3",
-      "+test=reset_fab +seed=4",
-      "+test=reset_both +seed=5",
-      "+test=reset_packet +seed=6"
+      "+test=malformed +seed=3",
+      "+test=full +seed=4",
+      "+test=reset_core +seed=5",
+      "+test=reset_fab +seed=6",
+      "+test=reset_both +seed=7",
+      "+test=reset_packet +seed=8",
+      "+test=reset_core +seed=9",
+      "+test=reset_fab +seed=10",
+      "+test=reset_both +seed=11"
     ]
   },
   "spec": "doc/specification.rst",
