@@ -224,7 +224,12 @@ ingest write and feeder read, same entry    cannot occur: the write pointer
                                             advances only after the packet's
                                             last write
 header with 256 entries stored              the header waits until the
-                                            feeder frees an entry
+                                            feeder frees an entry; with
+                                            m_axis_tready low from reset the
+                                            block takes exactly 261
+                                            detection packets (256 stored, 4
+                                            in the FIFO, 1 in the m_axis
+                                            register) and holds the next
 configuration header with detections in     the header waits until the last
 the buffer or the pipeline                  earlier result is in the FIFO
 result ready with the FIFO full             cannot occur: the feeder starts
