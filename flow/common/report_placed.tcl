@@ -23,7 +23,9 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_wns -digits 3
 report_tns -digits 3
-report_checks -path_delay max -corner slow -format end -endpoint_count 5 -digits 3
+report_checks -path_delay max -corner slow -format end -group_path_count 5 -digits 3
+report_checks -path_delay max -corner slow -format end -group_path_count 5 -digits 3 \
+  -from [all_registers -clock_pins] -to [all_registers -data_pins]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Worst paths

@@ -60,3 +60,16 @@ timing_checks:
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/ci_checks.tcl \
 	  CHECK_ODB=$(or $(CHECK_ODB),3_3_place_gp.odb) CHECK_MODE=$(CHECK_MODE) \
 	  RUN_LOG_NAME_STEM=ci_checks_$(CHECK_MODE)
+
+# Placed tile as a PNG, drawn from a DEF of 3_place.odb
+PLACED_RESULTS = $(PROJECT_ROOT)/build/resolver_tile/results/ihp-sg13g2/resolver_tile/$(FLOW_VARIANT)
+PLATFORM_DIR   = $(FLOW_HOME)/platforms/ihp-sg13g2
+
+.PHONY: image
+image:
+	echo "read_db $(PLACED_RESULTS)/3_place.odb; write_def $(PLACED_RESULTS)/3_place.def" > $(PLACED_RESULTS)/write_def.tcl
+	openroad -no_init -exit $(PLACED_RESULTS)/write_def.tcl
+	klayout -zz -r $(PROJECT_ROOT)/flow/common/save_placed_image.py \
+	  -rd def_file=$(PLACED_RESULTS)/3_place.def \
+	  -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef" \
+	  -rd png=$(PROJECT_ROOT)/runs/resolver_tile_placed.png -rd width=560

@@ -1,0 +1,53 @@
+# ============================================================================
+# resolver_tile.toml
+# Sign-off configuration of the resolver tile
+# ============================================================================
+
+include = "signoff/resolver_tile.limits.toml"
+design  = "designs/resolver_tile.json"
+
+[files]
+synth = "build/resolver_tile/results/ihp-sg13g2/resolver_tile/base/1_2_yosys.v"
+odb   = "build/resolver_tile/results/ihp-sg13g2/resolver_tile/base/6_final.odb"
+gds   = "build/resolver_tile/results/ihp-sg13g2/resolver_tile/base/6_final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/resolver_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/resolver_tile.sdc"]
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+
+# Spine inputs: 4.0 ns outside the tile
+[[timing.port]]
+name = ["ctl_*"]
+input_ns = [0.0, 4.0]
+against = "mean"
+
+# Lane sums: 5.0 ns outside the tile
+[[timing.port]]
+name = ["lane_sum*"]
+output_ns = [0.0, 5.0]
+against = "mean"
+
+# Scan, test and reset: 3.0 ns
+[[timing.port]]
+name = ["scan_*", "test_mode", "rst_core_n"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+against = "mean"
+
+# Every port: a mid-size repeater drives it, and a repeater's input and its wire load it
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
