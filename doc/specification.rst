@@ -186,14 +186,19 @@ The FIFO between the domains is flushed by either reset in three steps.
    the core hold is asserted the feeder starts no detection and no result
    is written into the FIFO. While the fab hold is asserted the m_axis
    register loads no word from the FIFO.
-2. Clear. Once both holds are asserted, the FIFO's pointers, their
-   synchronizers and the credit count are cleared asynchronously on both
-   sides together. The clear is launched by a register edge, and each side
-   is already holding, so no register samples a pointer or the read
-   multiplexer as it changes. Both Gray pointers go to zero together and
-   never make a one-sided jump.
+2. Clear. Once both holds are asserted, the FIFO's pointers and their
+   synchronizers are cleared asynchronously on both sides together. The
+   clear is launched by the edge of the hold register that is set last,
+   and each side is already holding, so no register samples a pointer or
+   the read multiplexer as it changes. Both Gray pointers go to zero
+   together and never make a one-sided jump.
 3. Release. The clear ends when either hold ends. Each side then leaves
-   the clear through its own reset synchronizer.
+   the clear through its own reset synchronizer, and each hold stays set
+   until its side has left the clear.
+
+The count of detections in flight is cleared by a core reset only. A fab
+reset alone leaves those detections running, and clearing their count
+would grant their FIFO slots twice.
 
 A word already in the m_axis register stays offered through a core reset.
 Words in the FIFO when the clear asserts are lost. A result that completes
