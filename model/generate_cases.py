@@ -5,6 +5,7 @@
 
 import argparse
 import random
+import re
 import sys
 from dataclasses import dataclass, field
 from pathlib import Path
@@ -12,6 +13,7 @@ from pathlib import Path
 import bulldog_model as bm
 
 CASES_DIR = Path(__file__).resolve().parents[1] / "tests" / "cases"
+PACKAGE   = Path(__file__).resolve().parents[1] / "rtl" / "bulldog_pkg.sv"
 
 END_BIT     = 67
 SEGMENT_BIT = 66
@@ -25,6 +27,12 @@ UNKNOWN_TYPE = 0x7
 
 EDGE_SAMPLES = ((-16384, 0), (-16384, -16384), (-16384, 16383), (16383, 16383),
                 (0, 0), (0, -16384), (0, 16383), (-1, 0), (1, -1), (-1, -16384))
+
+GROUP_LANES     = 4
+CONTEST_MARGIN  = 2
+CONTEST_CONFIGS = 12
+CONTEST_KEEP    = 8
+CONTEST_TRIES   = 400
 
 
 # ############################################################################
@@ -123,6 +131,109 @@ class Stimulus:
 
 
 # ############################################################################
+# Close contests
+# ############################################################################
+
+def package_lanes():
+    match = re.search(r"localparam\s+int\s+LANES\s*=\s*(\d+)\s*;", PACKAGE.read_text())
+    if match is None:
+        raise RuntimeError(f"no LANES in {PACKAGE}")
+    return int(match.group(1))
+
+
+def tree_contests(values, winner):
+    """(level, node, upper less lower, lower) of each compare on the winner's path.
+
+    The tree pairs neighbours level by level, pads with zeros to a power of
+    two, and lets the upper entry of a pair win only when strictly greater.
+    """
+    leaves = 1 << (len(values) - 1).bit_length()
+    nodes = list(values) + [0] * (leaves - len(values))
+    contests = []
+    level = 0
+    while len(nodes) > 1:
+        level += 1
+        node = winner // 2
+        lower, upper = nodes[2 * node], nodes[2 * node + 1]
+        contests.append((level, node, upper - lower, lower))
+        nodes = [max(nodes[2 * n], nodes[2 * n + 1]) for n in range(len(nodes) // 2)]
+        winner = node
+    return contests
+
+
+def contest_keys(detection, config, lanes):
+    """Close compares that decide the result, in the reduction's order."""
+    valids = [snapshot.valid for snapshot in detection.snapshots]
+    sums_i, sums_q = bm.hypothesis_sums(bm.detection_bases(detection, config), valids, config)
+    magnitudes = [bm.magnitude(i, q) for i, q in zip(sums_i, sums_q)]
+    best = max(magnitudes)
+    winner = magnitudes.index(best)
+    cycle, lane = divmod(winner, lanes)
+
+    # lanes past the last hypothesis count as zero
+    first = cycle * lanes
+    values = [magnitudes[first + l] if first + l < bm.HYPOTHESES else 0 for l in range(lanes)]
+    group, member = divmod(lane, GROUP_LANES)
+    members = values[GROUP_LANES * group:GROUP_LANES * (group + 1)]
+    groups = [max(values[g:g + GROUP_LANES]) for g in range(0, lanes, GROUP_LANES)]
+
+    # lanes to a group, groups to a cycle, cycles to the running best
+    keys = set()
+    for level, node, margin, lower in tree_contests(members, member):
+        keys.add(("lane", group, level, node, margin, lower & 3))
+    for level, node, margin, lower in tree_contests(groups, group):
+        keys.add(("group", level, node, margin, lower & 3))
+    earlier = magnitudes[:first]
+    later = magnitudes[first + lanes:]
+    if earlier:
+        keys.add(("earlier", best - max(earlier), 0))
+    if later:
+        keys.add(("later", best - max(later), 0))
+    return {key for key in keys if abs(key[-2]) <= CONTEST_MARGIN}
+
+
+def contest_weight(keys):
+    # ties and margins of one count decide the most single-bit errors
+    return sum(CONTEST_MARGIN + 1 - abs(key[-2]) for key in keys)
+
+
+def sparse_detection(stimulus):
+    rng = stimulus.rng
+    valid = set(rng.sample(range(bm.SUBFRAMES), rng.choice((0, 1, 1, 2, 2, 3, 4))))
+    snapshots = tuple(bm.Snapshot(i=rng.randint(-16384, 16383), q=rng.randint(-16384, 16383),
+                                  valid=s in valid, saturated=rng.random() < 0.1)
+                      for s in range(bm.SUBFRAMES))
+    return bm.Detection(range_bin=rng.randrange(1024), doppler=rng.randrange(1024),
+                        tag=0, snapshots=snapshots)
+
+
+def close_contests(stimulus, segment):
+    """Detections whose best hypothesis is decided by a near tie.
+
+    Each configuration draws sparse detections, most with one to four valid
+    sub-frames, and keeps those that add the most compares not yet seen
+    within two counts, exact ties included, so that one wrong magnitude bit
+    at a compare changes the result.
+    """
+    rng = stimulus.rng
+    lanes = package_lanes()
+    seen = set()
+    for _ in range(CONTEST_CONFIGS):
+        config = choose_config(rng, rng.randint(1, 16), candidates=1)
+        segment.configure(config)
+        pool = []
+        for _ in range(CONTEST_TRIES):
+            detection = sparse_detection(stimulus)
+            pool.append((detection, contest_keys(detection, config, lanes)))
+        for _ in range(CONTEST_KEEP):
+            detection, keys = max(pool, key=lambda entry: contest_weight(entry[1] - seen))
+            pool.remove((detection, keys))
+            seen |= keys
+            segment.detect(bm.Detection(range_bin=detection.range_bin, doppler=detection.doppler,
+                                        tag=stimulus.next_tag(), snapshots=detection.snapshots))
+
+
+# ############################################################################
 # Packet variants
 # ############################################################################
 
@@ -217,6 +328,7 @@ def case_random(stimulus):
     segment.configure(choose_config(rng, 13, candidates=1))
     for _ in range(20):
         segment.detect(stimulus.random_detection())
+    close_contests(stimulus, segment)
     return [segment]
 
 
@@ -428,6 +540,11 @@ packet cut by the reset, which the parser discards.
 In ``info.txt`` the count ``planted_found`` gives how many planted targets
 resolve to the hypothesis they were built from, and each segment line gives
 the frame counts N of its configurations in order.
+
+The random case ends with twelve configurations of eight sparse detections
+each. They are chosen so that a tie or a margin of one or two counts in the
+reduction's compares decides the best hypothesis, for the lane count set in
+``rtl/bulldog_pkg.sv``.
 
 The following table lists the cases.
 
