@@ -3,9 +3,6 @@
 # Floorplan, pins, layers and scan chains against the targets
 # ============================================================================
 
-# Run inside OpenROAD:
-#   openroad -python -exit scripts/check_floorplan.py PLACED.odb SETTINGS.mk
-
 import fnmatch
 import os
 import subprocess

@@ -3,11 +3,6 @@
 # Constraint, macro and supply checks on a placed block
 # ============================================================================
 
-# Settings
-#   CHECK_ODB       database under RESULTS_DIR
-#   CHECK_MODE      flow, or a sign-off mode that the SDC knows
-#   BLOCK_SDC_FILE  the block's SDC
-
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(CHECK_ODB)

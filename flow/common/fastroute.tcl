@@ -3,11 +3,6 @@
 # Global-route layers and capacity adjustments
 # ============================================================================
 
-# Settings
-#   MIN_ROUTING_LAYER, MAX_ROUTING_LAYER  signal layers
-#   ROUTING_LAYER_ADJUSTMENT              default capacity reduction
-#   ROUTING_LAYER_ADJUSTMENTS             layer value pairs that override it
-
 set signal_layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 set default_adjustment 0.3

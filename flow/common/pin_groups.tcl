@@ -3,15 +3,12 @@
 # Pin regions by name pattern along the die's edges
 # ============================================================================
 
-# Settings
-#   PIN_GROUPS  entries EDGE:FROM:TO:PATTERN[,PATTERN...], with EDGE one of
-#               left, right, top, bottom and FROM, TO fractions of the edge,
-#               counted from south to north or from west to east
-
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 
+# Each entry is EDGE:FROM:TO:PATTERN[,PATTERN...], with FROM and TO the
+# fractions of the edge from its south or west end.
 set placed_names {}
 foreach entry $::env(PIN_GROUPS) {
   lassign [split $entry :] edge from to patterns

@@ -3,11 +3,9 @@
 # Port budgets against the built tree, then timing repair
 # ============================================================================
 
-# Settings
-#   BLOCK_SDC_FILE  the block's own SDC, since SDC_FILE is unset by now
-
 # The SDC is read again now that the tree exists, so that at_mean_arrival
-# counts the port budgets from the registers' mean clock arrival.
+# counts the port budgets from the registers' mean clock arrival. SDC_FILE
+# is unset by this stage, so the SDC comes by a name of its own.
 set ::clock_tree_built 1
 source $::env(BLOCK_SDC_FILE)
 set_propagated_clock [all_clocks]

@@ -3,10 +3,6 @@
 # Slow-corner setup, hold and utilization of a placed block
 # ============================================================================
 
-# Settings
-#   PLACED_ODB      database under RESULTS_DIR, default 3_place.odb
-#   BLOCK_SDC_FILE  the block's SDC, read afresh in the flow's mode
-
 source $::env(SCRIPTS_DIR)/load.tcl
 
 set placed_odb 3_place.odb

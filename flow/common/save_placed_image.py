@@ -3,10 +3,6 @@
 # PNG of a placed block's DEF, drawn by KLayout
 # ============================================================================
 
-# Run with:
-#   klayout -zz -r save_placed_image.py -rd def_file=BLOCK.def
-#           -rd lefs="TECH.lef CELLS.lef" -rd png=OUT.png [-rd width=800]
-
 import klayout.db as db
 import klayout.lay as lay
 

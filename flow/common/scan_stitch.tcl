@@ -3,17 +3,6 @@
 # Stitch scan flops into chains by placed location
 # ============================================================================
 
-# Settings
-#   SCAN_DATA_PIN, SCAN_ENABLE_PIN  scan pins of the scan masters
-#   SCAN_IN_PORT, SCAN_OUT_PORT     chain port buses; a bit pair is free when
-#                                   scan_in drives nothing and scan_out is
-#                                   tied, open or undriven
-#   SCAN_MAX_LENGTH                 longest chain in flops
-#   SCAN_DOMAIN_CHAINS              optional clock:count pairs, else the free
-#                                   chains are shared by flop count
-#   SCAN_NO_END_PATTERNS            instances that may not end a chain
-#   SCAN_REPORT                     optional file listing the chains
-
 namespace eval scan_stitch {
   variable block
   variable domain_of_net [dict create]
@@ -209,6 +198,8 @@ foreach inst [$block getInsts] {
 # Free chain ports
 # ============================================================================
 
+# A pair is free when its scan_in drives nothing and its scan_out is tied,
+# open or undriven, so chains that the RTL already connects stay as they are.
 set in_bits  [scan_stitch::port_bits $::env(SCAN_IN_PORT)]
 set out_bits [scan_stitch::port_bits $::env(SCAN_OUT_PORT)]
 set slots {}
@@ -227,6 +218,8 @@ foreach index [lsort -integer [dict keys $out_bits]] {
 # Chains per domain
 # ============================================================================
 
+# SCAN_DOMAIN_CHAINS may give clock:count pairs. Without it the free pairs
+# are shared among the domains by flop count.
 set max_length $::env(SCAN_MAX_LENGTH)
 set chains_of [dict create]
 if {[info exists ::env(SCAN_DOMAIN_CHAINS)] && $::env(SCAN_DOMAIN_CHAINS) ne ""} {

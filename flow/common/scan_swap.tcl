@@ -3,12 +3,6 @@
 # Replace plain flops by their scan twins
 # ============================================================================
 
-# Settings
-#   SCAN_CELL_MAP     plain:scan master pairs
-#   SCAN_DATA_PIN     scan data input of the scan masters, left open here
-#   SCAN_ENABLE_PIN   scan enable input of the scan masters
-#   SCAN_ENABLE_PORT  port that drives every scan enable
-
 set block [ord::get_db_block]
 set db    [ord::get_db]
 

@@ -35,8 +35,8 @@ export CORNERS         = slow fast
 # Synthesis
 # ============================================================================
 
-# ABC's area script maps for delay on this kit; the buffers it leaves are
-# removed again at the floorplan.
+# ABC's area script gives faster logic than the default one on this kit.
+# The buffers it leaves are removed again at the floorplan.
 export SYNTH_HDL_FRONTEND     = slang
 export SYNTH_HIERARCHICAL     = 0
 export ABC_AREA               = 1
@@ -74,8 +74,8 @@ export PDN_STRAP_SPACING = 1.8
 export PDN_STRAP_PITCH   = 45.0
 export PDN_SUPPLY_LAYER  = Metal5
 
-# Scan flops replace plain ones before the grid, since scan_replace and
-# odb edits of flops crash once the grid is built on this kit.
+# Scan flops replace plain ones before the power grid is built, since on
+# this kit scan_replace crashes once the grid exists.
 export POST_FLOORPLAN_TCL     = $(COMMON_DIR)/scan_swap.tcl
 export SCAN_CELL_MAP          = sg13g2_dfrbp_1:sg13g2_sdfrbp_1 \
                                 sg13g2_dfrbp_2:sg13g2_sdfrbp_2 \

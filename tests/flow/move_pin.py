@@ -3,9 +3,6 @@
 # Copy a placed tile with clk_core at the east edge's north end
 # ============================================================================
 
-# Run inside OpenROAD:
-#   openroad -python -exit tests/flow/move_pin.py PLACED.odb OUTPUT.odb
-
 import sys
 
 import odb
