@@ -11,15 +11,9 @@ WORK_HOME    := $(PROJECT_ROOT)/build/bulldog_var
 RESULTS      := $(WORK_HOME)/results/ihp-sg13g2/bulldog_var/$(FLOW_VARIANT)
 REPORTS      := $(WORK_HOME)/reports/ihp-sg13g2/bulldog_var/$(FLOW_VARIANT)
 
-# RTL_COMMIT builds from that commit's RTL instead of the working tree.
-ifdef RTL_COMMIT
-RTL_SNAPSHOT := $(WORK_HOME)/rtl/$(RTL_COMMIT)
-RTL_ARGS     := RTL_DIR=$(RTL_SNAPSHOT)/rtl
-endif
-
 ORFS = taskset -c $(CORE_LIST) $(MAKE) --no-print-directory -C $(PROJECT_ROOT) \
        --file=$(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
-       DESIGN_CONFIG=$(CURDIR)/config.mk FLOW_VARIANT=$(FLOW_VARIANT) $(RTL_ARGS)
+       DESIGN_CONFIG=$(CURDIR)/config.mk FLOW_VARIANT=$(FLOW_VARIANT)
 
 # ============================================================================
 # Tile views
@@ -39,13 +33,7 @@ ABSTRACT = taskset -c $(CORE_LIST) $(MAKE) --no-print-directory -C $(PROJECT_ROO
            --file=$(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
            DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(VIEW_WORK) ABSTRACT_SOURCE=$(TILE_SOURCE)
 
-.PHONY: snapshot tile_views synth counts floorplan place views check early clean
-
-snapshot:
-ifdef RTL_COMMIT
-	mkdir -p $(RTL_SNAPSHOT)
-	git -C $(PROJECT_ROOT) archive $(RTL_COMMIT) rtl | tar -x -C $(RTL_SNAPSHOT)
-endif
+.PHONY: tile_views synth counts floorplan place check early clean
 
 tile_views:
 	test -f $(TILE_RESULTS)/$(TILE_SOURCE).odb
@@ -63,13 +51,13 @@ tile_views:
 # Top stages
 # ============================================================================
 
-synth: snapshot
+synth:
 	$(ORFS) synth
 
 counts: synth
 	python3 $(CURDIR)/unit_counts.py $(REPORTS)/synth_stat.txt
 
-floorplan: snapshot
+floorplan:
 	test -f $(TILE_VIEWS)/resolver_tile.lef
 	test -f $(TILE_VIEWS)/resolver_tile_slow.lib
 	test -f $(TILE_VIEWS)/resolver_tile_fast.lib

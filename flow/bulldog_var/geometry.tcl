@@ -78,19 +78,15 @@ proc derive_floorplan {tile_lef sram_lef} {
   set sram_width  $::fp(sram_width)
   set sram_height $::fp(sram_height)
 
-  # Columns: the tiles stand symmetric about the spine, and channels are
-  # snapped inwards so that they stay within their limit.
+  # Columns
   set tile_columns [expr {2 * $::fp(tile_width) + 2 * $::fp(tile_channel) + $::fp(spine_width)}]
   set sram_row     [expr {3 * $sram_width + 2 * $::fp(descriptor_gap_min)}]
   set ::fp(core_width)     [snap_up [expr {max($tile_columns, $sram_row)}] $site]
-  set middle               [expr {$::fp(core_width) / 2}]
-  set half_spine           [expr {$::fp(spine_width) / 2 + $::fp(tile_channel)}]
-  set ::fp(west_x)         [snap_up [expr {$middle - $half_spine - $::fp(tile_width)}] $site]
-  set ::fp(east_x)         [snap_down [expr {$middle + $half_spine}] $site]
-  set ::fp(spine_x)        [expr {$::fp(west_x) + $::fp(tile_width) + $::fp(tile_channel)}]
-  set ::fp(west_stack_x)   0.0
+  set ::fp(west_x)         0.0
+  set ::fp(east_x)         [snap_down [expr {$::fp(core_width) - $::fp(tile_width)}] $site]
   set ::fp(east_stack_x)   [snap_down [expr {$::fp(core_width) - $sram_width}] $site]
-  set ::fp(descriptor_x)   [snap_down [expr {$middle - $sram_width / 2}] $site]
+  set ::fp(descriptor_x)   [snap_down [expr {($::fp(core_width) - $sram_width) / 2}] $site]
+  set ::fp(spine_x)        [expr {$::fp(tile_width) + $::fp(tile_channel)}]
 
   # SRAM stack: pairs face each other across a pin channel, and the pairs
   # stand back to back.
