@@ -90,6 +90,32 @@ removed and again after the scan swap::
     Design area 247368 um^2 51% utilization.
     Design area 279316 um^2 58% utilization.
 
+Twelve lanes
+============
+
+``LANES`` became 12 after these counts. The floorplan is sized from the flat
+synthesis of commit 11d3578 at 12 lanes, made the same way, and the
+hierarchical run of that commit gives the counts in the following table.
+
+=============  =========  ======  =======  ===============  =====  =========  ====================
+Module         Instances  Cells   Buffers  Without buffers  Flops  Area um2   Area without buffers
+=============  =========  ======  =======  ===============  =====  =========  ====================
+resolver_lane  12         8,944   251      8,693            1,104  126,498    122,931
+phasor_table   24         6,672   216      6,456            0      55,825     52,647
+resolver_tile  1          722     8        714              634    31,944     31,886
+clock_gate     12         12      0        12               0      370        370
+total                     16,350  475      15,875           1,738  214,637    207,833
+=============  =========  ======  =======  ===============  =====  =========  ====================
+
+The flat run at 12 lanes holds 14,570 cells, 13,432 of them without
+buffers, with 1,738 flops in 201,435 um2 (190,598 um2 without buffers).
+Yosys's own lines::
+
+    14570 2.01E+05 cells
+     1738 8.51E+04   sg13g2_dfrbpq_1
+    Chip area for module '\resolver_tile': 201475.247400
+      of which used for sequential elements: 85142.534400 (42.26%)
+
 Duplicated registers
 ====================
 
@@ -97,6 +123,6 @@ The broadcast registers that each lane group keeps (``load``,
 ``score_enable``, ``phasor_enable``) and the lanes' own copies of the load
 and wrap selects all survive synthesis, in both runs. Their always blocks
 carry ``(* keep *)``, which the slang frontend places on the flip-flop cells
-themselves, so Yosys's register merging leaves them alone. The flat netlist
-holds the two copies of each group register and 32 copies each of the
-lanes' ``base_select``, ``offset_select`` and ``wrap`` flags.
+themselves, so Yosys's register merging leaves them alone. At 16 lanes the
+flat netlist holds the two copies of each group register and 32 copies each
+of the lanes' ``base_select``, ``offset_select`` and ``wrap`` flags.

@@ -48,18 +48,18 @@ export LIB_FILES              = $(SLOW_LIB_FILES)
 # Floorplan
 # ============================================================================
 
-# Core from the first synthesis of resolver_tile at 3ef47a4 (flat, slow corner,
-# runs/tile_synthesis_counts.rst):
-#   cell area without ABC buffers        A_synth = 247,383 um2
-#   scan swap, 2,201 flops x 14.52 um2   A_scan  =  31,952 um2
-#   starting cell area                   A_start = 279,335 um2
-#   core at 58%                          A_core  = A_start / 0.58 = 481,612 um2
-#   height / width = 1.6                 width   = sqrt(A_core / 1.6) = 548.6 um
-# The core is rounded to 548.64 um (1,143 sites of 0.48 um) by 876.96 um
-# (232 rows of 3.78 um). Margins of 10.08 um in x and 11.34 um in y keep
+# Core from the synthesis of resolver_tile at 11d3578, LANES = 12 (flat, slow
+# corner, runs/tile_synthesis_counts.rst):
+#   cell area without ABC buffers        A_synth = 190,598 um2
+#   scan swap, 1,738 flops x 14.52 um2   A_scan  =  25,227 um2
+#   starting cell area                   A_start = 215,825 um2
+#   core at 58%                          A_core  = A_start / 0.58 = 372,113 um2
+#   height / width = 1.6                 width   = sqrt(A_core / 1.6) = 482.3 um
+# The core is rounded to 482.40 um (1,005 sites of 0.48 um) by 771.12 um
+# (204 rows of 3.78 um). Margins of 10.08 um in x and 11.34 um in y keep
 # the rows and the tracks (0.48 um in x, 0.42 um in y) on the die's grid.
-export CORE_AREA = 10.08 11.34 558.72 888.30
-export DIE_AREA  = 0 0 568.80 899.64
+export CORE_AREA = 10.08 11.34 492.48 782.46
+export DIE_AREA  = 0 0 502.56 793.80
 
 export MAKE_TRACKS               = $(COMMON_DIR)/make_tracks.tcl
 export FASTROUTE_TCL             = $(COMMON_DIR)/fastroute.tcl
