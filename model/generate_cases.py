@@ -34,6 +34,11 @@ CONTEST_CONFIGS = 12
 CONTEST_KEEP    = 8
 CONTEST_TRIES   = 400
 
+BOUNDARY_SHIFTS = (-32, 32)
+BOUNDARY_KEEP   = 16
+BOUNDARY_TRIES  = 160
+BOUNDARY_DEPTH  = 3
+
 
 # ############################################################################
 # Constants and targets
@@ -234,6 +239,56 @@ def close_contests(stimulus, segment):
 
 
 # ############################################################################
+# Residuals at an index boundary
+# ############################################################################
+
+def boundary_keys(detection, config):
+    """(sub-frame, shift) pairs where moving that base phase changes the result."""
+    valids = [snapshot.valid for snapshot in detection.snapshots]
+    bases = bm.detection_bases(detection, config)
+    result = bm.best_hypothesis(bases, valids, config)
+    keys = set()
+    for s in range(bm.SUBFRAMES):
+        if not valids[s]:
+            continue
+        low = (bases[s] + 128 - bm.model_phase(result[0], s, config)) & 0xFF
+        for shift in BOUNDARY_SHIFTS:
+
+            # only a winner whose index moves is worth scoring again
+            if 0 <= low + shift < 256:
+                continue
+            moved = list(bases)
+            moved[s] = (moved[s] + shift) & bm.PHASE_MASK
+            if bm.best_hypothesis(moved, valids, config) != result:
+                keys.add((s, shift))
+    return keys
+
+
+def boundary_detections(stimulus, segment):
+    """Detections whose winning residual lies within 32 of an index boundary.
+
+    A base phase error of 32 then moves the winner's table index in that
+    sub-frame and changes the result. Up to three detections are kept for
+    each sub-frame and direction.
+    """
+    rng = stimulus.rng
+    config = choose_config(rng, rng.randint(1, 16), candidates=1)
+    segment.configure(config)
+    pool = []
+    for index in range(BOUNDARY_TRIES):
+        detection = stimulus.workload_detection(config, index)
+        pool.append((detection, boundary_keys(detection, config)))
+    counts = {}
+    for _ in range(BOUNDARY_KEEP):
+        detection, keys = max(pool, key=lambda entry: sum(max(0, BOUNDARY_DEPTH - counts.get(key, 0))
+                                                          for key in entry[1]))
+        pool.remove((detection, keys))
+        for key in keys:
+            counts[key] = counts.get(key, 0) + 1
+        segment.detect(detection)
+
+
+# ############################################################################
 # Packet variants
 # ############################################################################
 
@@ -329,6 +384,7 @@ def case_random(stimulus):
     for _ in range(20):
         segment.detect(stimulus.random_detection())
     close_contests(stimulus, segment)
+    boundary_detections(stimulus, segment)
     return [segment]
 
 
@@ -544,7 +600,10 @@ the frame counts N of its configurations in order.
 The random case ends with twelve configurations of eight sparse detections
 each. They are chosen so that a tie or a margin of one or two counts in the
 reduction's compares decides the best hypothesis, for the lane count set in
-``rtl/bulldog_pkg.sv``.
+``rtl/bulldog_pkg.sv``. A last configuration follows with sixteen planted
+or random detections whose winning residual lies within 32 of a table
+index boundary in some sub-frame, so that a base phase error of 32 changes
+their result.
 
 The following table lists the cases.
 
