@@ -59,6 +59,13 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports test_mode]
 }
 
+# The flow holds test_mode low as well. Left free, it would time the raw
+# reset ports through the synchronizers' bypass to every reset pin at the
+# core period, a path that exists only while shifting at 40 ns.
+if {$mode eq "flow"} {
+  set_case_analysis 0 [get_ports test_mode]
+}
+
 # Shift mode holds both high: the scan muxes select the chains, every clock
 # gate is open and the raw reset ports drive the reset pins.
 if {$mode eq "shift"} {

@@ -25,7 +25,7 @@ TARGETS = {
         "pin_groups": [
             ("right", 0.50, 1.00, ["lane_sum*"]),
             ("right", 0.40, 0.60, ["clk_core"]),
-            ("right", 0.00, 0.35, ["ctl_*", "rst_core_n", "scan_*", "test_mode"]),
+            ("right", 0.00, 0.35, ["ctl_*", "rst_core_n", "scan_*"]),
         ],
         "scan_max_length": 400,
         "macros": {},
@@ -326,6 +326,166 @@ def check_macros(block, target):
 
 
 # ============================================================================
+# Top level
+# ============================================================================
+
+# The top is checked by its own rules: macros as the floorplan places them,
+# keep-outs, pin sides and channel widths. Sizes are in um.
+TOP = {
+    "max_signal_layer": "Metal5",
+    "supply_layers":    {"TopMetal1", "TopMetal2"},
+    "tile_orient":      {"u_tile0": "R0", "u_tile1": "MX", "u_tile2": "MY", "u_tile3": "R180"},
+    "tile_channel_max": 20.0,
+    "spine":            (250.0, 290.0),
+    "descriptor_gap":   (45.0, 100.0),
+    "tile_halo":        10.0,
+    "sram_halo":        5.0,
+    "south_pins":       ["s_axis_*", "clk_core", "rst_core_n"],
+    "north_pins":       ["m_axis_*", "clk_fab", "rst_fab_n"],
+    "west_pins":        ["scan_*", "test_mode"],
+}
+
+
+def rect_um(block, rect):
+    return [microns(block, value) for value in (rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax())]
+
+
+def sram_slot(name):
+    """Stack and slot of a buffer SRAM: ('d', 0) or (stack, slot from the bottom)."""
+    if "u_sram_d" in name:
+        return ("d", 0)
+    for index in range(8):
+        if f"u_sram_s{index}/" in name or name.endswith(f"u_sram_s{index}"):
+            return ("west" if index < 4 else "east", index % 4)
+    return None
+
+
+def pin_edge(block, inst):
+    """The edge of an SRAM that carries its signal pins in this placement."""
+    pin = rect_um(block, inst.findITerm("A_ADDR[0]").getBBox())
+    box = rect_um(block, inst.getBBox())
+    middle = (pin[1] + pin[3]) / 2
+    return "bottom" if middle - box[1] < box[3] - middle else "top"
+
+
+def check_top(block, tech, settings):
+    macros = {inst.getName(): inst for inst in block.getInsts() if inst.getMaster().isBlock()}
+    tiles = {name: macros.get(name) for name in TOP["tile_orient"]}
+    srams = {name: inst for name, inst in macros.items() if sram_slot(name) is not None}
+
+    # Layers
+    limit = layer_level(tech, TOP["max_signal_layer"])
+    setting = layer_level(tech, settings.get("MAX_ROUTING_LAYER"))
+    level = block.getMaxRoutingLayer()
+    item("top routing layers", setting is not None and setting <= limit and 0 < level <= limit,
+         f"MAX_ROUTING_LAYER = {settings.get('MAX_ROUTING_LAYER')}, database level {level} "
+         f"(at most {TOP['max_signal_layer']})")
+    supply_layers = {box.getTechLayer().getName() for bterm in block.getBTerms()
+                     if bterm.getSigType() in ("POWER", "GROUND")
+                     for pin in bterm.getBPins() for box in pin.getBoxes()}
+    item("top supply pins", bool(supply_layers) and supply_layers <= TOP["supply_layers"],
+         f"on {', '.join(sorted(supply_layers)) or 'no layer'}")
+
+    # Orientation
+    wrong = [f"{name} missing" for name, inst in tiles.items() if inst is None]
+    wrong += [f"{name} in {inst.getOrient()}" for name, inst in tiles.items()
+              if inst is not None and inst.getOrient() != TOP["tile_orient"][name]]
+    if len(srams) != 9:
+        wrong.append(f"{len(srams)} buffer SRAMs")
+    for name, inst in srams.items():
+        stack, slot = sram_slot(name)
+        wanted = "MX" if stack == "d" or slot % 2 == 0 else "R0"
+        if inst.getOrient() != wanted:
+            wrong.append(f"{name} in {inst.getOrient()}")
+    item("top macro orientation", not wrong, "; ".join(wrong[:4]) or
+         "tiles R0, MX, MY, R180; stacks MX and R0 alternating from the bottom; D in MX")
+    if any(inst is None for inst in tiles.values()) or len(srams) != 9:
+        return
+
+    # Pins facing: each stacked pair faces one channel, and D faces north.
+    facing = []
+    stacks = {}
+    for name, inst in srams.items():
+        stack, slot = sram_slot(name)
+        stacks.setdefault(stack, {})[slot] = inst
+    for stack in ("west", "east"):
+        for lower_slot in (0, 2):
+            lower = stacks[stack][lower_slot]
+            upper = stacks[stack][lower_slot + 1]
+            channel = microns(block, upper.getBBox().yMin() - lower.getBBox().yMax())
+            if pin_edge(block, lower) != "top" or pin_edge(block, upper) != "bottom" or channel <= 0:
+                facing.append(f"{stack} pair {lower_slot}-{lower_slot + 1}")
+    if pin_edge(block, stacks["d"][0]) != "top":
+        facing.append("D faces south")
+    item("top SRAM pin channels", not facing, "; ".join(facing) or
+         "each stacked pair faces one shared channel, D faces the ingest")
+
+    # Keep-outs: one placement blockage covers each macro and its halo.
+    core = rect_um(block, block.getCoreArea())
+    blockages = [rect_um(block, blockage.getBBox()) for blockage in block.getBlockages()
+                 if not blockage.isSoft()]
+    uncovered = []
+    for name, inst in macros.items():
+        halo = TOP["tile_halo"] if inst.getMaster().getName() == "resolver_tile" else TOP["sram_halo"]
+        box = rect_um(block, inst.getBBox())
+        wanted = [max(box[0] - halo, core[0]), max(box[1] - halo, core[1]),
+                  min(box[2] + halo, core[2]), min(box[3] + halo, core[3])]
+        if not any(b[0] <= wanted[0] + 0.001 and b[1] <= wanted[1] + 0.001 and
+                   b[2] >= wanted[2] - 0.001 and b[3] >= wanted[3] - 0.001 for b in blockages):
+            uncovered.append(name)
+    item("top keep-outs", not uncovered, ", ".join(uncovered[:4]) or
+         f"{len(macros)} macros inside their {TOP['tile_halo']:g} um (tile) and "
+         f"{TOP['sram_halo']:g} um (SRAM) keep-outs")
+
+    # Channels
+    box = {name: rect_um(block, inst.getBBox()) for name, inst in tiles.items()}
+    column_channels = [box["u_tile1"][1] - box["u_tile0"][3], box["u_tile3"][1] - box["u_tile2"][3]]
+    spine = min(box["u_tile2"][0], box["u_tile3"][0]) - max(box["u_tile0"][2], box["u_tile1"][2])
+    low, high = TOP["spine"]
+    item("top tile channels", all(0 < width <= TOP["tile_channel_max"] for width in column_channels)
+         and low <= spine <= high,
+         f"between tiles {column_channels[0]:.2f} and {column_channels[1]:.2f} um "
+         f"(at most {TOP['tile_channel_max']:g}); spine with its two channels {spine:.2f} um "
+         f"({low:g} to {high:g})")
+    descriptor = rect_um(block, stacks["d"][0].getBBox())
+    west_gap = descriptor[0] - rect_um(block, stacks["west"][0].getBBox())[2]
+    east_gap = rect_um(block, stacks["east"][0].getBBox())[0] - descriptor[2]
+    low, high = TOP["descriptor_gap"]
+    item("top descriptor gaps", all(low <= gap <= high for gap in (west_gap, east_gap)),
+         f"{west_gap:.2f} and {east_gap:.2f} um beside D ({low:g} to {high:g})")
+
+    # Pin sides
+    die = rect_um(block, block.getDieArea())
+    gaps = [(rect_um(block, stacks["west"][0].getBBox())[2], descriptor[0]),
+            (descriptor[2], rect_um(block, stacks["east"][0].getBBox())[0])]
+    spine_span = (max(box["u_tile0"][2], box["u_tile1"][2]), min(box["u_tile2"][0], box["u_tile3"][0]))
+    stray = []
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        name = bterm.getName()
+        boxes = pin_box(bterm)
+        if not boxes:
+            stray.append(f"{name} unplaced")
+            continue
+        pin = rect_um(block, boxes[0])
+        x = (pin[0] + pin[2]) / 2
+        if any(fnmatch.fnmatchcase(name, pattern) for pattern in TOP["south_pins"]):
+            placed = abs(pin[1] - die[1]) < 0.001 and any(low <= x <= high for low, high in gaps)
+        elif any(fnmatch.fnmatchcase(name, pattern) for pattern in TOP["north_pins"]):
+            placed = abs(pin[3] - die[3]) < 0.001 and spine_span[0] <= x <= spine_span[1]
+        elif any(fnmatch.fnmatchcase(name, pattern) for pattern in TOP["west_pins"]):
+            placed = abs(pin[0] - die[0]) < 0.001
+        else:
+            placed = False
+        if not placed:
+            stray.append(name)
+    item("top pin sides", not stray, ", ".join(stray[:5]) or
+         "streams in on the south edge beside D, results out on the north edge at the spine, "
+         "scan and test on the west edge")
+
+
+# ============================================================================
 # Main
 # ============================================================================
 
@@ -340,10 +500,8 @@ def main():
 
     settings = read_settings(settings_path)
     design = settings.get("DESIGN_NAME")
-    if design not in TARGETS:
+    if design not in TARGETS and design != "bulldog_var":
         sys.exit(f"check_floorplan: no targets for design {design}")
-    target = TARGETS[design]
-
     placed_db = odb.dbDatabase.create()
     odb.read_db(placed_db, placed_path)
     floorplan_db = odb.dbDatabase.create()
@@ -352,12 +510,20 @@ def main():
     tech = placed_db.getTech()
 
     print(f"check_floorplan: {design}, {placed_path}, settings {settings_path}")
+    if design == "bulldog_var":
+        check_top(block, tech, settings)
+        finish()
+        return
+    target = TARGETS[design]
     check_outline(block, floorplan_db.getChip().getBlock(), target)
     check_layers(block, tech, settings, target)
     check_pins(block, settings, target)
     check_scan(block, settings, target)
     check_macros(block, target)
+    finish()
 
+
+def finish():
     if failures:
         print(f"FLOORPLAN CHECK FAILED: {len(failures)} items ({', '.join(failures)})")
         sys.exit(1)

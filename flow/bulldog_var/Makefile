@@ -11,9 +11,15 @@ WORK_HOME    := $(PROJECT_ROOT)/build/bulldog_var
 RESULTS      := $(WORK_HOME)/results/ihp-sg13g2/bulldog_var/$(FLOW_VARIANT)
 REPORTS      := $(WORK_HOME)/reports/ihp-sg13g2/bulldog_var/$(FLOW_VARIANT)
 
+# RTL_COMMIT builds from that commit's RTL instead of the working tree.
+ifdef RTL_COMMIT
+RTL_SNAPSHOT := $(WORK_HOME)/rtl/$(RTL_COMMIT)
+RTL_ARGS     := RTL_DIR=$(RTL_SNAPSHOT)/rtl
+endif
+
 ORFS = taskset -c $(CORE_LIST) $(MAKE) --no-print-directory -C $(PROJECT_ROOT) \
        --file=$(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
-       DESIGN_CONFIG=$(CURDIR)/config.mk FLOW_VARIANT=$(FLOW_VARIANT)
+       DESIGN_CONFIG=$(CURDIR)/config.mk FLOW_VARIANT=$(FLOW_VARIANT) $(RTL_ARGS)
 
 # ============================================================================
 # Tile views
@@ -33,7 +39,13 @@ ABSTRACT = taskset -c $(CORE_LIST) $(MAKE) --no-print-directory -C $(PROJECT_ROO
            --file=$(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
            DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(VIEW_WORK) ABSTRACT_SOURCE=$(TILE_SOURCE)
 
-.PHONY: tile_views synth counts floorplan place check early clean
+.PHONY: snapshot tile_views synth counts floorplan place timing views check early clean
+
+snapshot:
+ifdef RTL_COMMIT
+	mkdir -p $(RTL_SNAPSHOT)
+	git -C $(PROJECT_ROOT) archive $(RTL_COMMIT) rtl | tar -x -C $(RTL_SNAPSHOT)
+endif
 
 tile_views:
 	test -f $(TILE_RESULTS)/$(TILE_SOURCE).odb
@@ -51,13 +63,13 @@ tile_views:
 # Top stages
 # ============================================================================
 
-synth:
+synth: snapshot
 	$(ORFS) synth
 
 counts: synth
 	python3 $(CURDIR)/unit_counts.py $(REPORTS)/synth_stat.txt
 
-floorplan:
+floorplan: snapshot
 	test -f $(TILE_VIEWS)/resolver_tile.lef
 	test -f $(TILE_VIEWS)/resolver_tile_slow.lib
 	test -f $(TILE_VIEWS)/resolver_tile_fast.lib
@@ -65,6 +77,19 @@ floorplan:
 
 place: floorplan
 	$(ORFS) place
+
+# ============================================================================
+# Placed reports
+# ============================================================================
+
+timing:
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/report_placed.tcl RUN_LOG_NAME_STEM=placed_timing
+
+views:
+	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(CURDIR)/placed_views.tcl RUN_LOG_NAME_STEM=placed_views \
+	  PLACED_PICTURE=$(PROJECT_ROOT)/runs/bulldog_var_placed.png \
+	  CONGESTION_PICTURE=$(PROJECT_ROOT)/runs/bulldog_var_congestion.png \
+	  CONGESTION_REPORT=$(REPORTS)/placed_congestion.rpt
 
 check:
 	cd $(PROJECT_ROOT) && openroad -python -exit scripts/check_floorplan.py \

@@ -32,7 +32,7 @@ export VERILOG_FILES   = $(addprefix $(RTL_DIR)/, \
                            result_fifo.sv \
                            bulldog_var.sv)
 export SDC_FILE        = $(PROJECT_ROOT)/constraints/bulldog_var.sdc
-export TOP_SDC_FILE    = $(SDC_FILE)
+export BLOCK_SDC_FILE  = $(SDC_FILE)
 
 # Both corners are loaded in every stage, so that setup and hold are
 # repaired together.
@@ -79,7 +79,7 @@ export LIB_FILES              = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_12
 
 # geometry.tcl derives the die from the tile LEF, the SRAM outline, the
 # spine and the channels, and the hooks place every macro from the same
-# numbers. With the planned 570 x 910 um tile the die is 1466.88 x 2547.72 um.
+# numbers. With the 502.56 x 793.8 um tile the die is 1386.72 x 2313.36 um.
 ifneq ($(wildcard $(TILE_LEF)),)
 export DIE_AREA  := $(shell tclsh $(BULLDOG_FLOW_DIR)/geometry.tcl die  $(TILE_LEF) $(SRAM_LEF))
 export CORE_AREA := $(shell tclsh $(BULLDOG_FLOW_DIR)/geometry.tcl core $(TILE_LEF) $(SRAM_LEF))
@@ -141,6 +141,7 @@ export HOLD_SLACK_MARGIN      = 0.03
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(COMMON_DIR)/post_cts.tcl
 
 # ============================================================================
 # Routing and finish

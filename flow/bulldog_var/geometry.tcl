@@ -3,19 +3,21 @@
 # Top floorplan dimensions derived from the macro outlines
 # ============================================================================
 
-# The core is the tile array above the two SRAM stacks. With the planned
-# 570 x 910 um tile and the 416.64 x 118.78 um SRAM:
+# The core is the tile array above the two SRAM stacks. Its width is the
+# larger of the tile row and the bottom row of three SRAMs, which keeps a
+# routing gap on each side of the descriptor SRAM. With the 502.56 x
+# 793.8 um tile and the 416.64 x 118.78 um SRAM:
 #
-#   core width  = 2 tiles + 2 tile-spine channels + spine
-#               = 2 x 570 + 2 x 20 + 250                          = 1430 um
-#   core height = SRAM stack + stack-tile gap + 2 tiles + tile channel
-#               = (4 x 118.78 + 2 x 80 + 10) + 15 + 2 x 910 + 20  = 2500 um
+#   tile row    = 2 x 502.56 + 2 x 20 + 250             = 1295.12 um
+#   SRAM row    = 3 x 416.64 + 2 x 50                   = 1349.92 um
+#   core width  = 1349.92, snapped to sites             = 1350.24 um
+#   SRAM stack  = 4 x 118.78 + 2 x 80 + 10              =  645.12 um
+#   core height = stack + 15 + 2 x 793.8 + 20           = 2267.72 um
 #
-# and the die adds the supply ring margin on each side. Snapping every macro
-# to the site and row grid adds up to one row per stacked gap, so the core
-# comes out a few rows taller than the sum. The core is never narrower than
-# the three SRAMs of the bottom row with a 50 um routing gap on each side of
-# the descriptor SRAM.
+# Snapping each stacked macro up to the row grid makes the core 2275.56 um
+# tall, and the supply ring margin of 18.24 um in x and 18.9 um in y makes
+# the die 1386.72 x 2313.36 um. The tiles stay centred on the spine, and
+# the strips left between them and the core edge are blocked.
 
 # ============================================================================
 # Planned spacings
@@ -30,6 +32,7 @@ array set ::fp {
   descriptor_gap_min  50.0
   tile_halo           10.0
   sram_halo            5.0
+  edge_strip_max      30.0
   site_width           0.48
   row_height           3.78
   margin_x            18.24
@@ -78,15 +81,19 @@ proc derive_floorplan {tile_lef sram_lef} {
   set sram_width  $::fp(sram_width)
   set sram_height $::fp(sram_height)
 
-  # Columns
+  # Columns: the tiles stand symmetric about the spine, and channels are
+  # snapped inwards so that they stay within their limit.
   set tile_columns [expr {2 * $::fp(tile_width) + 2 * $::fp(tile_channel) + $::fp(spine_width)}]
   set sram_row     [expr {3 * $sram_width + 2 * $::fp(descriptor_gap_min)}]
   set ::fp(core_width)     [snap_up [expr {max($tile_columns, $sram_row)}] $site]
-  set ::fp(west_x)         0.0
-  set ::fp(east_x)         [snap_down [expr {$::fp(core_width) - $::fp(tile_width)}] $site]
+  set middle               [expr {$::fp(core_width) / 2}]
+  set half_spine           [expr {$::fp(spine_width) / 2 + $::fp(tile_channel)}]
+  set ::fp(west_x)         [snap_up [expr {$middle - $half_spine - $::fp(tile_width)}] $site]
+  set ::fp(east_x)         [snap_down [expr {$middle + $half_spine}] $site]
+  set ::fp(spine_x)        [expr {$::fp(west_x) + $::fp(tile_width) + $::fp(tile_channel)}]
+  set ::fp(west_stack_x)   0.0
   set ::fp(east_stack_x)   [snap_down [expr {$::fp(core_width) - $sram_width}] $site]
-  set ::fp(descriptor_x)   [snap_down [expr {($::fp(core_width) - $sram_width) / 2}] $site]
-  set ::fp(spine_x)        [expr {$::fp(tile_width) + $::fp(tile_channel)}]
+  set ::fp(descriptor_x)   [snap_down [expr {$middle - $sram_width / 2}] $site]
 
   # SRAM stack: pairs face each other across a pin channel, and the pairs
   # stand back to back.

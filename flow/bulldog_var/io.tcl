@@ -14,7 +14,7 @@ set core_y [ord::dbu_to_microns [$core yMin]]
 # Die coordinates of the pin regions, kept one SRAM halo clear of the
 # macros beside them.
 set clearance $::fp(sram_halo)
-set west_gap_start  [expr {$core_x + $::fp(west_x) + $::fp(sram_width) + $clearance}]
+set west_gap_start  [expr {$core_x + $::fp(west_stack_x) + $::fp(sram_width) + $clearance}]
 set west_gap_end    [expr {$core_x + $::fp(descriptor_x) - $clearance}]
 set east_gap_start  [expr {$core_x + $::fp(descriptor_x) + $::fp(sram_width) + $clearance}]
 set east_gap_end    [expr {$core_x + $::fp(east_stack_x) - $clearance}]

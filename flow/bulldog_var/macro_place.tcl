@@ -71,7 +71,7 @@ if {[llength $srams] != 9} {
 foreach inst $srams {
   if {[regexp {u_sram_s([0-7])\M} [$inst getName] -> subframe]} {
     set slot        [expr {$subframe % 4}]
-    set x           [expr {$subframe < 4 ? $::fp(west_x) : $::fp(east_stack_x)}]
+    set x           [expr {$subframe < 4 ? $::fp(west_stack_x) : $::fp(east_stack_x)}]
     set y           $::fp(stack_y,$slot)
     set orientation [expr {$slot % 2 == 0 ? "MX" : "R0"}]
   } elseif {[regexp {u_sram_d\M} [$inst getName]]} {
