@@ -346,6 +346,33 @@ def test_stored_cases_decode_to_model_results():
             assert bm.word_mismatches(expected, bm.run_stream(stream)) == []
 
 
+def stored_detections(case, monkeypatch):
+    """(detection, configuration) of every well-formed detection of a stored case."""
+    resolved = []
+    resolve = bm.resolve
+
+    def record(detection, config):
+        resolved.append((detection, config))
+        return resolve(detection, config)
+
+    monkeypatch.setattr(bm, "resolve", record)
+    for segment in split_segments(read_hex(CASES_DIR / case / "beats.hex")):
+        bm.run_stream([(value & bm.WORD_MASK, value >> 64 & 1, value >> 65 & 1) for value in segment])
+    return resolved
+
+
+def test_random_case_holds_ties_in_every_group(monkeypatch):
+    import generate_cases
+    lanes = generate_cases.package_lanes()
+    keys = set()
+    for detection, config in stored_detections("random", monkeypatch):
+        keys |= generate_cases.contest_keys(detection, config, lanes)
+    ties = {(key[0], key[1]) for key in keys if key[0] == "lane" and key[-2] == 0}
+    groups = -(-lanes // generate_cases.GROUP_LANES)
+    assert ties == {("lane", group) for group in range(groups)}
+    assert any(key[0] == "group" and key[-2] == 0 for key in keys)
+
+
 def test_stored_cases_are_current():
     import generate_cases
     files = generate_cases.all_files()
