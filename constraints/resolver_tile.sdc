@@ -7,7 +7,7 @@
 # Mode
 # ============================================================================
 
-# The flow runs without a mode and leaves scan_en and test_mode free, so that
+# The flow runs without a mode and leaves scan_en free, so that
 # the shift paths through the scan muxes get hold repair as well.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
@@ -42,17 +42,15 @@ set_clock_uncertainty -hold  $hold_margin  [get_clocks clk_core]
 # Test controls
 # ============================================================================
 
-# Functional mode holds both test controls low, as the top's ports do.
+# Functional mode holds the scan enable low, as the top's port does.
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
-  set_case_analysis 0 [get_ports test_mode]
 }
 
-# Shift mode holds both high: the scan muxes select the chain and every
-# clock gate is open.
+# Shift mode holds it high: the scan muxes select the chain and every clock
+# gate is open.
 if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
-  set_case_analysis 1 [get_ports test_mode]
 }
 
 # ============================================================================
@@ -92,7 +90,7 @@ set_input_delay {*}$outside -max 3.0 [get_ports rst_core_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_core_n]
 
 # Scan and test
-set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
+set test_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -max 3.0 $test_inputs
 set_input_delay {*}$outside -min 0.0 $test_inputs
 set_output_delay {*}$outside -max 3.0 [get_ports {scan_out[*]}]

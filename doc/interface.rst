@@ -294,8 +294,7 @@ ctl_phase          in     32          sub-frame 2t in [15:0], 2t + 1 in [31:16]
 ctl_valid          in     2           valid flags of the two sub-frames
 lane_sum           out    18 L        lane l: I in [18l+8:18l], Q in
                                       [18l+17:18l+9], 9-bit two's complement
-scan_en            in     1           scan shift enable
-test_mode          in     1           clock gate test enable
+scan_en            in     1           scan shift enable, clock gate test enable
 scan_in            in     TSC         tile chain inputs
 scan_out           out    TSC         tile chain outputs
 =================  =====  ==========  ===========================================

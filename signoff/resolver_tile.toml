@@ -41,7 +41,7 @@ against = "mean"
 
 # Scan, test and reset: 3.0 ns
 [[timing.port]]
-name = ["scan_*", "test_mode", "rst_core_n"]
+name = ["scan_*", "rst_core_n"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 against = "mean"

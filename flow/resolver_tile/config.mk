@@ -103,7 +103,7 @@ export IO_PLACER_H          = Metal3
 export IO_PLACER_V          = Metal4
 export PIN_GROUPS           = right:0.50:0.98:lane_sum* \
                               right:0.48:0.52:clk_core \
-                              right:0.02:0.28:ctl_*,rst_core_n,scan_*,test_mode
+                              right:0.02:0.28:ctl_*,rst_core_n,scan_*
 export PLACE_PINS_ARGS      = -exclude top:* -exclude bottom:* -exclude left:*
 
 export POST_GLOBAL_PLACE_TCL  = $(COMMON_DIR)/global_connect.tcl
