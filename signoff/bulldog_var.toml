@@ -8,7 +8,7 @@ design  = "design.json"
 patience = 4
 
 [files]
-synth = "build/bulldog_var/results/ihp-sg13g2/bulldog_var/base/1_synth.v"
+synth = "build/bulldog_var/results/ihp-sg13g2/bulldog_var/base/1_2_yosys.v"
 odb   = "build/bulldog_var/results/ihp-sg13g2/bulldog_var/base/6_final.odb"
 gds   = "build/bulldog_var/results/ihp-sg13g2/bulldog_var/base/6_final.gds"
 
@@ -30,3 +30,11 @@ sdc  = ["constraints/bulldog_var.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# The tile is a hardened block, placed by its abstract and timed by one view
+# per corner written from its own database.
+[[macro]]
+name = "resolver_tile"
+lef  = "build/bulldog_var/tile_views/resolver_tile.lef"
+gds  = "build/resolver_tile/results/ihp-sg13g2/resolver_tile/base/6_final.gds"
+lib  = { slow = "build/bulldog_var/tile_views/resolver_tile_slow.lib", typical = "build/bulldog_var/tile_views/resolver_tile_typ.lib", fast = "build/bulldog_var/tile_views/resolver_tile_fast.lib" }

@@ -85,11 +85,16 @@ place: floorplan
 timing:
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/report_placed.tcl RUN_LOG_NAME_STEM=placed_timing
 
+VIEWS := $(REPORTS)/placed_views
+
 views:
+	mkdir -p $(VIEWS)
 	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(CURDIR)/placed_views.tcl RUN_LOG_NAME_STEM=placed_views \
 	  PLACED_PICTURE=$(PROJECT_ROOT)/runs/bulldog_var_placed.png \
-	  CONGESTION_PICTURE=$(PROJECT_ROOT)/runs/bulldog_var_congestion.png \
-	  CONGESTION_REPORT=$(REPORTS)/placed_congestion.rpt
+	  CONGESTION_REPORT=$(VIEWS)/congestion.rpt CONGESTION_GUIDES=$(VIEWS)/guides.txt \
+	  CONGESTION_MACROS=$(VIEWS)/macros.txt CONGESTION_COLUMN=$(VIEWS)/column.txt
+	python3 $(CURDIR)/congestion_map.py $(VIEWS)/guides.txt $(VIEWS)/macros.txt \
+	  "$$(cat $(VIEWS)/column.txt)" $(PROJECT_ROOT)/runs/bulldog_var_congestion.png 300
 
 check:
 	cd $(PROJECT_ROOT) && openroad -python -exit scripts/check_floorplan.py \

@@ -21,7 +21,7 @@ set options {}
 foreach control $hidden {
   lappend options -display_option [list $control false]
 }
-save_image -width 520 {*}$options $::env(PLACED_PICTURE)
+save_image -width 440 {*}$options $::env(PLACED_PICTURE)
 
 # ============================================================================
 # Congestion
@@ -39,8 +39,20 @@ set column [list \
   [expr {$core_x + $::fp(east_stack_x)}] \
   [expr {$core_y + $::fp(north_tile_y)}]]
 
-save_image -width 520 -area $column {*}$options \
-  -display_option {{Heat Maps/Routing Congestion} true} $::env(CONGESTION_PICTURE)
+# The GUI's congestion heat map stays empty in batch sessions, so the
+# guides and the macro outlines go to congestion_map.py instead.
+write_guides $::env(CONGESTION_GUIDES)
+set macros [open $::env(CONGESTION_MACROS) w]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    puts $macros "[$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  }
+}
+close $macros
+set column_file [open $::env(CONGESTION_COLUMN) w]
+puts $column_file [lmap value $column {ord::microns_to_dbu $value}]
+close $column_file
 
 # Overflowing global-route cells inside and outside the column
 lassign $column column_x0 column_y0 column_x1 column_y1
