@@ -1,6 +1,6 @@
 # ============================================================================
 # macro_place.tcl
-# Tiles, buffer SRAMs and their keep-outs
+# Tiles and buffer SRAMs placed from the derived floorplan
 # ============================================================================
 
 source $::env(BULLDOG_FLOW_DIR)/geometry.tcl
