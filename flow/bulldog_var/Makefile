@@ -39,7 +39,7 @@ ABSTRACT = taskset -c $(CORE_LIST) $(MAKE) --no-print-directory -C $(PROJECT_ROO
            --file=$(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
            DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(VIEW_WORK) ABSTRACT_SOURCE=$(TILE_SOURCE)
 
-.PHONY: snapshot tile_views synth counts floorplan place timing views check early clean
+.PHONY: snapshot tile_views ci_synth synth counts floorplan place timing views check early clean
 
 snapshot:
 ifdef RTL_COMMIT
@@ -77,6 +77,16 @@ floorplan: snapshot
 
 place: floorplan
 	$(ORFS) place
+
+# CI synthesizes the top against views of the tile that its own CI stage
+# placed, so that the top's constraints are judged at every landing.
+CI_TILE_RESULTS := $(PROJECT_ROOT)/build/resolver_tile/results/ihp-sg13g2/resolver_tile/ci
+CI_TILE_VIEWS   := $(WORK_HOME)/ci_tile_views
+
+ci_synth:
+	$(MAKE) --no-print-directory tile_views TILE_RESULTS=$(CI_TILE_RESULTS) \
+	  TILE_SOURCE=3_3_place_gp TILE_VIEWS=$(CI_TILE_VIEWS)
+	$(MAKE) --no-print-directory synth FLOW_VARIANT=ci TILE_VIEWS=$(CI_TILE_VIEWS)
 
 # ============================================================================
 # Placed reports

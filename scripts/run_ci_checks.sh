@@ -1,0 +1,71 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run_ci_checks.sh
+# Model, bench, tile placement and constraint checks for CI
+# ============================================================================
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  local started
+  started=$(date +%s)
+  echo "=== $name"
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($(( $(date +%s) - started )) s)"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    tail -40 "build/ci/$name.log"
+    echo "FAIL $name ($(( $(date +%s) - started )) s)"
+  fi
+}
+
+TILE_PLACED=build/resolver_tile/results/ihp-sg13g2/resolver_tile/ci/3_3_place_gp.odb
+TOP_SYNTH=build/bulldog_var/results/ihp-sg13g2/bulldog_var/ci/1_2_yosys.v
+
+# ============================================================================
+# Model and cases
+# ============================================================================
+
+step model_tests   python3 -m pytest -q tests/test_model.py
+step cases_current python3 model/generate_cases.py --check
+
+# ============================================================================
+# Bench, coverage-free function checks and mutants
+# ============================================================================
+
+step function signoff run signoff/bulldog_var.toml --only lock,design,bench,mutants \
+  --out build/signoff/ci_function -j 8
+step reduction_latency bash tests/reduction_latency/run.sh
+
+# ============================================================================
+# Tile through global placement
+# ============================================================================
+
+step tile_place bash flow/resolver_tile/ci_place.sh
+step tile_early signoff run signoff/resolver_tile.toml --early "$TILE_PLACED" \
+  --out build/signoff/ci_resolver_tile.early
+step tile_floorplan openroad -python -exit scripts/check_floorplan.py "$TILE_PLACED" \
+  flow/resolver_tile/config.mk
+step floorplan_check_rejects env FLOW_VARIANT=ci bash tests/flow/check_floorplan_bad_input.sh
+
+# ============================================================================
+# Top constraints on its synthesized netlist
+# ============================================================================
+
+step top_synth make --no-print-directory -C flow/bulldog_var ci_synth
+step top_early signoff run signoff/bulldog_var.toml --early "$TOP_SYNTH" \
+  --out build/signoff/ci_bulldog_var.early
+
+echo "CI steps that failed:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
