@@ -70,7 +70,8 @@
   "spec": "doc/specification.rst",
   "model": "model/bulldog_model.py",
   "macros": [
-    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "resolver_tile"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

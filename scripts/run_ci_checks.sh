@@ -56,7 +56,7 @@ step tile_early signoff run signoff/resolver_tile.toml --early "$TILE_PLACED" \
   --out build/signoff/ci_resolver_tile.early
 step tile_floorplan openroad -python -exit scripts/check_floorplan.py "$TILE_PLACED" \
   flow/resolver_tile/config.mk
-step floorplan_check_rejects env FLOW_VARIANT=ci bash tests/flow/check_floorplan_bad_input.sh
+step floorplan_check_rejects env FLOW_VARIANT=ci PLACED_DB="$TILE_PLACED" bash tests/flow/check_floorplan_bad_input.sh
 
 # ============================================================================
 # Top constraints on its synthesized netlist
@@ -64,7 +64,7 @@ step floorplan_check_rejects env FLOW_VARIANT=ci bash tests/flow/check_floorplan
 
 step top_synth make --no-print-directory -C flow/bulldog_var ci_synth
 step top_early signoff run signoff/bulldog_var.toml --early "$TOP_SYNTH" \
-  --out build/signoff/ci_bulldog_var.early
+  -D tile_views=build/bulldog_var/ci_tile_views --out build/signoff/ci_bulldog_var.early
 
 echo "CI steps that failed:${failures:- none}"
 echo "$passed passed, $failed failed"

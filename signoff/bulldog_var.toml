@@ -7,6 +7,9 @@ include = "signoff/bulldog_var.limits.toml"
 design  = "design.json"
 patience = 4
 
+[vars]
+tile_views = "build/bulldog_var/tile_views"
+
 [files]
 synth = "build/bulldog_var/results/ihp-sg13g2/bulldog_var/base/1_2_yosys.v"
 odb   = "build/bulldog_var/results/ihp-sg13g2/bulldog_var/base/6_final.odb"
@@ -35,6 +38,6 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 # per corner written from its own database.
 [[macro]]
 name = "resolver_tile"
-lef  = "build/bulldog_var/tile_views/resolver_tile.lef"
+lef  = "$tile_views/resolver_tile.lef"
 gds  = "build/resolver_tile/results/ihp-sg13g2/resolver_tile/base/6_final.gds"
-lib  = { slow = "build/bulldog_var/tile_views/resolver_tile_slow.lib", typical = "build/bulldog_var/tile_views/resolver_tile_typ.lib", fast = "build/bulldog_var/tile_views/resolver_tile_fast.lib" }
+lib  = { slow = "$tile_views/resolver_tile_slow.lib", typical = "$tile_views/resolver_tile_typ.lib", fast = "$tile_views/resolver_tile_fast.lib" }

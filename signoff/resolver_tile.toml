@@ -51,3 +51,18 @@ against = "mean"
 name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
+
+# ============================================================================
+# Macros and inserted test logic
+# ============================================================================
+
+# The tile is tested where it stands, by the top's bench, whose RTL holds the
+# buffer SRAMs.
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched by location after synthesis"

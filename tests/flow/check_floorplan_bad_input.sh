@@ -8,6 +8,7 @@ set -u
 cd "$(dirname "$0")/../.."
 
 results=build/resolver_tile/results/ihp-sg13g2/resolver_tile/${FLOW_VARIANT:-base}
+placed=${PLACED_DB:-$results/3_place.odb}
 scratch=$(mktemp -d)
 trap 'rm -rf "$scratch"' EXIT
 status=0
@@ -28,7 +29,7 @@ expect_failure() {
   fi
 }
 
-for file in "$results/3_place.odb" "$results/2_floorplan.odb"; do
+for file in "$placed" "$results/2_floorplan.odb"; do
   if [ ! -f "$file" ]; then
     echo "wrong: $file not found, place the tile first"
     exit 1
@@ -37,11 +38,11 @@ done
 
 # Settings that allow Metal5 for signals
 expect_failure "settings with Metal5" "routing layers in settings" \
-  openroad -python -exit scripts/check_floorplan.py "$results/3_place.odb" tests/flow/bad_routing_layer.mk
+  openroad -python -exit scripts/check_floorplan.py "$placed" tests/flow/bad_routing_layer.mk
 
 # A database with clk_core among the lane sums
 cp "$results/2_floorplan.odb" "$scratch/2_floorplan.odb"
-openroad -python -exit tests/flow/move_pin.py "$results/3_place.odb" "$scratch/3_place.odb" >/dev/null 2>&1
+openroad -python -exit tests/flow/move_pin.py "$placed" "$scratch/3_place.odb" >/dev/null 2>&1
 expect_failure "clk_core at the north end" "pin groups" \
   openroad -python -exit scripts/check_floorplan.py "$scratch/3_place.odb" flow/resolver_tile/config.mk
 
