@@ -66,3 +66,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by location after synthesis"
+
+# ============================================================================
+# Coverage
+# ============================================================================
+
+[[coverage.exclude]]
+module = "phasor_table"
+text   = ["default: quarter_cosine"]
+reason = "the folded angle is 0 to 64, so no other value reaches the case"
