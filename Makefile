@@ -13,7 +13,7 @@ TOP_MAKE  = $(MAKE) --no-print-directory -C flow/bulldog_var CORE_LIST=$(TOP_COR
 TILE_RESULTS = build/resolver_tile/results/ihp-sg13g2/resolver_tile/base
 TOP_RESULTS  = build/bulldog_var/results/ihp-sg13g2/bulldog_var/base
 
-.PHONY: test model-test cases function tile-synth tile-place tile-ci tile-check \
+.PHONY: test model-test cases function tile-synth tile-place tile-gds tile-signoff tile-ci tile-check \
         tile-early top-views top-synth top-place top-check top-early latency signoff clean
 
 # ============================================================================
@@ -48,6 +48,12 @@ tile-synth:
 
 tile-place:
 	$(TILE_MAKE) place
+
+tile-gds:
+	$(TILE_MAKE) finish
+
+tile-signoff: tile-gds
+	signoff run signoff/resolver_tile.toml -j 8
 
 tile-ci:
 	$(TILE_MAKE) ci

@@ -18,7 +18,7 @@ ORFS = taskset -c $(CORE_LIST) $(MAKE) --no-print-directory -C $(PROJECT_ROOT) \
        --file=$(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
        DESIGN_CONFIG=$(CURDIR)/config.mk FLOW_VARIANT=$(FLOW_VARIANT) $(RTL_ARGS)
 
-.PHONY: snapshot synth floorplan global_place place cts ci check clean
+.PHONY: snapshot synth floorplan global_place place cts route finish ci check clean
 
 snapshot:
 ifdef RTL_COMMIT
@@ -42,6 +42,12 @@ place: snapshot
 
 cts: snapshot
 	$(ORFS) cts
+
+route: snapshot
+	$(ORFS) route
+
+finish: snapshot
+	$(ORFS) finish
 
 ci:
 	$(CURDIR)/ci_place.sh

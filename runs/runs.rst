@@ -1,0 +1,29 @@
+.. ===========================================================================
+.. runs.rst
+.. Table of the decisive runs of both levels
+.. ===========================================================================
+
+=========
+Run table
+=========
+
+The following table lists the runs that decided something, in order. WNS,
+TNS and hold are at the slow corner for setup and over both corners for
+hold, in ns. Overflow is the global router's count of overflowing cells,
+and DRC is the router's violation count after detailed routing. Area is the
+standard-cell area in um2.
+
+====  ==============  =======  ==========  ======  ======  =======  ========  =====  ========  ==========================
+Run   Level           Commit   Stage       WNS     TNS     Hold     Overflow  DRC    Area      Record
+====  ==============  =======  ==========  ======  ======  =======  ========  =====  ========  ==========================
+1     resolver_tile   3ef47a4  synthesis   n/a     n/a     n/a      n/a       n/a    262,232   tile_synthesis_counts.rst
+2     bulldog_var     9395336  synthesis   n/a     n/a     n/a      n/a       n/a    n/a       top_synthesis_counts.rst
+3     resolver_tile   5d3dea7  placement   0.000   0.000   +0.102   n/a       n/a    295,459   tile_placement.rst (16 lanes)
+4     resolver_tile   11d3578  placement   0.000   0.000   +0.096   n/a       n/a    227,894   tile_placement.rst
+5     bulldog_var     11d3578  placement   -0.683  -114.5  n/a      n/a       n/a    n/a       top_placement.rst (scan_en)
+6     bulldog_var     11d3578  placement   0.000   0.000   -0.546   10        n/a    380,458   top_placement.rst
+7     resolver_tile   e12fd6d  GDS         0.000   0.000   +0.033   0         0      255,493   tile_signoff.rst
+====  ==============  =======  ==========  ======  ======  =======  ========  =====  ========  ==========================
+
+Run 6's hold figure is with ideal clocks before any hold repair. Run 7 is
+the only run so far with a whole ``signoff run``: SIGNOFF PASS at the tile.

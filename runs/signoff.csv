@@ -1,0 +1,14 @@
+name,figure,value
+resolver_tile,bench_frame_cycles,22079
+resolver_tile,cell_area_um2,255493
+resolver_tile,core_area_um2,371988
+resolver_tile,die_area_um2,398932
+resolver_tile,excepted_endpoints,0
+resolver_tile,exceptions,2
+resolver_tile,hold_slack_ns,0.03267
+resolver_tile,period_ns,7.519
+resolver_tile,power_mw,23.2729
+resolver_tile,setup_slack_ns,0.71317
+resolver_tile,synth_cells,14570
+resolver_tile,timed_endpoints,10900
+resolver_tile,wire_length_um,696456
