@@ -90,7 +90,7 @@ def read_netlist(netlists, top, liberty, extra_models, work, timeout):
     script = [f"read_verilog -sv -lib {path}" for path in extra_models]
     script += [f"read_liberty -lib -ignore_miss_func -ignore_redef {liberty}"]
     script += [f"read_verilog -sv {path}" for path in netlists]
-    script += [f"hierarchy -check -top {top}", "flatten", f"write_json {json_path}"]
+    script += [f"hierarchy -check -top {top}", "flatten -noscopeinfo", f"write_json {json_path}"]
     script_path = os.path.join(work, "netlist.ys")
     with open(script_path, "w") as target:
         target.write("\n".join(script) + "\n")
@@ -171,8 +171,9 @@ def trace_chains(module, scan_in, scan_out):
             node = ("cell", name)
         if broken is not None:
             last = members[-1] if members else in_name
+            driver = f"{end[0]} {end[1]}" if end else "nothing"
             problems.append(f"chain {in_name}: {broken} after {last} ({len(members)} cells), "
-                            f"{out_name} is driven by {end}")
+                            f"{out_name} is driven by {driver}")
         chains.append({"input": in_name, "output": out_name, "cells": members,
                        "inverted": inverted ^ end_inverted, "complete": broken is None})
 
@@ -187,7 +188,7 @@ def trace_chains(module, scan_in, scan_out):
 # ============================================================================
 # Shift simulation
 # ============================================================================
-def write_connections(module, top, path, arguments, chains):
+def write_connections(module, top, path, arguments):
     held = dict(setting.split("=", 1) for setting in arguments.hold)
     lines = [f"{top} dut ("]
     connections = []
@@ -216,7 +217,7 @@ def write_connections(module, top, path, arguments, chains):
 
 
 def simulate(netlists, models, module, top, work, arguments, cycles, chains):
-    write_connections(module, top, os.path.join(work, "scan_shift_dut.svh"), arguments, chains)
+    write_connections(module, top, os.path.join(work, "scan_shift_dut.svh"), arguments)
     record = os.path.join(work, "shift_record.txt")
     if os.path.exists(record):
         os.remove(record)
@@ -256,12 +257,13 @@ def swap_scan_inputs(netlist, chains, copy_path):
     with open(netlist) as source:
         text = source.read()
 
-    # Swap the middle cells of the two longest chains, so that both still trace to an end
-    ranked = sorted((chain for chain in chains if chain["cells"]), key=lambda chain: -len(chain["cells"]))
+    # Swap the middle cells of two chains, so that both still trace to an end
+    declared = {name.lstrip("\\") for name in re.findall(r"^\s*\w+\s+(\\\S+|\w+)\s*\(", text, re.M)}
+    local = [[name for name in chain["cells"] if name in declared] for chain in chains]
+    ranked = sorted((cells for cells in local if cells), key=len, reverse=True)
     if len(ranked) < 2:
-        raise CheckError("the faulty copy needs two chains")
-    position = min(len(ranked[0]["cells"]), len(ranked[1]["cells"])) // 2
-    victims = [ranked[0]["cells"][position], ranked[1]["cells"][position]]
+        raise CheckError(f"the faulty copy needs two chains with cells in {netlist}")
+    victims = [ranked[0][len(ranked[0]) // 2], ranked[1][len(ranked[1]) // 2]]
 
     blocks = []
     for victim in victims:
@@ -369,7 +371,7 @@ def main():
             os.makedirs(faulty_work, exist_ok=True)
             copy_path = os.path.join(faulty_work, os.path.basename(arguments.netlist[0]))
             victims = swap_scan_inputs(arguments.netlist[0], chains, copy_path)
-            print(f"faulty copy: SCD of {victims[0]} and {victims[1]} swapped")
+            print(f"faulty copy: SCD inputs of {victims[0]} and {victims[1]} swapped")
             faulty_netlists = [copy_path] + arguments.netlist[1:]
             faulty_passed, _ = check(faulty_netlists, models, arguments, faulty_work, "faulty copy")
             faulty_failed = not faulty_passed
