@@ -378,10 +378,11 @@ def main():
             print(f"faulty copy: {'rejected as expected' if faulty_failed else 'NOT rejected'}")
     except CheckError as error:
         print(f"error: {error}")
-        print("scan shift: FAIL")
+        print("result: FAIL")
         return 1
 
     print(f"total time {time.time() - started:.1f} s")
+    print(f"result: {'PASS' if passed and faulty_failed else 'FAIL'}")
     return 0 if passed and faulty_failed else 1
 
 
