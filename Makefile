@@ -54,6 +54,10 @@ tile-gds:
 
 tile-signoff: tile-gds
 	signoff run signoff/resolver_tile.toml -j 8
+	$(PYTHON) scripts/scan_shift_sim.py --netlist $(TILE_RESULTS)/6_final.v --top resolver_tile \
+	  --hold scan_en=1 --hold rst_core_n=1
+	bash scripts/four_state_sim.sh --netlist $(TILE_RESULTS)/6_final.v --top resolver_tile \
+	  --clock clk_core=7.519 --reset rst_core_n --hold scan_en=0
 
 tile-ci:
 	$(TILE_MAKE) ci
