@@ -39,7 +39,8 @@ ABSTRACT = taskset -c $(CORE_LIST) $(MAKE) --no-print-directory -C $(PROJECT_ROO
            --file=$(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
            DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(VIEW_WORK) ABSTRACT_SOURCE=$(TILE_SOURCE)
 
-.PHONY: snapshot tile_views ci_synth synth counts floorplan place timing views check early clean
+.PHONY: snapshot tile_views ci_synth synth counts floorplan place cts route finish \
+        timing cts_timing views routed_view check early clean
 
 snapshot:
 ifdef RTL_COMMIT
@@ -78,6 +79,16 @@ floorplan: snapshot
 place: floorplan
 	$(ORFS) place
 
+cts:
+	test -f $(RESULTS)/3_place.odb
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+finish: route
+	$(ORFS) finish
+
 # CI synthesizes the top against views of the tile that its own CI stage
 # placed, so that the top's constraints are judged at every landing.
 CI_TILE_RESULTS := $(PROJECT_ROOT)/build/resolver_tile/results/ihp-sg13g2/resolver_tile/ci
@@ -94,6 +105,10 @@ ci_synth:
 
 timing:
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/report_placed.tcl RUN_LOG_NAME_STEM=placed_timing
+
+cts_timing:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/report_stage.tcl RUN_LOG_NAME_STEM=cts_timing \
+	  STAGE_ODB=4_cts.odb STAGE_NAME=cts
 
 VIEWS := $(REPORTS)/placed_views
 

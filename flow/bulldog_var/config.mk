@@ -55,7 +55,8 @@ export ADDITIONAL_SLOW_LIBS = $(TILE_VIEWS)/resolver_tile_slow.lib $(SRAM_DIR)/l
 export ADDITIONAL_FAST_LIBS = $(TILE_VIEWS)/resolver_tile_fast.lib $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
 export ADDITIONAL_TYP_LIBS  = $(TILE_VIEWS)/resolver_tile_typ.lib  $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
 export ADDITIONAL_LIBS      = $(ADDITIONAL_SLOW_LIBS)
-export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+export TILE_GDS            ?= $(PROJECT_ROOT)/build/resolver_tile/results/ihp-sg13g2/resolver_tile/base/6_final.gds
+export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(SRAM_NAME).gds $(TILE_GDS)
 
 # ============================================================================
 # Synthesis
@@ -137,14 +138,19 @@ export HOLD_SLACK_MARGIN      = 0.03
 # Clock tree
 # ============================================================================
 
-# The kit's fanout limit of 8 binds the tree as well.
+# The kit's fanout limit of 8 binds the tree as well. The SRAMs join the
+# register tree after the tree builder, and repair follows there, against
+# port budgets taken from the built tree.
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(COMMON_DIR)/post_cts.tcl
+export PRE_CTS_TCL            = $(BULLDOG_FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(BULLDOG_FLOW_DIR)/cts_post.tcl
 
 # ============================================================================
 # Routing and finish
 # ============================================================================
+
+export PRE_GLOBAL_ROUTE_TCL = $(BULLDOG_FLOW_DIR)/antenna_diodes.tcl
 
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
