@@ -284,16 +284,17 @@ def check(current_files, def_path, lef_path, shown):
 
     # Worst items per layer
     print()
-    print(f"{'layer':<10} {'ratio':>7} {'density':>9} {'mA':>9}  {'width um':<10} {'or cuts':<7} where")
+    print(f"{'layer':<10} {'ratio':>7} {'density':>9} {'mA':>9}  {'size um or cuts':<18} where")
     for layer in order:
         for ratio, density, limit, milliamps, size, where in sorted(results[layer], reverse=True)[:shown]:
             print(f"{layer:<10} {ratio:>7.4f} {density:>9.5f} {milliamps:>9.5f}  {size:<18} {where}")
 
+    total = sum(len(items) for items in results.values())
     over = sum(1 for items in results.values() for item in items if item[0] > 1.0)
     worst = max((max(items)[0], layer) for layer, items in results.items())
     verdict = "FAIL" if over else "PASS"
     print()
-    print(f"current density: {verdict}, {over} items over the limit, worst ratio {worst[0]:.4f} on {worst[1]}")
+    print(f"current density: {verdict}, {over} of {total} items over the limit, worst ratio {worst[0]:.4f} on {worst[1]}")
     return 1 if over else 0
 
 
