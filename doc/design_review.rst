@@ -63,9 +63,9 @@ DR-9   A reset of one domain cleared the       high      Each reset's assertion 
        register could capture a mix of two               feeder starts stop there, and only  transfer. Zero-delay simulation
        words, and the running feeder could               then are the pointers cleared       cannot show a setup-window
        sample a changing credit count.                   (specification section 3.3).        capture, so the structure is also
-                                                                                             to be held by the crossings check
-                                                                                             of the top's sign-off run (not
-                                                                                             yet run).
+                                                                                             held by the sign-off crossings
+                                                                                             check, which passes on the
+                                                                                             placed top.
 DR-10  After a core reset alone, the           medium    Result and report words carry a     ``test=reset_core``: the first
        receiver joined the cut frame to the              first-of-frame bit (bit 62).        word after each core reset has
        next one, since only TLAST marked                 A receiver drops an unfinished      bit 62 set, as the model gives.
