@@ -5,13 +5,13 @@
 # ============================================================================
 import argparse
 import csv
+import math
 import pathlib
 import re
 import sys
 
 COLUMNS = ["Node0 Layer", "Node0 X location", "Node0 Y location",
            "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
-
 
 OPENERS = ("LAYER", "VIA", "VIARULE", "SITE", "MACRO", "UNITS", "PROPERTYDEFINITIONS",
            "NONDEFAULTRULE", "BEGINEXT")
@@ -202,12 +202,16 @@ def check(current_files, def_path, lef_path, shown):
             rows = list(reader)
         if not rows:
             raise InputError(f"{path}: no segments")
+        if not any(key[0] == net for key in wires):
+            raise InputError(f"{path}: net {net} has no supply wires in {def_path}")
 
         for row in rows:
             start = (round(float(row["Node0 X location"]) * units), round(float(row["Node0 Y location"]) * units))
             end = (round(float(row["Node1 X location"]) * units), round(float(row["Node1 Y location"]) * units))
             bottom, top = row["Node0 Layer"], row["Node1 Layer"]
             milliamps = abs(float(row["Current"])) * 1000.0
+            if not math.isfinite(milliamps):
+                raise InputError(f"{path}: current {row['Current']} is not a number")
             where = f"{net} ({start[0] / units:.3f}, {start[1] / units:.3f}) ({end[0] / units:.3f}, {end[1] / units:.3f})"
 
             for layer in (bottom, top):
@@ -254,8 +258,8 @@ def check(current_files, def_path, lef_path, shown):
             # The grid model may put a via's nodes off its centre, so the nearest via
             # with this cut layer within a few microns stands in
             if not found:
-                near = [(min(abs(x - point[0]) + abs(y - point[1]) for x, y in (start, end)), (net, point, name))
-                        for (other, point), names in placed.items() if other == net
+                near = [(min(abs(x - spot[0]) + abs(y - spot[1]) for x, y in (start, end)), (net, spot, name))
+                        for (other, spot), names in placed.items() if other == net
                         for name in names if dict(cuts[name]).get(cut)]
                 distance, found = min(near, default=(None, None))
                 if found is None or distance > 5 * units:
@@ -264,6 +268,7 @@ def check(current_files, def_path, lef_path, shown):
             flows.setdefault((cut, found), []).append(milliamps)
 
     # Vias, mA per cut, with the rows of one via summed
+    # Cut limits are read per cut, as the kit writes them, not per square micron
     for (cut, (net, point, name)), currents in flows.items():
         count = dict(cuts[name])[cut]
         limit = limit_for(limits, cut, 0.0)
