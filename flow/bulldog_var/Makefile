@@ -121,6 +121,11 @@ views:
 	python3 $(CURDIR)/congestion_map.py $(VIEWS)/guides.txt $(VIEWS)/macros.txt \
 	  "$$(cat $(VIEWS)/column.txt)" $(PROJECT_ROOT)/runs/bulldog_var_congestion.png 300
 
+routed_view:
+	test -f $(RESULTS)/6_final.gds
+	klayout -zz -rd gds=$(RESULTS)/6_final.gds -rd png=$(PROJECT_ROOT)/runs/bulldog_var_routed.png \
+	  -rd width=700 -r $(CURDIR)/save_routed_image.py
+
 check:
 	cd $(PROJECT_ROOT) && openroad -python -exit scripts/check_floorplan.py \
 	  $(RESULTS)/3_place.odb flow/bulldog_var/config.mk
