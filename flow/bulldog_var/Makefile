@@ -83,7 +83,10 @@ cts:
 	test -f $(RESULTS)/3_place.odb
 	$(ORFS) cts
 
+# Global route runs from global_route.tcl, which keeps the few overflowing
+# cells for the detailed router, and the stock steps follow from its result.
 route: cts
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 	$(ORFS) route
 
 finish: route

@@ -153,4 +153,9 @@ export POST_CTS_TCL           = $(BULLDOG_FLOW_DIR)/cts_post.tcl
 
 export PRE_GLOBAL_ROUTE_TCL = $(BULLDOG_FLOW_DIR)/antenna_diodes.tcl
 
+# Repair at global route buffers long nets with cells that it places over
+# the tiles, where no row is, and legalization then fails (DPL-0036). The
+# tree's repair leaves setup and hold met at both corners, so none runs here.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
