@@ -85,8 +85,10 @@ cts:
 
 # Global route runs from global_route.tcl, which keeps the few overflowing
 # cells for the detailed router, and the stock steps follow from its result.
-route: cts
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+
+route: cts $(RESULTS)/5_1_grt.odb
 	$(ORFS) route
 
 finish: route
