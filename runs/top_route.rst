@@ -107,22 +107,24 @@ so ``global_route.tcl`` runs it with ``-allow_congestion`` and writes the
 same results.
 
 With global-route parasitics the top reads ``worst slack max -3.342``,
-``worst slack min -1.268`` and ``tns max -45.206``, with 442 slew
-violations. The worst path starts at ``u_reduction/north_q[0]``, whose Q
+``worst slack min -1.268`` and ``tns max -45.206``, with 442 pins over
+their slew or capacitance limit. The worst path starts at ``u_reduction/north_q[0]``, whose Q
 net carries 0.814 pF at a fanout of two and a slew of 4.6 ns.
 
 Three attempts to clear the overflow or the slews did not hold:
 
-* The scan and test pins in the upper west pin channel gave 204
-  overflowing cells, and on the gap above the stack and the south tile's
-  flank 42. Both were withdrawn.
-* Soft blockages over the SRAM pin channels left nine port buffers of
-  the west pins without a legal site (DPL-0036).
+* With the top's chains, scan_en and test_mode at the mouth of the upper
+  west pin channel and the tile chains on the gap above the stack and the
+  south tile's flank, global routing ended with a total overflow of 204.
+  With all of them on the gap and the flank, the total was 42. Both
+  were withdrawn.
+* Soft blockages over the SRAM pin channels, with the pins on the flank,
+  left nine port buffers without a legal site (DPL-0036).
 * The stock repair at global route inserted 225 buffers on 181 nets, and
   legalization then failed for 59 long-wire buffers over the tiles
   (DPL-0036). With a wider legalization reach they were placed, but the
-  incremental global route that followed had not ended after eleven
-  minutes and was stopped.
+  incremental global route that followed had not ended five minutes
+  later, and the step was stopped.
 
 Detailed routing therefore started from the global route without repair.
 
