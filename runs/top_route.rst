@@ -34,11 +34,10 @@ Clock-to-output, shortest and longest  1.686, 2.450 ns   0.732, 1.033 ns
 Clock tree
 ==========
 
-The tree builder puts every sink with an insertion delay of its own on one
-macro tree: the four tiles, the nine SRAMs and the 42 clock gates. It then
-balances that tree by delay buffers, and an SRAM, whose clock pin has no
-insertion delay, got a chain of up to seven of them to reach the level of
-the tiles' registers. A scratch run of the stock tree on this placement
+The tree builder puts the four tiles, the nine SRAMs and the 42 clock
+gates on one macro tree (55 sinks) and balances it by delay buffers. An
+SRAM, whose clock pin has no insertion delay, got a chain of up to seven
+of them to reach the level of the tiles' registers. A scratch run of the stock tree on this placement
 showed ``u_sram_d`` clocked behind seven delay buffers and a hold miss of
 0.706 ns into it.
 
