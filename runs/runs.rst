@@ -23,7 +23,12 @@ Run   Level           Commit   Stage       WNS     TNS     Hold     Overflow  DR
 5     bulldog_var     11d3578  placement   -0.683  -114.5  n/a      n/a       n/a    n/a       top_placement.rst (scan_en)
 6     bulldog_var     11d3578  placement   0.000   0.000   -0.546   10        n/a    380,458   top_placement.rst
 7     resolver_tile   e12fd6d  GDS         0.000   0.000   +0.033   0         0      255,493   tile_signoff.rst
+8     bulldog_var     1dc606b  clock tree  0.000   0.000   +0.027   n/a       n/a    n/a       top_route.rst
+9     bulldog_var     de47d0d  GDS         -3.480  -48.94  -0.043   10        0      n/a       top_route.rst
 ====  ==============  =======  ==========  ======  ======  =======  ========  =====  ========  ==========================
 
 Run 6's hold figure is with ideal clocks before any hold repair. Run 7 is
-the only run so far with a whole ``signoff run``: SIGNOFF PASS at the tile.
+the tile's whole ``signoff run``, which gives SIGNOFF PASS. Run 9 started
+detailed routing with ten one-track overflows outside the central column,
+and its setup miss comes from reduction nets detoured round the tiles at
+the middle of the spine.
