@@ -45,15 +45,15 @@ DR-4   A core reset in mid-packet let a        medium    s_axis_tuser[0] marks h
 DR-5   The frame target for L other than 16    medium    The limit is floor(256 x 1024/L)    ``test=workload`` prints
        was looser than the requirement.                  + 300, and rounding loss comes      ``FIGURE frame_cycles``, held by
                                                          out of the fill.                    the sign-off goal.
-DR-6   The descriptor SRAM in the spine's      medium    D sits at the south end of the      A trial global route of the placed
-       row left about 80 tracks for about                central column with 50 um gaps.     top left 10 cells over capacity by
-       220 nets.                                                                             one track, none in the central
-                                                                                             column (top placement record).
-                                                                                             The routed top is not done yet.
-DR-7   Gated tile port registers missed the    medium    Port registers of both levels       The ``clocks`` check of the tile's
-       300 ps port-skew bar.                             stay on the ungated clock with a    sign-off run passes with 178 ps
-                                                         load-enable multiplexer.            of port skew. The top's is not
-                                                                                             run yet.
+DR-6   The descriptor SRAM in the spine's      medium    D sits at the south end of the      The top's global route after its
+       row left about 80 tracks for about                central column with 50 um gaps.     clock tree: 10 cells over capacity
+       220 nets.                                                                             by one track, none in the central
+                                                                                             column (top route record, with its
+                                                                                             congestion map and picture).
+DR-7   Gated tile port registers missed the    medium    Port registers of both levels       The ``clocks`` check passes in the
+       300 ps port-skew bar.                             stay on the ungated clock with a    sign-off runs of both levels (tile
+                                                         load-enable multiplexer.            178 ps of port skew, top 376 ps
+                                                                                             against its macro bar of 500 ps).
 DR-8   The top's cell estimate was below a     medium    The top is carried at about         First synthesis counts per level
        lower bound, so one L could not fit               20,000 cells, and L is set from     and unit, in the run records.
        both levels.                                      the counted cells.
