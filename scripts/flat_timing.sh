@@ -2,12 +2,37 @@
 # ============================================================================
 # flat_timing.sh
 # Flat timing sessions at the slow and fast corners
+#
+#   flat_timing.sh [--level bulldog_var|resolver_tile] [--liberty platform|kit]
+#                  [corner:mode ...]
+#
+# The top is timed flat with its routed tiles; the tile alone with its own
+# constraints. Sign-off reads the flow platform's cell Liberty; --liberty kit
+# times with the kit's current revision instead.
 # ============================================================================
 
 set -u
 repository=$(cd "$(dirname "$0")/.." && pwd)
 export FLAT_OUTPUT=${FLAT_OUTPUT:-$repository/build/flat_timing}
 time_limit=${FLAT_TIME_LIMIT:-3600}
+
+level=bulldog_var
+liberty=platform
+while [ $# -gt 0 ]; do
+  case $1 in
+    --level)   level=${2:-}; shift 2 ;;
+    --liberty) liberty=${2:-}; shift 2 ;;
+    --*)       echo "FLAT FAIL  unknown option $1"; exit 1 ;;
+    *)         break ;;
+  esac
+done
+case $level in bulldog_var|resolver_tile) ;; *) echo "FLAT FAIL  unknown level '$level'"; exit 1 ;; esac
+case $liberty in platform|kit) ;; *) echo "FLAT FAIL  unknown Liberty '$liberty'"; exit 1 ;; esac
+# The top with the platform's Liberty keeps the folder it always had.
+if [ "$level" != bulldog_var ] || [ "$liberty" != platform ]; then
+  FLAT_OUTPUT=$FLAT_OUTPUT/${level}_$liberty
+fi
+export FLAT_OUTPUT FLAT_LEVEL=$level FLAT_LIBERTY=$liberty
 
 if [ $# -gt 0 ]; then
   sessions=("$@")

@@ -1,6 +1,8 @@
 # ============================================================================
 # flat_timing.tcl
-# Flat timing of the top with its routed tiles
+# Flat timing of the top with its routed tiles, or of the tile alone
+# (FLAT_LEVEL = bulldog_var or resolver_tile), with the flow platform's cell
+# Liberty or the kit's own revision (FLAT_LIBERTY = platform or kit)
 # ============================================================================
 
 set started [clock milliseconds]
@@ -35,13 +37,18 @@ if {[catch {
 
 set corner          [setting FLAT_CORNER slow]
 set mode            [setting FLAT_MODE   func]
+set level           [setting FLAT_LEVEL  bulldog_var]
+set revision        [setting FLAT_LIBERTY platform]
 set build           $repository/build
 set top_netlist     [setting FLAT_TOP_NETLIST     $build/signoff/bulldog_var/layout/final.v]
 set tile_netlist    [setting FLAT_TILE_NETLIST    $build/signoff/resolver_tile/layout/final.v]
 set top_parasitics  [setting FLAT_TOP_PARASITICS  $build/signoff/bulldog_var/parasitics]
 set tile_parasitics [setting FLAT_TILE_PARASITICS $build/signoff/resolver_tile/parasitics]
 set output          [file join [setting FLAT_OUTPUT $build/flat_timing] ${corner}_$mode]
-set constraints     $repository/constraints/bulldog_var.sdc
+set constraints     $repository/constraints/$level.sdc
+if {$level ni {bulldog_var resolver_tile}} {
+  fail "level '$level' is neither bulldog_var nor resolver_tile"
+}
 
 # The kit has no -40 C view of the SRAM, so the fast corner takes its -55 C view.
 switch -- $corner {
@@ -61,17 +68,22 @@ if {$mode ni {func shift}} {
   fail "mode '$mode' is neither func nor shift"
 }
 
-# The cells are timed by the flow platform's Liberty, which the flow and
-# sign-off read. The kit's own copy differs in pin capacitance, and with it
-# one feeder path read 0.29 ns worse.
+# Sign-off and the flow read the flow platform's copy of the cell Liberty
+# (revision 0.1.3). The kit ships revision 0.1.4, whose pin capacitances and
+# tables differ; FLAT_LIBERTY = kit times with that one.
 set libraries    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform     [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/ihp-sg13g2
-set cell_liberty $platform/lib/sg13g2_stdcell_$cell_corner.lib
+switch -- $revision {
+  platform { set cell_liberty $platform/lib/sg13g2_stdcell_$cell_corner.lib }
+  kit      { set cell_liberty $libraries/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib }
+  default  { fail "Liberty '$revision' is neither platform nor kit" }
+}
 set sram_liberty $libraries/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_$sram_corner.lib
 set top_spef     $top_parasitics/$cell_corner.spef
 set tile_spef    $tile_parasitics/$cell_corner.spef
 
-puts "corner $corner, mode $mode"
+puts "level $level, corner $corner, mode $mode, cell Liberty $revision"
+puts "cell Liberty: $cell_liberty"
 puts "cells at $cell_corner, SRAM at $sram_corner"
 if {$corner eq "fast"} {
   puts "note: the SRAM has no -40 C view, its fast view is at -55 C"
@@ -87,8 +99,12 @@ foreach file [glob -nocomplain -directory $output *.rpt *.txt] {
 }
 
 set missing {}
-foreach file [list $cell_liberty $sram_liberty $tile_netlist $top_netlist \
-                   $top_spef $tile_spef $constraints] {
+if {$level eq "bulldog_var"} {
+  set inputs [list $cell_liberty $sram_liberty $tile_netlist $top_netlist $top_spef $tile_spef $constraints]
+} else {
+  set inputs [list $cell_liberty $tile_netlist $tile_spef $constraints]
+}
+foreach file $inputs {
   if {![file isfile $file] || ![file readable $file]} {
     lappend missing $file
   }
@@ -105,10 +121,14 @@ if {[llength $missing]} {
 # ============================================================================
 
 read_liberty $cell_liberty
-read_liberty $sram_liberty
+if {$level eq "bulldog_var"} {
+  read_liberty $sram_liberty
+}
 read_verilog $tile_netlist
-read_verilog $top_netlist
-link_design bulldog_var
+if {$level eq "bulldog_var"} {
+  read_verilog $top_netlist
+}
+link_design $level
 
 # Black boxes
 set black_boxes {}
@@ -136,7 +156,7 @@ foreach cell [get_cells *] {
   }
 }
 set tiles [lsort $tiles]
-if {![llength $tiles]} {
+if {$level eq "bulldog_var" && ![llength $tiles]} {
   fail "the top holds no resolver_tile instance"
 }
 puts "tiles: $tiles"
@@ -152,9 +172,13 @@ puts "netlists read in [elapsed] s"
 # so every name the SPEF holds must be found.
 sta::redirect_string_begin
 set code [catch {
-  read_spef $top_spef
-  foreach tile $tiles {
-    read_spef -path $tile $tile_spef
+  if {$level eq "bulldog_var"} {
+    read_spef $top_spef
+    foreach tile $tiles {
+      read_spef -path $tile $tile_spef
+    }
+  } else {
+    read_spef $tile_spef
   }
 } message]
 set spef_log [sta::redirect_string_end]
@@ -244,10 +268,14 @@ foreach register [all_registers] {
 }
 puts "registers: [llength $tile_registers] in tiles, [llength $top_registers] in the top"
 
-set groups [list \
-  "tile to spine" $tile_registers $top_registers  tile_to_spine \
-  "spine to tile" $top_registers  $tile_registers spine_to_tile \
-  "inside tiles"  $tile_registers $tile_registers inside_tiles]
+if {$level eq "bulldog_var"} {
+  set groups [list \
+    "tile to spine" $tile_registers $top_registers  tile_to_spine \
+    "spine to tile" $top_registers  $tile_registers spine_to_tile \
+    "inside tiles"  $tile_registers $tile_registers inside_tiles]
+} else {
+  set groups {}
+}
 
 # ============================================================================
 # Timing
@@ -299,6 +327,10 @@ foreach {label from to file} $groups {
 }
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
   -sort_by_slack -format end -digits 3 > $output/worst_setup_endpoints.rpt
+report_checks -path_delay max -group_path_count 1 -format full_clock_expanded \
+  -fields {slew cap input_pins} -digits 3 > $output/worst_setup_path.rpt
+report_checks -path_delay min -group_path_count 1 -format full_clock_expanded \
+  -fields {slew cap input_pins} -digits 3 > $output/worst_hold_path.rpt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
   -sort_by_slack -format end -digits 3 > $output/worst_hold_endpoints.rpt
 set run_time [elapsed]
@@ -307,11 +339,11 @@ set run_time [elapsed]
 # Summary
 # ============================================================================
 
-set layout "%-6s %-6s %-14s %10s %6s %10s %6s %8s"
-set lines [list [format $layout corner mode paths "setup ns" fail "hold ns" fail "run s"]]
+set layout "%-13s %-8s %-6s %-6s %-14s %10s %6s %10s %6s %8s"
+set lines [list [format $layout level liberty corner mode paths "setup ns" fail "hold ns" fail "run s"]]
 foreach row $rows {
   lassign $row label setup setup_failing hold hold_failing
-  lappend lines [format $layout $corner $mode $label $setup $setup_failing $hold $hold_failing $run_time]
+  lappend lines [format $layout $level $revision $corner $mode $label $setup $setup_failing $hold $hold_failing $run_time]
 }
 set handle [open $output/summary.txt w]
 puts $handle [join $lines \n]
@@ -324,9 +356,9 @@ puts ""
 set check_name [expr {$judged eq "max" ? "setup" : "hold"}]
 set worst_ns   [to_ns $worst($judged)]
 if {$worst($judged) < 0.0} {
-  fail "$check_name at $corner ($mode): worst $worst_ns ns, $failing($judged) failing endpoint(s)"
+  fail "$check_name at $corner ($mode, $level, $revision Liberty): worst $worst_ns ns, $failing($judged) failing endpoint(s)"
 }
-puts "FLAT PASS  $check_name at $corner ($mode): worst $worst_ns ns"
+puts "FLAT PASS  $check_name at $corner ($mode, $level, $revision Liberty): worst $worst_ns ns"
 
 } message]} {
   fail "session stopped: $message"

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ============================================================================
 # run.sh
-# flat_timing.sh must reject three broken inputs
+# flat_timing.sh must reject its broken inputs
 # ============================================================================
 
 set -u
@@ -27,6 +27,30 @@ expect_failure() {
     status=1
   fi
 }
+
+# The same, with options ahead of the session
+expect_option_failure() {
+  local label=$1 reason=$2
+  shift 2
+  local output code
+  output=$(env FLAT_OUTPUT="$scratch/out" scripts/flat_timing.sh "$@" 2>&1)
+  code=$?
+  echo "$output" | grep "FLAT FAIL" | sed "s/^/  /"
+  if [ $code -ne 0 ] && echo "$output" | grep -q "FLAT FAIL .*$reason"; then
+    echo "ok    $label"
+  else
+    echo "wrong $label: exit $code, expected a failure on '$reason'"
+    status=1
+  fi
+}
+
+# Unknown Liberty revision and level
+expect_option_failure "unknown Liberty revision" "unknown Liberty" --liberty latest slow:func
+expect_option_failure "unknown level" "unknown level" --level resolver_lane slow:func
+
+# Tile alone without its parasitics
+FLAT_TILE_PARASITICS="$scratch/absent" expect_option_failure "tile parasitics missing" \
+  "input file(s) missing" --level resolver_tile --liberty kit slow:func
 
 if [ ! -f "$parasitics/slow_1p08V_125C.spef" ]; then
   echo "wrong: $parasitics/slow_1p08V_125C.spef not found, run the top sign-off first"
