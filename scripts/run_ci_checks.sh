@@ -47,6 +47,7 @@ step function signoff run signoff/bulldog_var.toml --only lock,design,bench,cove
   --out build/signoff/ci_function -j 8
 step reduction_latency bash tests/reduction_latency/run.sh
 step current_density_rejects bash tests/current_density/run.sh
+step antenna_strict_rejects bash tests/antenna_strict/run.sh
 
 # ============================================================================
 # Tile through global placement
