@@ -132,6 +132,15 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY_LB_ADDON = 0.2
 export SETUP_SLACK_MARGIN     = 0.0
+# Kit revision of the cell Liberty
+# The flow and sign-off time the cells with the platform's copy of the
+# Liberty (revision 0.1.3). The kit's current revision (0.1.4) has other
+# pin capacitances and tables, and the ECO repairs against it too, as the
+# extra corners slow_kit and fast_kit (ECO_CORNERS in the Makefile).
+KIT_CELL_LIB_DIR          = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+export SLOW_KIT_LIB_FILES = $(KIT_CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_KIT_LIB_FILES = $(KIT_CELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+
 export HOLD_SLACK_MARGIN      = 0.08
 export SLEW_MARGIN            = 20
 export CAP_MARGIN             = 20
@@ -155,9 +164,10 @@ export POST_CTS_TCL           = $(BULLDOG_FLOW_DIR)/cts_post.tcl
 
 export PRE_GLOBAL_ROUTE_TCL = $(BULLDOG_FLOW_DIR)/antenna_diodes.tcl
 
-# Repair at global route buffers long nets with cells that it places over
-# the tiles, where no row is, and legalization then fails (DPL-0036). The
-# tree's repair leaves setup and hold met at both corners, so none runs here.
+# global_route.tcl takes the place of the stock step and repairs at route
+# parasitics itself, legalizing with a displacement wide enough for cells
+# that repair puts over a tile. The stock incremental repair stays off,
+# since its legalization fails there (DPL-0036).
 export SKIP_INCREMENTAL_REPAIR = 1
 
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -16,9 +16,11 @@ set_propagated_clock [all_clocks]
 # Parasitics of the routed wires
 # ============================================================================
 
-# eco_extract.tcl wrote them for each corner in a session of its own.
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco_input_$corner.spef
+# eco_extract.tcl wrote them for each corner in a session of its own. The
+# kit's corners slow_kit and fast_kit share the wires of slow and fast.
+foreach corner $::env(CORNERS) {
+  regsub {_kit$} $corner {} wires
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco_input_$wires.spef
 }
 
 # ============================================================================
@@ -148,6 +150,13 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
+detailed_route {*}$route_args
+
+# The kit's deck judges the metal on each layer against the diodes joined
+# by that layer, and read an SRAM input at 201 (limit 200) where OpenROAD
+# read 191, since the net's diode was joined only on Metal5. Nets within
+# 10% of the limit get a diode or a layer change first.
+repair_antennas -ratio_margin 10
 detailed_route {*}$route_args
 
 set antenna_rounds 0

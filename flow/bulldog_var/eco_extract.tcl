@@ -32,7 +32,12 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
   }
   close $source
   close $target
-  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_DB)_$corner.spef
+}
+
+# The kit's corners slow_kit and fast_kit share the wires of slow and fast.
+foreach corner $::env(CORNERS) {
+  regsub {_kit$} $corner {} wires
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_DB)_$wires.spef
 }
 
 # Timing state
@@ -40,7 +45,7 @@ puts "eco state of $::env(ECO_DB)"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
-foreach corner {slow fast} {
+foreach corner $::env(CORNERS) {
   puts "corner $corner"
   report_checks -path_delay min_max -scenes $corner -format slack_only -digits 3
 }
@@ -49,3 +54,10 @@ report_checks -path_delay max -scenes slow -group_path_count 5 \
   -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $::env(REPORTS_DIR)/$::env(ECO_DB)_paths.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 \
   -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $::env(REPORTS_DIR)/$::env(ECO_DB)_paths.rpt
+foreach corner $::env(CORNERS) {
+  if {[string match *_kit $corner]} {
+    set check [expr {[string match slow* $corner] ? "max" : "min"}]
+    report_checks -path_delay $check -scenes $corner -group_path_count 5 \
+      -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $::env(REPORTS_DIR)/$::env(ECO_DB)_paths.rpt
+  }
+}
