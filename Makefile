@@ -96,5 +96,21 @@ top-early:
 signoff:
 	bash scripts/run_signoff.sh
 
+# ============================================================================
+# Hand-off
+# ============================================================================
+
+.PHONY: handoff views
+
+# Packs the layouts, netlists, parasitics and views that make signoff left
+# into build/handoff, with a manifest.
+handoff:
+	CORE_LIST=$(TOP_CORES) bash scripts/handoff.sh
+
+# Copies the views of the last build into views/, to be committed with the
+# change that moved them.
+views:
+	cp build/handoff/views/*.lef build/handoff/views/*.lib build/handoff/views/*.sdc views/
+
 clean:
 	rm -rf build/resolver_tile build/bulldog_var build/signoff

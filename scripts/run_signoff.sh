@@ -39,6 +39,45 @@ required() {
   fi
 }
 
+# SIGNOFF_RELEASE=1 applies the release bars at both levels.
+release=()
+if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
+  release=(--release)
+fi
+
+# Runs a step in the background, so that a long check goes on beside the
+# others; finish_background collects its verdict.
+background_steps=()
+background() {
+  local name=$1
+  shift
+  echo "=== $name, in the background ($(date -u +%H:%M))"
+  ( started=$(date +%s)
+    if "$@" > "build/signoff_logs/$name.log" 2>&1; then code=0; else code=1; fi
+    echo "$code $(( $(date +%s) - started ))" > "build/signoff_logs/$name.status" ) &
+  background_steps+=("$name:$!")
+}
+
+finish_background() {
+  local entry name process code seconds
+  for entry in "${background_steps[@]}"; do
+    name=${entry%%:*}
+    process=${entry#*:}
+    wait "$process"
+    read -r code seconds < "build/signoff_logs/$name.status" || code=1
+    if [ "${code:-1}" = 0 ]; then
+      passed=$((passed + 1))
+      echo "PASS $name ($seconds s)"
+    else
+      failed=$((failed + 1))
+      failures="$failures $name"
+      tail -20 "build/signoff_logs/$name.log"
+      echo "FAIL $name (${seconds:-?} s)"
+    fi
+  done
+  background_steps=()
+}
+
 TILE_CORES=${TILE_CORES:-0-7}
 TOP_CORES=${TOP_CORES:-7-14}
 TECH_LEF=${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
@@ -51,8 +90,12 @@ TOP_RESULTS=build/bulldog_var/results/ihp-sg13g2/bulldog_var/eco
 # ============================================================================
 
 required tile_flow make --no-print-directory -C flow/resolver_tile finish CORE_LIST="$TILE_CORES"
-required tile_signoff signoff run signoff/resolver_tile.toml -j 8
+step tile_handoff_views make --no-print-directory -C flow/bulldog_var tile_handoff_views CORE_LIST="$TILE_CORES"
+required tile_signoff signoff run signoff/resolver_tile.toml -j 8 "${release[@]}"
 tail -1 build/signoff_logs/tile_signoff.log
+
+background tile_antenna_strict taskset -c "$TILE_CORES" bash scripts/antenna_strict.sh --gds "$TILE_RESULTS/6_final.gds" \
+  --top resolver_tile --work build/antenna_strict/resolver_tile --threads 4
 
 step tile_scan_shift python3 scripts/scan_shift_sim.py --netlist "$TILE_RESULTS/6_final.v" \
   --top resolver_tile --hold scan_en=1 --hold rst_core_n=1 --work build/scan_shift/resolver_tile
@@ -64,6 +107,11 @@ for corner in slow fast; do
   step "tile_physical_$corner" env LEVEL=resolver_tile CORNER=$corner \
     openroad -no_init -exit scripts/physical_summary.tcl
 done
+for liberty in platform kit; do
+  step "tile_flat_timing_$liberty" bash scripts/flat_timing.sh --level resolver_tile --liberty $liberty \
+    slow:func slow:shift fast:func fast:shift
+done
+finish_background
 
 # ============================================================================
 # Top
@@ -73,10 +121,17 @@ required top_views make --no-print-directory -C flow/bulldog_var tile_views TILE
   CORE_LIST="$TOP_CORES"
 required top_flow make --no-print-directory -C flow/bulldog_var finish CORE_LIST="$TOP_CORES"
 required top_eco make --no-print-directory -C flow/bulldog_var eco CORE_LIST="$TOP_CORES"
-required top_signoff signoff run signoff/bulldog_var.toml -j 8
+step top_handoff_views make --no-print-directory -C flow/bulldog_var top_views CORE_LIST="$TOP_CORES"
+required top_signoff signoff run signoff/bulldog_var.toml -j 8 "${release[@]}"
 tail -1 build/signoff_logs/top_signoff.log
 
-step top_flat_timing bash scripts/flat_timing.sh slow:func fast:func fast:shift
+background top_antenna_strict taskset -c "$TOP_CORES" bash scripts/antenna_strict.sh --gds "$TOP_RESULTS/6_final.gds" \
+  --top bulldog_var --work build/antenna_strict/bulldog_var --threads 4
+
+for liberty in platform kit; do
+  step "top_flat_timing_$liberty" bash scripts/flat_timing.sh --liberty $liberty \
+    slow:func slow:shift fast:func fast:shift
+done
 
 # The SRAM model is read in its functional form, whose specify block yosys
 # cannot parse.
@@ -99,6 +154,11 @@ for corner in slow fast; do
     openroad -no_init -exit scripts/physical_summary.tcl
 done
 
+step worst_paths sh -c "python3 scripts/worst_paths.py build/signoff/resolver_tile build/signoff/bulldog_var \
+  > build/signoff_logs/worst_paths.txt"
+finish_background
+step handoff env CORE_LIST="$TOP_CORES" bash scripts/handoff.sh
+
 # ============================================================================
 # Own checks on bad inputs
 # ============================================================================
@@ -106,6 +166,7 @@ done
 step flat_timing_rejects bash tests/flat_timing/run.sh
 step physical_summary_rejects bash tests/physical_summary/run.sh
 step current_density_rejects bash tests/current_density/run.sh
+step antenna_strict_rejects bash tests/antenna_strict/run.sh
 
 echo "steps that failed:${failures:- none}"
 echo "$passed passed, $failed failed"

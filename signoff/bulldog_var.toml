@@ -75,3 +75,20 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by location after synthesis"
+
+# ============================================================================
+# Committed views
+# ============================================================================
+
+# make -C flow/bulldog_var top_views writes them after the ECO stage.
+[[rebuilt]]
+committed = "views/bulldog_var.lef"
+built     = "build/handoff/views/bulldog_var.lef"
+
+[[rebuilt]]
+committed = "views/bulldog_var_*.lib"
+built     = "build/handoff/views/bulldog_var_*.lib"
+
+[[rebuilt]]
+committed = "views/bulldog_var_*.sdc"
+built     = "build/handoff/views/bulldog_var_*.sdc"

@@ -75,3 +75,20 @@ reason = "scan flops are swapped in and stitched by location after synthesis"
 module = "phasor_table"
 text   = ["default: quarter_cosine"]
 reason = "the folded angle is 0 to 64, so no other value reaches the case"
+
+# ============================================================================
+# Committed views
+# ============================================================================
+
+# make -C flow/bulldog_var tile_handoff_views writes them before this run.
+[[rebuilt]]
+committed = "views/resolver_tile.lef"
+built     = "build/handoff/views/resolver_tile.lef"
+
+[[rebuilt]]
+committed = "views/resolver_tile_*.lib"
+built     = "build/handoff/views/resolver_tile_*.lib"
+
+[[rebuilt]]
+committed = "views/resolver_tile_*.sdc"
+built     = "build/handoff/views/resolver_tile_*.sdc"

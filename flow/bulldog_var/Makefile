@@ -89,8 +89,9 @@ place: floorplan
 cts: place
 	$(ORFS) cts
 
-# Global route runs from global_route.tcl, which keeps the few overflowing
-# cells for the detailed router, and the stock steps follow from its result.
+# Global route runs from global_route.tcl, which repairs at route parasitics
+# and stops on overflow left after its last pass. The stock steps follow
+# from its result.
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 
@@ -105,6 +106,8 @@ finish: route
 # which the stock steps write the final database, netlist and GDS.
 ECO_SOURCE  ?= $(FLOW_VARIANT)
 ECO_VARIANT ?= eco
+ECO_CORNERS ?= slow fast slow_kit fast_kit
+ECO_SCRIPT  ?= $(CURDIR)/eco.tcl
 ECO_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/bulldog_var/$(ECO_VARIANT)
 ECO_ORFS     = taskset -c $(CORE_LIST) $(MAKE) --no-print-directory -C $(PROJECT_ROOT) \
                --file=$(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
@@ -116,10 +119,100 @@ eco:
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_eco_input.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_eco_input.sdc
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco_extract.tcl ECO_DB=6_0_eco_input RUN_LOG_NAME_STEM=6_0_eco_before
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco_extract.tcl ECO_DB=6_1_fill RUN_LOG_NAME_STEM=6_0_eco_after
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco_extract.tcl ECO_DB=6_0_eco_input RUN_LOG_NAME_STEM=6_0_eco_before \
+	  CORNERS="$(ECO_CORNERS)"
+	$(ECO_ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco CORNERS="$(ECO_CORNERS)" \
+	  GRT_DISPLACEMENT=$(REPORTS)/grt_displacement.rpt
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco_extract.tcl ECO_DB=6_1_fill RUN_LOG_NAME_STEM=6_0_eco_after \
+	  CORNERS="$(ECO_CORNERS)"
 	$(ECO_ORFS) do-6_report do-gds
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# The LEF, Liberty and SDC of each level for the hand-off and for views/,
+# each under a header naming its target. The tile's are written before its
+# sign-off, from its flow's own extraction with the capacitance scaled by
+# 1.12 (slow) and 0.88 (fast), as the ECO stage scales the top's and the
+# sign-off scales both. The top's are written right after the ECO stage
+# (variant ECO_VARIANT), from that stage's parasitics and against the tile
+# views it was built with. Each Liberty view comes from a session with its
+# corner alone, because with several loaded the fast view takes the slow
+# delays.
+HANDOFF_VIEWS ?= $(PROJECT_ROOT)/build/handoff/views
+HANDOFF_WORK  ?= $(WORK_HOME)/handoff_views
+VIEW_THREADS  ?= 2
+VIEW_HEADER   := bash $(PROJECT_ROOT)/scripts/handoff_views.sh
+VIEW_SDC      := $(PROJECT_ROOT)/scripts/handoff_sdc.tcl
+
+TILE_VIEW_WORK := $(HANDOFF_WORK)/resolver_tile
+TILE_VIEW_RUN   = taskset -c $(CORE_LIST) $(MAKE) --no-print-directory -C $(PROJECT_ROOT) \
+                  --file=$(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(TILE_CONFIG) \
+                  WORK_HOME=$(TILE_VIEW_WORK)/sdc NUM_CORES=$(VIEW_THREADS)
+TILE_VIEW_SPEFS = slow $(TILE_VIEW_WORK)/parasitics/slow_flow.spef typ $(TILE_VIEW_WORK)/parasitics/typ_flow.spef \
+                  fast $(TILE_VIEW_WORK)/parasitics/fast_flow.spef
+
+TOP_VIEW_WORK    := $(HANDOFF_WORK)/bulldog_var
+TOP_VIEW_RESULTS := $(TOP_VIEW_WORK)/results/ihp-sg13g2/bulldog_var/base
+TOP_VIEW_RUN      = taskset -c $(CORE_LIST) $(MAKE) --no-print-directory -C $(PROJECT_ROOT) \
+                    --file=$(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/config.mk \
+                    WORK_HOME=$(TOP_VIEW_WORK) TILE_VIEWS=$(TILE_VIEWS) NUM_CORES=$(VIEW_THREADS)
+TOP_VIEW_SPEFS    = slow $(ECO_RESULTS)/6_1_fill_slow.spef typ $(ECO_RESULTS)/6_1_fill_nominal.spef \
+                    fast $(ECO_RESULTS)/6_1_fill_fast.spef
+
+.PHONY: tile_handoff_views top_views
+
+tile_handoff_views:
+	@for file in 6_final.odb 6_final.spef; do \
+	  test -f $(TILE_RESULTS)/$$file || { echo "tile_handoff_views: $(TILE_RESULTS)/$$file is missing"; exit 1; }; \
+	done
+	rm -rf $(TILE_VIEW_WORK)
+	mkdir -p $(TILE_VIEW_WORK)/parasitics $(HANDOFF_VIEWS)
+	for corner in slow:1.12 typ:1 fast:0.88; do \
+	  awk -v scale=$${corner#*:} '/^\*C_UNIT/ { $$2 = $$2 * scale } { print }' $(TILE_RESULTS)/6_final.spef \
+	    > $(TILE_VIEW_WORK)/parasitics/$${corner%:*}_flow.spef || exit 1; \
+	done
+	$(MAKE) --no-print-directory tile_views TILE_SOURCE=6_final TILE_VIEWS=$(TILE_VIEW_WORK) \
+	  TILE_PARASITICS=$(TILE_VIEW_WORK)/parasitics NUM_CORES=$(VIEW_THREADS)
+	for corner in slow typ fast; do \
+	  $(VIEW_HEADER) tile_handoff_views $(TILE_VIEW_WORK)/resolver_tile_$$corner.lib \
+	    $(HANDOFF_VIEWS)/resolver_tile_$$corner.lib || exit 1; \
+	done
+	$(VIEW_HEADER) tile_handoff_views $(TILE_VIEW_WORK)/resolver_tile.lef $(HANDOFF_VIEWS)/resolver_tile.lef
+	for mode in func shift; do \
+	  $(TILE_VIEW_RUN) run RUN_SCRIPT=$(VIEW_SDC) RUN_LOG_NAME_STEM=sdc_$$mode CORNERS="slow typ fast" \
+	    VIEW_ODB=$(TILE_RESULTS)/6_final.odb VIEW_MODE=$$mode VIEW_SPEFS="$(TILE_VIEW_SPEFS)" \
+	    VIEW_CONSTRAINTS=$(PROJECT_ROOT)/constraints/resolver_tile.sdc \
+	    VIEW_OUT=$(TILE_VIEW_WORK)/resolver_tile_$$mode.sdc || exit 1; \
+	  $(VIEW_HEADER) tile_handoff_views $(TILE_VIEW_WORK)/resolver_tile_$$mode.sdc \
+	    $(HANDOFF_VIEWS)/resolver_tile_$$mode.sdc || exit 1; \
+	done
+
+top_views:
+	@for file in 6_final.odb 6_1_fill_slow.spef 6_1_fill_nominal.spef 6_1_fill_fast.spef; do \
+	  test -f $(ECO_RESULTS)/$$file || { echo "top_views: $(ECO_RESULTS)/$$file is missing"; exit 1; }; \
+	done
+	rm -rf $(TOP_VIEW_WORK)
+	mkdir -p $(TOP_VIEW_RESULTS) $(HANDOFF_VIEWS)
+	cp $(ECO_RESULTS)/6_final.odb $(TOP_VIEW_RESULTS)/
+	sed '/set_driving_cell/d' $(PROJECT_ROOT)/constraints/bulldog_var.sdc > $(TOP_VIEW_RESULTS)/6_final.sdc
+	for corner in slow typ fast; do \
+	  extraction=$$corner; [ $$corner = typ ] && extraction=nominal; \
+	  cp $(ECO_RESULTS)/6_1_fill_$$extraction.spef $(TOP_VIEW_RESULTS)/6_final.spef || exit 1; \
+	  $(TOP_VIEW_RUN) do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=$$corner || exit 1; \
+	  $(VIEW_HEADER) top_views $(TOP_VIEW_RESULTS)/bulldog_var_$$corner.lib \
+	    $(HANDOFF_VIEWS)/bulldog_var_$$corner.lib || exit 1; \
+	done
+	$(VIEW_HEADER) top_views $(TOP_VIEW_RESULTS)/bulldog_var.lef $(HANDOFF_VIEWS)/bulldog_var.lef
+	for mode in func shift; do \
+	  $(TOP_VIEW_RUN) run RUN_SCRIPT=$(VIEW_SDC) RUN_LOG_NAME_STEM=sdc_$$mode CORNERS="slow typ fast" \
+	    VIEW_ODB=$(ECO_RESULTS)/6_final.odb VIEW_MODE=$$mode VIEW_SPEFS="$(TOP_VIEW_SPEFS)" \
+	    VIEW_CONSTRAINTS=$(PROJECT_ROOT)/constraints/bulldog_var.sdc \
+	    VIEW_OUT=$(TOP_VIEW_RESULTS)/bulldog_var_$$mode.sdc || exit 1; \
+	  $(VIEW_HEADER) top_views $(TOP_VIEW_RESULTS)/bulldog_var_$$mode.sdc \
+	    $(HANDOFF_VIEWS)/bulldog_var_$$mode.sdc || exit 1; \
+	done
 
 # CI synthesizes the top against views of the tile that its own CI stage
 # placed, so that the top's constraints are judged at every landing.
