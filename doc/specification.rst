@@ -28,9 +28,9 @@ placed four times (``u_tile0`` to ``u_tile3``). The top ``bulldog_var``
 holds the tiles, the SRAMs, the ingest, the feeder, the center reduction and
 the output FIFO.
 
-With L hypothesis lanes per tile (the package parameter ``LANES``, planned
-at 16) one detection resolves every ceil(1024/L) cycles of clk_core, which
-is 64 cycles at L = 16.
+With L hypothesis lanes per tile (the package parameter ``LANES``, built
+at 12) one detection resolves every ceil(1024/L) cycles of clk_core, which
+is 86 cycles at L = 12 (64 at L = 16).
 
 2 Function
 ==========
@@ -347,8 +347,9 @@ is empty or its word is taken in that cycle.
 A detection takes ceil(1024/L) cycles. With the input offered back to back
 and m_axis_tready high, a 256-detection frame is measured from the
 acceptance of its first beat to the acceptance of its last result. The
-limit is floor(256 x 1024 / L) + 300 cycles of clk_core, which is 16,684
-at L = 16. The fill is the time from the first beat to the first
+limit is floor(256 x 1024 / L) + 300 cycles of clk_core. At the built
+lane count L = 12 it is floor(256 x 1024 / 12) + 300 = 22,145 cycles
+(16,684 at L = 16). The fill is the time from the first beat to the first
 detection's start, plus the tile, reduction and FIFO latency after the last
 detection.
 

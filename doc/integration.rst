@@ -1,0 +1,646 @@
+.. ===========================================================================
+.. integration.rst
+.. Bulldog-VAR datasheet: chip integration of the hard block
+.. ===========================================================================
+
+=======================================
+Bulldog-VAR chip integration
+=======================================
+
+1 Outline
+=========
+
+Bulldog-VAR is delivered as one hard block, ``bulldog_var``, on IHP SG13G2.
+It holds four ``resolver_tile`` hard blocks and nine
+RM_IHPSG13_1P_256x32_c2_bm_bist SRAMs, and the chip places it by its LEF
+abstract and times it by its Liberty views.
+
+Unless a figure says otherwise, positions, pins and clock insertion were
+measured on the final database of run s4eco2 (run 14 of the run table, the
+ECO of commit a0b5abc on the routed top of run s4) with its sign-off
+parasitics. Its sign-off figures (setup +0.061 ns, hold +0.010 ns, mean
+clock arrival 2.521 ns at slow) and its register clock insertion at slow
+(2.440 to 2.914 ns, late) equal those of the release run of ``make
+signoff`` (Release run of make signoff, sections Verdicts and Own checks).
+
+1.1 Die and orientation
+-----------------------
+
+The following table gives the outline. Coordinates are in um from the
+die's lower-left corner, with the block in R0, north up.
+
+==================  ==============================================
+Item                Value
+==================  ==============================================
+Die                 1,386.72 x 2,313.36 um (3,207,983 um2)
+Origin              (0, 0) at the lower-left corner, R0
+Core                (18.24, 18.90) to (1,368.48, 2,294.46)
+Supply ring         1.74 to 13.74 um inside each die edge
+Tile                502.56 x 793.80 um, core (10.08, 11.34) to
+                    (492.48, 782.46)
+SRAM                416.64 x 118.78 um
+==================  ==============================================
+
+The data flows from the south edge to the north edge. The snapshot stream
+enters on the south edge, the result stream leaves on the north edge, and
+the test ports are on the west edge. The east edge has no signal pin.
+
+1.2 Macro arrangement
+---------------------
+
+The tiles stand in a 2x2 array about a central spine, with their port edges
+facing it, and the SRAMs stand below them in two stacks with the descriptor
+SRAM between. The following table gives every macro's orientation and
+bounding box.
+
+=====================  =============  ======  ==========================================
+Instance               Cell           Orient  Bounding box (um)
+=====================  =============  ======  ==========================================
+u_tile0                resolver_tile  R0      (18.24, 687.96) to (520.80, 1,481.76)
+u_tile1                resolver_tile  MX      (18.24, 1,500.66) to (520.80, 2,294.46)
+u_tile2                resolver_tile  MY      (865.92, 687.96) to (1,368.48, 1,481.76)
+u_tile3                resolver_tile  R180    (865.92, 1,500.66) to (1,368.48, 2,294.46)
+u_sram_s0/u_macro      SRAM           MX      (18.24, 18.90) to (434.88, 137.68)
+u_sram_s1/u_macro      SRAM           R0      (18.24, 219.24) to (434.88, 338.02)
+u_sram_s2/u_macro      SRAM           MX      (18.24, 351.54) to (434.88, 470.32)
+u_sram_s3/u_macro      SRAM           R0      (18.24, 551.88) to (434.88, 670.66)
+u_sram_s4/u_macro      SRAM           MX      (951.84, 18.90) to (1,368.48, 137.68)
+u_sram_s5/u_macro      SRAM           R0      (951.84, 219.24) to (1,368.48, 338.02)
+u_sram_s6/u_macro      SRAM           MX      (951.84, 351.54) to (1,368.48, 470.32)
+u_sram_s7/u_macro      SRAM           R0      (951.84, 551.88) to (1,368.48, 670.66)
+u_sram_d/u_macro       SRAM           MX      (484.80, 18.90) to (901.44, 137.68)
+=====================  =============  ======  ==========================================
+
+The channel between the two tiles of a column is 18.90 um. The tiles'
+facing edges are at x = 520.80 and x = 865.92 um, and the spine proper
+runs from x = 540.80 to 845.92 um (305.12 um). The gaps beside the
+descriptor SRAM are 49.92 um (west) and 50.40 um (east) wide.
+
+2 Pins
+======
+
+2.1 Pin map
+-----------
+
+Every signal pin lies flush with the die edge. Pins on the south and north
+edges are Metal4 rectangles of 0.20 x 0.72 um, and pins on the west edge
+are Metal3 rectangles of 0.72 x 0.20 um. The pin placer set the order of
+the bits, which follows no bus order, and the chip routes to them by the
+positions of the abstract (Appendix A gives them). The following table
+gives the pin groups by interface, with positions of pin centres along the
+edge.
+
+=============  =====  ======  ====  ====================  =========  ===============================
+Group          Edge   Layer   Pins  Span (um)             Min pitch  Ports
+=============  =====  ======  ====  ====================  =========  ===============================
+Snapshot low   south  Metal4  35    x = 440.16 to 479.52  0.96 um    clk_core, s_axis_tdata[31:0],
+                                                                     s_axis_tvalid, s_axis_tuser
+Snapshot high  south  Metal4  35    x = 906.72 to 939.36  0.96 um    s_axis_tdata[63:32],
+                                                                     s_axis_tlast, s_axis_tready,
+                                                                     rst_core_n
+Result         north  Metal4  69    x = 700.32 to 845.28  0.96 um    m_axis_tdata[63:0],
+                                                                     m_axis_tvalid, m_axis_tlast,
+                                                                     m_axis_tready, clk_fab,
+                                                                     rst_fab_n
+Test           west   Metal3  88    y = 31.50 to 669.90   0.84 um    scan_in[42:0], scan_out[42:0],
+                                                                     scan_en, test_mode
+=============  =====  ======  ====  ====================  =========  ===============================
+
+The south groups use the routing gaps beside the descriptor SRAM, the
+north group the end of the spine and the west group the edge of the west
+SRAM stack, since the macros block every other path from those edges. The
+single control pins stand at the positions of the following table.
+
+===============  =====  ================
+Port             Edge   Centre (um)
+===============  =====  ================
+clk_core         south  x = 440.16
+s_axis_tvalid    south  x = 448.80
+s_axis_tuser     south  x = 449.76
+s_axis_tready    south  x = 906.72
+s_axis_tlast     south  x = 932.64
+rst_core_n       south  x = 939.36
+rst_fab_n        north  x = 741.60
+m_axis_tready    north  x = 753.12
+m_axis_tvalid    north  x = 758.88
+m_axis_tlast     north  x = 760.80
+clk_fab          north  x = 840.48
+scan_en          west   y = 615.30
+test_mode        west   y = 664.02
+===============  =====  ================
+
+2.2 Tile pins
+-------------
+
+The tile's pins matter only to a tool that reads the tile's own abstract.
+All 273 signal pins are Metal3 rectangles of 0.72 x 0.20 um on the tile's
+east edge in R0, at a minimum pitch of 0.84 um. The following table gives
+their groups, read from the tile abstract that the top was built with.
+
+==================================  =====  =====================
+Ports                               Pins   Span in R0 (um)
+==================================  =====  =====================
+ctl_*, rst_core_n, scan_*           55     y = 17.22 to 222.18
+clk_core                            1      y = 381.78
+lane_sum[215:0]                     216    y = 396.90 to 773.22
+==================================  =====  =====================
+
+3 Keep-outs
+===========
+
+No chip wire may cross the block on any layer, because its signals use
+Metal2 to Metal5 across its whole core and its grid uses TopMetal1 and
+TopMetal2 across the whole die. The chip's grid joins the block on
+TopMetal1 and TopMetal2 only (section 4).
+
+Inside the block each macro carries a hard placement blockage, and no
+instance halo is set in the database. The blockage reaches 10 um beyond
+a tile and 5 um beyond an SRAM, clipped to the core. A strip narrower than
+30 um between a macro and the core edge is blocked whole. The following
+table gives the result, measured from the 13 blockages of run s4eco2.
+
+================================  ==========================================
+Place                             Rows left for cells
+================================  ==========================================
+Between the tiles of a column     none (the 18.90 um channel is blocked)
+Central column                    x = 439.88 to 946.84 um from y = 142.68
+                                  up to the tiles, then x = 530.80 to
+                                  855.92 um (spine and its channels) to
+                                  the core's top edge
+SRAM pin channels                 71.56 um of each 81.56 um channel (S0 and
+                                  S1, S2 and S3, S4 and S5, S6 and S7),
+                                  across the stack's width
+SRAM backs, SRAM to tile          none (3.52 and 2.30 um are left, less
+                                  than one row of 3.78 um)
+Gaps beside D                     x = 439.88 to 479.80 and 906.44 to
+                                  946.84 um, below y = 142.68
+================================  ==========================================
+
+No signal of the block crosses a macro. An SRAM blocks routing on Metal1
+to Metal4, and a tile on Metal1 to Metal5, where its abstract's obstruction
+covers (3.215, 11.12) to (502.56, 782.68).
+
+4 Supply
+========
+
+4.1 Supply pins
+---------------
+
+The block has one supply, VDD at 1.2 V nominal (1.08 V slow, 1.32 V fast),
+and its ground VSS. The SRAMs' VDD! and VDDARRAY! are joined to VDD, and
+VSS! to VSS, inside the block. The block's supply pins are the whole of its
+TopMetal1 and TopMetal2 grid. The following table gives them as measured
+on run s4eco2.
+
+==========  =========  ================================  =============================
+Net         Layer      Shapes                            Position (lower edge, um)
+==========  =========  ================================  =============================
+VDD         TopMetal2  45 straps, 4.0 um, full width     y = 54.70 + 50.4 k
+VSS         TopMetal2  45 straps, 4.0 um, full width     y = 29.50 + 50.4 k
+VDD         TopMetal1  27 straps, 3.0 um, full height    x = 54.54 + 50.4 k
+VSS         TopMetal1  27 straps, 3.0 um, full height    x = 29.34 + 50.4 k
+VSS         TopMetal1  1 segment, 3.0 x 122.2 um         x = 446.84, beside D
+VDD         both       ring, 5.0 um                      1.74 um inside the die edge
+VSS         both       ring, 5.0 um                      8.74 um inside the die edge
+==========  =========  ================================  =============================
+
+A TopMetal2 strap runs from x = 1.74 to 1,384.98 um, and a TopMetal1 strap
+from y = 2.40 to 2,310.96 um. TopMetal2 is the kit's top metal. The
+chip's grid therefore joins the block on the same layers, by carrying its
+TopMetal2 straps onto the block's straps or by joining the ring.
+
+Inside the block, TopMetal1 drops onto each tile's supply pins, which are
+17 VDD and 17 VSS Metal5 straps of 1.8 um at a 45.36 um pitch, and onto
+Metal5 straps of 2.0 um every 10 um over each SRAM, which join the SRAM's
+Metal4 supply pins.
+
+The release run gives 126.08 mW at the typical corner for the bench's
+workload run, with each tile counted at the 23.27 mW of its own run
+(Release run of make signoff, section Verdicts). That is about 105 mA at
+1.2 V.
+
+4.2 Static drop
+---------------
+
+The requirement is 3% per rail for the block, shared as 1.5% in the tile
+and 1.5% in the top (Bulldog-VAR velocity-acceleration fold resolver,
+section 6.3). The chip's own drop to the block's pins is not part of that
+limit and is budgeted on top of it. The following table gives each rail's
+static drop at each level, at the typical corner with the workload's
+activity and ideal supplies on the pins named.
+
+=====================  ===============================  ============  ============  ======
+Level                  Fed at                           VDD           VSS           Limit
+=====================  ===============================  ============  ============  ======
+resolver_tile          17 Metal5 pins per net           0.098%        0.099%        1.5%
+                                                        (1.17 mV)     (1.19 mV)
+bulldog_var            47 TopMetal2 pins per net        0.136%        0.146%        1.5%
+                                                        (1.64 mV)     (1.75 mV)
+Block, both levels                                      0.234%        0.244%        3%
+=====================  ===============================  ============  ============  ======
+
+The tile's figures come from its sign-off run on the routed tile of run 7
+(commit e12fd6d) in the working build, and the top's from the sign-off run
+of run s4eco. The top's worst drops lie in u_tile3 (VSS) and u_tile1
+(VDD), at the tiles' pins. The release run gives the same worst rail at
+each level (0.099% and 0.146%). The top's figure holds every TopMetal2 pin
+shape at the supply. A chip that feeds the straps only at their ends adds
+the drop along them to its own budget.
+
+5 Clocks
+========
+
+5.1 Clocks and modes
+--------------------
+
+The block has two clock ports and generates no clock. The following table
+gives them.
+
+============  ==========  ===========  ==========================================
+Clock         Frequency   SDC period   Use
+============  ==========  ===========  ==========================================
+clk_core      133 MHz     7.519 ns     core domain, the tiles and the SRAMs
+clk_fab       100 MHz     10.0 ns      FIFO read side and the m_axis register
+scan shift    25 MHz      40.0 ns      carried by both clock ports in mode shift
+============  ==========  ===========  ==========================================
+
+clk_core and clk_fab are asynchronous and may come from unrelated
+sources. Every path between them ends on a two-flop synchronizer, on a
+reset pin cleared by the FIFO flush, or on the m_axis register behind the
+FIFO's read multiplexer, and each is bounded to 7.519 ns without clock
+latency. The 42 clock gates inside the block (sg13g2_slgcp_1) are all on
+clk_core.
+
+5.2 Insertion delay
+-------------------
+
+The port budgets of section 6 count from the mean clock arrival at the
+block's registers, so the chip's tree must reach each clock port earlier
+than its own registers by that mean. The following table gives the
+insertion from each clock port at each corner, with the 5% derates of the
+constraints (early arrivals at 0.95, late at 1.05), in ns.
+
+=========================  =====  ===============  ===============  ===============
+Sinks                      Pins   slow             typ              fast
+                                  early to late    early to late    early to late
+=========================  =====  ===============  ===============  ===============
+clk_core, top registers    2,859  2.208 to 2.914   1.386 to 1.841   0.944 to 1.268
+clk_core, tile registers   6,952  2.183 to 2.730   1.415 to 1.773   0.979 to 1.235
+clk_core, SRAM clock pins  9      2.257 to 2.948   1.480 to 1.879   1.044 to 1.306
+clk_fab, registers         81     0.845 to 0.953   0.551 to 0.619   0.384 to 0.436
+clk_core, mean arrival            2.521            1.613            1.107
+clk_fab, mean arrival             0.896            0.585            0.411
+=========================  =====  ===============  ===============  ===============
+
+The arrivals were measured in OpenSTA sessions, one corner each, on the
+final netlists of run s4eco2 and of the routed tile (run 7), read flat with
+the sign-off parasitics of both levels and the cell Liberty that sign-off
+reads. The mean arrivals are the figures of the sign-off of run s4eco2. Each
+is the mean, over the top's registers, of the midpoint between early and
+late, which is how the constraints pick the reference register of every
+port budget. The tree is the same in mode shift, since the clock gates are
+then open.
+
+Timed by the tile's Liberty view instead of flat, the tile registers read
+2.199 to 2.596 ns at slow, because the view's clock tree path is a scalar
+(1.111 to 1.355 ns at slow) that does not follow the slew at the tile's
+clock pin. The flat figures above are the ones to balance against.
+
+6 Port timing
+=============
+
+6.1 Contract
+------------
+
+Every budget is the delay outside the block, against the mean clock
+arrival of section 5.2, and an sg13g2_buf_4 drives every input while every
+output drives 20 fF. Setup uncertainty is 0.226 ns on clk_core, 0.3 ns on
+clk_fab and 1.2 ns in mode shift, and hold uncertainty is 50 ps. The
+following table gives the budgets of mode func, which holds scan_en and
+test_mode at 0.
+
+===================================  =========  ====  ===========  ===========
+Ports                                Clock      Dir   Outside max  Outside min
+===================================  =========  ====  ===========  ===========
+s_axis_tdata, tvalid, tlast, tuser   clk_core   in    4.9 ns       0.0 ns
+s_axis_tready                        clk_core   out   4.9 ns       0.0 ns
+m_axis_tready                        clk_fab    in    4.5 ns       0.0 ns
+m_axis_tdata, tvalid, tlast          clk_fab    out   4.5 ns       0.0 ns
+rst_core_n                           clk_core   in    3.0 ns       0.0 ns
+rst_fab_n                            clk_fab    in    3.0 ns       0.0 ns
+scan_in[41:0], scan_out[41:0]        clk_core   both  3.0 ns       0.0 ns
+scan_in[42], scan_out[42]            clk_fab    both  3.0 ns       0.0 ns
+scan_en, test_mode                   both       in    3.0 ns       0.0 ns
+===================================  =========  ====  ===========  ===========
+
+In mode shift both clocks have the 40 ns period, scan_en and test_mode are
+held at 1, and every port, the streams included, has the 3.0 ns budget
+against its clock. The derivation of the stream budgets is given in the
+specification (Bulldog-VAR velocity-acceleration fold resolver, section
+5.1).
+
+6.2 Measured slack
+------------------
+
+The following table gives the worst port-path slack of run s4eco2 in mode
+func, timed as sign-off times it, by the tile's views, with the sign-off
+parasitics and the cell Liberty that sign-off reads. Setup is at slow and
+hold at fast, where each is worst.
+
+============================  =============  ===========  =======================================
+Ports                         Setup (slow)   Hold (fast)  Worst setup path
+============================  =============  ===========  =======================================
+s_axis inputs                 +0.831 ns      +0.033 ns    s_axis_tdata[44] to its pin register
+s_axis_tready                 +1.181 ns      +0.297 ns    from its register
+m_axis_tready                 +1.963 ns      +0.301 ns    to the m_axis register
+m_axis outputs                +3.361 ns      +0.275 ns    from the m_axis register
+rst_core_n                    +3.084 ns      +0.212 ns    recovery and removal at the core
+                                                          reset synchronizer
+rst_fab_n                     +5.752 ns      +0.201 ns    recovery and removal at the fab
+                                                          reset synchronizer
+scan_in                       +1.378 ns      +0.036 ns    scan_in[12] to u_tile1
+scan_out                      +0.582 ns      +0.230 ns    u_tile3 to scan_out[24]
+============================  =============  ===========  =======================================
+
+In mode shift the worst port setup slack is +29.5 ns (rst_core_n through
+the test-mode bypass) and the hold slacks equal those of mode func. No path
+starts at scan_en or test_mode in either mode, since each mode holds both
+constant.
+
+7 Resets
+========
+
+Each reset port is active low, asserted asynchronously and released
+through a two-flop synchronizer in its own domain. The following table
+gives what each does (Bulldog-VAR velocity-acceleration fold resolver,
+section 3.3, and Bulldog-VAR interface, section 6).
+
+==========  ==========  ===========  ==================================================
+Reset       Domain      Minimum low  Alone, it
+==========  ==========  ===========  ==================================================
+rst_core_n  clk_core    40 ns        clears the ingest, buffer, feeder, tiles,
+                                     reduction and configuration. s_axis_tready is 0
+                                     while it is low and rises in the second clk_core
+                                     cycle after the synchronizer releases. The word
+                                     in the m_axis register stays offered, up to
+                                     three more words may leave the FIFO before the
+                                     fab side holds, and the rest of the FIFO is lost.
+                                     The next counted word has bit 62 set.
+rst_fab_n   clk_fab     40 ns        clears the m_axis register and the FIFO, and
+                                     m_axis_tvalid falls with it. The core goes on
+                                     taking packets, and the feeder stops while the
+                                     core side holds. Results that complete then are
+                                     discarded, and the feeder resumes at the next
+                                     buffered detection.
+==========  ==========  ===========  ==================================================
+
+Both clocks must run while either reset is low, because each reset reaches
+the other domain only through that domain's synchronizer, and the FIFO is
+cleared only once both sides hold. The minimum of 40 ns is derived from
+those edges in the specification (section 3.3). Both resets may be asserted
+together, in either order and overlapping in any way.
+
+The release may be asynchronous in mode func. The 3.0 ns budget on each
+reset port serves mode shift, where test_mode passes the raw ports to every
+reset pin.
+
+8 Scan
+======
+
+The block has 43 scan chains on the ports scan_in[k] and scan_out[k],
+each within one clock domain, so no lockup latch is needed. The following
+table gives them, as traced and flushed by the scan shift check of the
+release run (Release run of make signoff, section Own checks).
+
+==========  ==============  ==========  ==========================================
+Chains k    Domain          Length      Contents
+==========  ==============  ==========  ==========================================
+0 to 7      clk_core        217 or 218  u_tile0 chains 0 to 7
+8 to 15     clk_core        217 or 218  u_tile1 chains 0 to 7
+16 to 23    clk_core        217 or 218  u_tile2 chains 0 to 7
+24 to 31    clk_core        217 or 218  u_tile3 chains 0 to 7
+32 to 41    clk_core        285 or 286  the top's clk_core registers
+42          clk_fab         81          the top's clk_fab registers
+==========  ==============  ==========  ==========================================
+
+The chains hold 9,892 scan cells. The longest has 286, and a load takes
+286 shift cycles. Shift runs at 25 MHz on both clock ports, with scan_en
+and test_mode at 1, and rst_core_n and rst_fab_n held high, since test mode
+passes them straight to every reset pin. In mode func scan_en and test_mode
+must be 0. scan_en also drives the test enable of every clock gate.
+
+Neither sign-off mode times a change of scan_en or test_mode. Measured on
+run s4eco2 flat with the routed tiles, scan_en reaches every scan enable
+pin within 9.17 ns of its port at slow (5.94 ns to the tiles' flops) and
+3.38 ns at fast, and test_mode reaches every reset pin within 9.20 ns at
+slow and 3.66 ns at fast. A change of either must come at least that
+long, plus the chip's own delay to the port, before the next active clock
+edge.
+
+9 Hand-off views
+================
+
+``make handoff`` writes the hand-off folder ``build/handoff``. The following table lists its views with the corner
+and mode each comes from.
+
+=======================  =============  ========================================================
+View                     Levels         Corner and mode
+=======================  =============  ========================================================
+GDS                      top, tile      final layout. The top's GDS has the tiles and the
+                                        SRAMs merged.
+LEF abstract             top, tile      from the routed database, no corner
+Liberty                  top, tile      one view each for slow (slow_1p08V_125C, max RC), typ
+                                        (typ_1p20V_25C, nominal RC) and fast (fast_1p32V_m40C,
+                                        min RC, SRAM at -55 C), each written in a session of
+                                        its own, at the func periods
+Netlist                  top, tile      final, once with the physical cells (for LVS) and
+                                        once without (for simulation)
+SPEF                     top, tile      one per extraction corner (max RC, nominal and min RC)
+SDC                      top, tile      modes func and shift
+Manifest                 all            every file with its size, SHA-256 and the commit
+=======================  =============  ========================================================
+
+Each Liberty view is written from an SDC without set_driving_cell, whose
+delay the abstract writer would otherwise count into every arc. The
+kit's extraction rules are nominal only, and the max and min RC corners
+take their capacitance times 1.12 and 0.88, as sign-off does.
+The text views among these are also committed in ``views/``.
+
+10 Cell Liberty revision
+========================
+
+Sign-off, the flow and the project's checks read the flow platform's copy
+of the cell Liberty (``$FLOW_HOME/platforms/ihp-sg13g2/lib``), revision
+0.1.3. The kit itself now ships revision 0.1.4, whose pin capacitances and
+tables differ. The following table gives the worst setup and hold slack
+at both revisions.
+
+==============================  ========  ==================  =====================
+Run                             Revision  Setup, slow         Hold, fast
+==============================  ========  ==================  =====================
+resolver_tile, sign-off layout  0.1.3     +0.713 ns           +0.033 ns
+resolver_tile, sign-off layout  0.1.4     +0.628 ns           +0.005 ns
+bulldog_var, run s4eco          0.1.3     +0.060 ns           +0.010 ns
+bulldog_var, run s4eco          0.1.4     -0.230 ns, 3        -0.031 ns, 10
+                                          endpoints           endpoints
+==============================  ========  ==================  =====================
+
+Run s4eco is the near-final ECO variant of the top, with the commit
+content of the last release. Its line at 0.1.3 is its sign-off result,
+and every other line is flat timing (the project's flat timing script,
+slow and fast, mode func).
+
+At 0.1.4 the setup misses are the gated registers u_feeder/increment[14],
+[15] and [12]. The hold misses are six SRAM data inputs (A_DIN of
+u_sram_s0, u_sram_d, u_sram_s3 and u_sram_s4) and the scan data pins of
+four feeder registers (unit_turn[7], [2] and [1], step[4]). No path between
+a tile and the spine misses. Tile to spine gives +1.768 ns at slow and
++0.190 ns at fast, and spine to tile +0.326 ns and +0.116 ns. The first
+release run's flat timing step, which read revision 0.1.4, found the same
+endpoints (-0.229 ns and -0.031 ns).
+
+The ECO stage is being extended to repair at both revisions. The figures of
+the next release run replace those of this section.
+
+11 Known limitations
+====================
+
+The following table lists what the records show to be unchecked or
+approximate, with what it means for the chip.
+
+==================================  ========================================================
+Item                                Limitation
+==================================  ========================================================
+SRAM fast corner                    The kit gives the SRAM's fast Liberty at -55 C only, and
+                                    the fast corner pairs it with the cells at -40 C.
+Antennas at the tile edge           The tile's abstract carries no antenna values, and the
+                                    top's antenna check leaves the tiles' inputs out. The
+                                    top places a diode beside every tile pin, and a stricter
+                                    form of the kit's antenna deck is run on the merged GDS.
+Tile clock view                     The tile's view gives a scalar clock tree path. By
+                                    the view, the latest tile register clock arrives
+                                    0.13 ns earlier than flat at slow (section 5.2). The
+                                    flat timing check covers the difference.
+Scan controls                       A change of scan_en or test_mode is not timed, and
+                                    capture is not simulated (section 8).
+Static drop                         Static only, at the typical corner, with the workload's
+                                    activity and ideal supplies. Glitch power and dynamic
+                                    drop are not included.
+Density                             Neither level's DRC run checks density. The chip's
+                                    density check must cover the block.
+Black boxes                         The top's DRC and LVS treat the tiles and the SRAMs as
+                                    black boxes. Each tile passed its own run, and the SRAM
+                                    is the kit's.
+Crossings                           The crossings check is structural. Gray coding and the
+                                    data's stability are held by the bench.
+Liberty revision                    Sign-off reads revision 0.1.3, and the top misses at
+                                    0.1.4 until the next release run (section 10).
+==================================  ========================================================
+
+Appendix A Pin positions
+========================
+
+The following tables give every signal pin of run s4eco2 in order along
+its edge, by the position of its centre in um from the die origin (x on
+the south and north edges, y on the west edge).
+
+A.1 South edge
+--------------
+
+========  ================  ========  ================  ========  ================
+Position  Port              Position  Port              Position  Port
+========  ================  ========  ================  ========  ================
+440.16    clk_core          469.92    s_axis_tdata[1]   919.20    s_axis_tdata[58]
+447.84    s_axis_tdata[0]   470.88    s_axis_tdata[19]  920.16    s_axis_tdata[43]
+448.80    s_axis_tvalid     471.84    s_axis_tdata[18]  921.12    s_axis_tdata[62]
+449.76    s_axis_tuser      472.80    s_axis_tdata[17]  922.08    s_axis_tdata[61]
+450.72    s_axis_tdata[9]   473.76    s_axis_tdata[16]  923.04    s_axis_tdata[32]
+451.68    s_axis_tdata[8]   474.72    s_axis_tdata[15]  924.00    s_axis_tdata[35]
+452.64    s_axis_tdata[7]   475.68    s_axis_tdata[14]  924.96    s_axis_tdata[45]
+453.60    s_axis_tdata[6]   476.64    s_axis_tdata[13]  925.92    s_axis_tdata[41]
+454.56    s_axis_tdata[5]   477.60    s_axis_tdata[12]  926.88    s_axis_tdata[44]
+455.52    s_axis_tdata[4]   478.56    s_axis_tdata[11]  927.84    s_axis_tdata[47]
+456.48    s_axis_tdata[3]   479.52    s_axis_tdata[10]  928.80    s_axis_tdata[50]
+457.44    s_axis_tdata[31]  906.72    s_axis_tready     929.76    s_axis_tdata[53]
+458.40    s_axis_tdata[30]  907.68    s_axis_tdata[33]  930.72    s_axis_tdata[56]
+459.36    s_axis_tdata[2]   908.64    s_axis_tdata[55]  931.68    s_axis_tdata[60]
+460.32    s_axis_tdata[29]  909.60    s_axis_tdata[39]  932.64    s_axis_tlast
+461.28    s_axis_tdata[28]  910.56    s_axis_tdata[51]  933.60    s_axis_tdata[34]
+462.24    s_axis_tdata[27]  911.52    s_axis_tdata[36]  934.56    s_axis_tdata[38]
+463.20    s_axis_tdata[26]  912.48    s_axis_tdata[57]  935.52    s_axis_tdata[40]
+464.16    s_axis_tdata[25]  913.44    s_axis_tdata[46]  936.48    s_axis_tdata[59]
+465.12    s_axis_tdata[24]  914.40    s_axis_tdata[48]  937.44    s_axis_tdata[42]
+466.08    s_axis_tdata[23]  915.36    s_axis_tdata[63]  938.40    s_axis_tdata[49]
+467.04    s_axis_tdata[22]  916.32    s_axis_tdata[52]  939.36    rst_core_n
+468.00    s_axis_tdata[21]  917.28    s_axis_tdata[54]
+468.96    s_axis_tdata[20]  918.24    s_axis_tdata[37]
+========  ================  ========  ================  ========  ================
+
+A.2 North edge
+--------------
+
+========  ================  ========  ================  ========  ================
+Position  Port              Position  Port              Position  Port
+========  ================  ========  ================  ========  ================
+700.32    m_axis_tdata[61]  756.96    m_axis_tdata[8]   811.68    m_axis_tdata[15]
+701.28    m_axis_tdata[35]  758.88    m_axis_tvalid     813.60    m_axis_tdata[42]
+704.16    m_axis_tdata[3]   759.84    m_axis_tdata[45]  814.56    m_axis_tdata[22]
+715.68    m_axis_tdata[33]  760.80    m_axis_tlast      817.44    m_axis_tdata[50]
+724.32    m_axis_tdata[2]   761.76    m_axis_tdata[1]   823.20    m_axis_tdata[57]
+726.24    m_axis_tdata[40]  765.60    m_axis_tdata[53]  824.16    m_axis_tdata[48]
+729.12    m_axis_tdata[52]  766.56    m_axis_tdata[60]  825.12    m_axis_tdata[14]
+732.00    m_axis_tdata[37]  769.44    m_axis_tdata[44]  826.08    m_axis_tdata[56]
+735.84    m_axis_tdata[34]  771.36    m_axis_tdata[9]   827.04    m_axis_tdata[17]
+738.72    m_axis_tdata[6]   772.32    m_axis_tdata[46]  828.00    m_axis_tdata[28]
+739.68    m_axis_tdata[4]   781.92    m_axis_tdata[21]  828.96    m_axis_tdata[20]
+740.64    m_axis_tdata[39]  784.80    m_axis_tdata[63]  829.92    m_axis_tdata[25]
+741.60    rst_fab_n         786.72    m_axis_tdata[51]  831.84    m_axis_tdata[19]
+742.56    m_axis_tdata[7]   790.56    m_axis_tdata[43]  832.80    m_axis_tdata[26]
+743.52    m_axis_tdata[55]  791.52    m_axis_tdata[59]  837.60    m_axis_tdata[27]
+744.48    m_axis_tdata[54]  795.36    m_axis_tdata[47]  838.56    m_axis_tdata[11]
+745.44    m_axis_tdata[41]  796.32    m_axis_tdata[23]  839.52    m_axis_tdata[31]
+746.40    m_axis_tdata[32]  802.08    m_axis_tdata[62]  840.48    clk_fab
+747.36    m_axis_tdata[5]   803.04    m_axis_tdata[58]  841.44    m_axis_tdata[13]
+750.24    m_axis_tdata[36]  804.00    m_axis_tdata[49]  842.40    m_axis_tdata[30]
+751.20    m_axis_tdata[38]  804.96    m_axis_tdata[24]  843.36    m_axis_tdata[10]
+752.16    m_axis_tdata[0]   809.76    m_axis_tdata[18]  844.32    m_axis_tdata[29]
+753.12    m_axis_tready     810.72    m_axis_tdata[16]  845.28    m_axis_tdata[12]
+========  ================  ========  ================  ========  ================
+
+A.3 West edge
+-------------
+
+========  ============  ========  ============  ========  ============
+Position  Port          Position  Port          Position  Port
+========  ============  ========  ============  ========  ============
+31.50     scan_in[41]   622.02    scan_in[30]   647.22    scan_in[31]
+65.10     scan_out[41]  622.86    scan_in[27]   648.06    scan_out[29]
+71.82     scan_out[32]  623.70    scan_in[23]   648.90    scan_in[26]
+149.10    scan_in[32]   624.54    scan_in[1]    649.74    scan_out[25]
+149.94    scan_in[33]   625.38    scan_in[16]   650.58    scan_in[28]
+151.62    scan_in[40]   626.22    scan_in[12]   651.42    scan_out[8]
+153.30    scan_out[37]  627.06    scan_out[9]   652.26    scan_out[18]
+154.14    scan_in[35]   627.90    scan_out[5]   653.10    scan_in[29]
+154.98    scan_in[39]   628.74    scan_out[21]  653.94    scan_out[15]
+155.82    scan_in[36]   629.58    scan_out[27]  654.78    scan_out[28]
+156.66    scan_in[38]   630.42    scan_out[23]  655.62    scan_out[12]
+157.50    scan_in[34]   631.26    scan_out[1]   656.46    scan_out[10]
+158.34    scan_out[33]  632.10    scan_out[17]  657.30    scan_out[20]
+159.18    scan_out[40]  632.94    scan_in[22]   658.14    scan_in[7]
+165.06    scan_in[37]   633.78    scan_out[11]  658.98    scan_in[5]
+165.90    scan_out[39]  634.62    scan_in[11]   659.82    scan_out[19]
+196.14    scan_in[42]   635.46    scan_in[15]   660.66    scan_in[17]
+487.62    scan_out[34]  636.30    scan_in[3]    661.50    scan_out[2]
+488.46    scan_out[38]  637.14    scan_out[3]   662.34    scan_out[0]
+491.82    scan_out[36]  637.98    scan_out[6]   663.18    scan_in[25]
+496.02    scan_out[35]  638.82    scan_in[24]   664.02    test_mode
+614.46    scan_out[42]  639.66    scan_in[21]   664.86    scan_in[4]
+615.30    scan_en       640.50    scan_in[19]   665.70    scan_out[26]
+616.14    scan_in[0]    641.34    scan_out[22]  666.54    scan_in[18]
+616.98    scan_in[9]    642.18    scan_in[13]   667.38    scan_out[4]
+617.82    scan_out[14]  643.02    scan_in[10]   668.22    scan_in[14]
+618.66    scan_in[2]    643.86    scan_out[13]  669.06    scan_out[24]
+619.50    scan_in[20]   644.70    scan_out[7]   669.90    scan_out[31]
+620.34    scan_out[30]  645.54    scan_in[8]
+621.18    scan_in[6]    646.38    scan_out[16]
+========  ============  ========  ============  ========  ============
