@@ -110,8 +110,46 @@ foreach cell [get_cells -hierarchical *] {
 }
 utl::info FLW 9203 "ECO sized up $upsized buffers and inverters"
 
-# Setup is repaired to 30 ps, since the rerouted nets change a little.
-set ::env(SETUP_SLACK_MARGIN) 0.03
+# Delay cells on setup-critical paths
+# The flow's hold repair saw only the platform's corners. One delay cell
+# (0.73 ns) ahead of a buffer that feeds a scan-data pin and a long adder
+# path made that path miss setup with the kit's Liberty. Each delay cell on
+# a path within 0.1 ns of its setup limit at a slow corner becomes a plain
+# buffer, and the hold repair below, with every corner loaded and setup
+# protected, puts delay back on the hold-critical branches only. Removing
+# the cells instead stops the incremental router (GRT-0703).
+set delay_cells [dict create]
+foreach corner $::env(CORNERS) {
+  if {![string match slow* $corner]} {
+    continue
+  }
+  foreach end [find_timing_paths -path_delay max -scenes $corner -slack_max 0.1 \
+                 -group_path_count 1000 -endpoint_path_count 1] {
+    foreach pin [[$end path] pins] {
+      if {[$pin is_top_level_port]} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      if {[string match sg13g2_dlygate* [get_property $cell ref_name]]} {
+        dict set delay_cells [get_full_name $cell] 1
+      }
+    }
+  }
+}
+foreach name [dict keys $delay_cells] {
+  replace_cell [get_cells $name] sg13g2_buf_1
+}
+utl::info FLW 9204 "ECO made [dict size $delay_cells] delay cells on setup-critical paths plain buffers:\
+ [dict keys $delay_cells]"
+
+# Setup is repaired to 100 ps, since the nets that the ECO changes are
+# timed without wires until they are routed again, and a round with 30 ps
+# lost 120 ps on the rerouted nets.
+set ::env(SETUP_SLACK_MARGIN) 0.1
+
+# The route stage's variables leave out the flow's hold margin, and a round
+# without one left input-port hold paths at -5 ps once routed.
+set ::env(HOLD_SLACK_MARGIN) 0.05
 repair_timing_helper
 detailed_placement -max_displacement {1100 220}
 
@@ -173,6 +211,38 @@ if {![design_is_routed]} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+
+# Repair cells that legalization moved far at global route
+# grt_displacement.rpt of the source variant lists them; each moved more
+# than 50 um is reported with its worst slack at every corner.
+if {[env_var_exists_and_non_empty GRT_DISPLACEMENT] && [file exists $::env(GRT_DISPLACEMENT)]} {
+  set source [open $::env(GRT_DISPLACEMENT)]
+  set handle [open $::env(REPORTS_DIR)/eco_displaced.rpt w]
+  puts $handle [format "%-40s %9s %s" cell moved_um "setup slack ns by corner"]
+  gets $source
+  while {[gets $source line] >= 0} {
+    if {![regexp {^(\S+)\s+(?:\S+\s+){6}(\S+)} $line -> name distance]} {
+      error "eco.tcl: unreadable line in $::env(GRT_DISPLACEMENT): $line"
+    }
+    if {$distance <= 50.0} {
+      continue
+    }
+    set slacks {}
+    set cell [get_cells -quiet $name]
+    if {[llength $cell]} {
+      set output [lindex [get_pins -of_objects $cell -filter "direction == output"] 0]
+      foreach corner $::env(CORNERS) {
+        set path [lindex [find_timing_paths -through $output -path_delay max -scenes $corner] 0]
+        lappend slacks "$corner [expr {$path eq "" ? "none" : [format %.3f [$path slack]]}]"
+      }
+    } else {
+      set slacks "removed"
+    }
+    puts $handle [format "%-40s %9.2f %s" $name $distance [join $slacks ", "]]
+  }
+  close $source
+  close $handle
+}
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
