@@ -233,7 +233,7 @@ if {[env_var_exists_and_non_empty GRT_DISPLACEMENT] && [file exists $::env(GRT_D
       set output [lindex [get_pins -of_objects $cell -filter "direction == output"] 0]
       foreach corner $::env(CORNERS) {
         set path [lindex [find_timing_paths -through $output -path_delay max -scenes $corner] 0]
-        lappend slacks "$corner [expr {$path eq "" ? "none" : [format %.3f [$path slack]]}]"
+        lappend slacks "$corner [expr {$path eq "" ? "none" : [format %.3f [sta::time_sta_ui [$path slack]]]}]"
       }
     } else {
       set slacks "removed"
