@@ -154,6 +154,7 @@ for corner in slow fast; do
     openroad -no_init -exit scripts/physical_summary.tcl
 done
 
+step reduction_latency bash tests/reduction_latency/run.sh
 step worst_paths sh -c "python3 scripts/worst_paths.py build/signoff/resolver_tile build/signoff/bulldog_var \
   > build/signoff_logs/worst_paths.txt"
 finish_background
