@@ -190,10 +190,66 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
 }
 detailed_route {*}$route_args
 
-# The kit's deck judges the metal on each layer against the diodes joined
-# by that layer, and read an SRAM input at 201 (limit 200) where OpenROAD
-# read 191, since the net's diode was joined only on Metal5. Nets within
-# 10% of the limit get a diode or a layer change first.
+# SRAM inputs near the antenna limit
+# The SRAM's abstract leaves out about 10 points of the antenna ratio that
+# its own metal adds to an input: one pin read 191 here and 201 in the
+# kit's deck (limit 200), whose diode the router had joined only on Metal5.
+# Each SRAM input whose cumulative ratio without a diode exceeds 150 on a
+# layer gets a diode beside its pin.
+set ratio_report $::env(REPORTS_DIR)/eco_antenna_ratios.rpt
+check_antennas -verbose -report_file $ratio_report
+set near_pins [dict create]
+set handle [open $ratio_report]
+set pin ""
+set master ""
+set cumulative ""
+while {[gets $handle line] >= 0} {
+  set line [string trim $line]
+  if {[regexp {^Pin:\s+(\S+)\s+\((\S+)\)} $line -> pin master]} {
+    continue
+  }
+  if {[regexp {^Cumulative area ratio:\s+(\S+)} $line -> cumulative]} {
+    continue
+  }
+  if {[regexp {^Required ratio:\s+(\S+)\s+\((.*)\)} $line -> required kind]} {
+    if {$kind eq "Cumulative area" && $cumulative ne "" && [string match RM_IHPSG13_* $master]
+        && $required == 200.0 && $cumulative > 150.0} {
+      dict set near_pins $pin 1
+    }
+    set cumulative ""
+  }
+}
+close $handle
+
+global_route -start_incremental
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_nets {}
+set diode_count 0
+foreach pin [dict keys $near_pins] {
+  set inst [$block findInst [file dirname $pin]]
+  set iterm [$inst findITerm [file tail $pin]]
+  set net [$iterm getNet]
+  set box [$iterm getBBox]
+  set cell [odb::dbInst_create $block $diode eco_sram_diode_$diode_count]
+  [$cell findITerm A] connect $net
+  $cell setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $cell setPlacementStatus PLACED
+  lappend diode_nets $net
+  incr diode_count
+}
+detailed_placement -max_displacement {1100 220}
+foreach net $diode_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -allow_congestion
+utl::info FLW 9205 "ECO placed $diode_count diodes beside SRAM inputs near the antenna limit:\
+ [dict keys $near_pins]"
+
+# Nets that OpenROAD reads within 10% of the limit get a diode or a layer
+# change too, since its figures and the kit's deck differ by a few points.
 repair_antennas -ratio_margin 10
 detailed_route {*}$route_args
 
