@@ -43,7 +43,7 @@ ABSTRACT = taskset -c $(CORE_LIST) $(MAKE) --no-print-directory -C $(PROJECT_ROO
            DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(VIEW_WORK) ABSTRACT_SOURCE=$(TILE_SOURCE)
 
 .PHONY: snapshot tile_views ci_synth synth counts floorplan place cts route finish eco \
-        timing cts_timing views routed_view check early clean
+        timing cts_timing views routed_view merged_view check early clean
 
 snapshot:
 ifdef RTL_COMMIT
@@ -250,6 +250,11 @@ routed_view:
 	test -f $(RESULTS)/6_final.gds
 	klayout -zz -rd gds=$(RESULTS)/6_final.gds -rd png=$(PROJECT_ROOT)/runs/bulldog_var_routed.png \
 	  -rd width=700 -r $(CURDIR)/save_routed_image.py
+
+merged_view:
+	test -f $(RESULTS)/6_final.gds
+	klayout -zz -rd gds=$(RESULTS)/6_final.gds -rd png=$(PROJECT_ROOT)/runs/bulldog_var_merged.png \
+	  -rd width=420 -r $(CURDIR)/save_merged_image.py
 
 check:
 	cd $(PROJECT_ROOT) && openroad -python -exit scripts/check_floorplan.py \
