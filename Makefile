@@ -14,7 +14,7 @@ TILE_RESULTS = build/resolver_tile/results/ihp-sg13g2/resolver_tile/base
 TOP_RESULTS  = build/bulldog_var/results/ihp-sg13g2/bulldog_var/base
 
 .PHONY: test model-test cases function tile-synth tile-place tile-gds tile-signoff tile-ci tile-check \
-        tile-early top-views top-synth top-place top-check top-early latency signoff clean
+        tile-early top-views top-synth top-place top-check top-early latency signoff release clean
 
 # ============================================================================
 # Continuous integration
@@ -95,6 +95,10 @@ top-early:
 # and the project's own checks. It takes a few hours.
 signoff:
 	bash scripts/run_signoff.sh
+
+# The same with the release bars at both levels.
+release:
+	SIGNOFF_RELEASE=1 bash scripts/run_signoff.sh
 
 # ============================================================================
 # Hand-off
