@@ -42,6 +42,54 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
+# Gates near the antenna limit
+# OpenROAD's antenna figures and the kit's deck differ by a few points on
+# a standard-cell gate, and by about 10 on an SRAM input, whose abstract
+# leaves out the SRAM's own metal on the pin (one read 191 here and 201 in
+# the deck, limit 200, with its diode joined only on Metal5). Each gate
+# whose cumulative ratio without a diode exceeds 180 on some layer of the
+# routed input, or 150 for an SRAM input, gets a diode beside it. The new
+# cells' nets are routed again with the rest of the ECO.
+set ratio_report $::env(REPORTS_DIR)/eco_antenna_ratios.rpt
+check_antennas -verbose -report_file $ratio_report
+set near_pins [dict create]
+set handle [open $ratio_report]
+set pin ""
+set master ""
+set cumulative ""
+while {[gets $handle line] >= 0} {
+  set line [string trim $line]
+  if {[regexp {^Pin:\s+(\S+)\s+\((\S+)\)} $line -> pin master]} {
+    continue
+  }
+  if {[regexp {^Cumulative area ratio:\s+(\S+)} $line -> cumulative]} {
+    continue
+  }
+  if {[regexp {^Required ratio:\s+(\S+)\s+\((.*)\)} $line -> required kind]} {
+    set bound [expr {[string match RM_IHPSG13_* $master] ? 150.0 : 180.0}]
+    if {$kind eq "Cumulative area" && $cumulative ne "" && $required == 200.0 && $cumulative > $bound} {
+      dict set near_pins $pin 1
+    }
+    set cumulative ""
+  }
+}
+close $handle
+
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_count 0
+foreach pin [dict keys $near_pins] {
+  set inst [$block findInst [file dirname $pin]]
+  set iterm [$inst findITerm [file tail $pin]]
+  set box [$iterm getBBox]
+  set cell [odb::dbInst_create $block $diode eco_antenna_diode_$diode_count]
+  [$cell findITerm A] connect [$iterm getNet]
+  $cell setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $cell setPlacementStatus PLACED
+  incr diode_count
+}
+utl::info FLW 9205 "ECO placed $diode_count diodes beside gates near the antenna limit:\
+ [dict keys $near_pins]"
+
 # SRAM pins near their limits
 # The SRAM's Liberty holds each input to 0.6 ns of slew and each output to
 # 64 fF, and the routes along the pin channels outgrow what placement
@@ -190,66 +238,7 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
 }
 detailed_route {*}$route_args
 
-# SRAM inputs near the antenna limit
-# The SRAM's abstract leaves out about 10 points of the antenna ratio that
-# its own metal adds to an input: one pin read 191 here and 201 in the
-# kit's deck (limit 200), whose diode the router had joined only on Metal5.
-# Each SRAM input whose cumulative ratio without a diode exceeds 150 on a
-# layer gets a diode beside its pin.
-set ratio_report $::env(REPORTS_DIR)/eco_antenna_ratios.rpt
-check_antennas -verbose -report_file $ratio_report
-set near_pins [dict create]
-set handle [open $ratio_report]
-set pin ""
-set master ""
-set cumulative ""
-while {[gets $handle line] >= 0} {
-  set line [string trim $line]
-  if {[regexp {^Pin:\s+(\S+)\s+\((\S+)\)} $line -> pin master]} {
-    continue
-  }
-  if {[regexp {^Cumulative area ratio:\s+(\S+)} $line -> cumulative]} {
-    continue
-  }
-  if {[regexp {^Required ratio:\s+(\S+)\s+\((.*)\)} $line -> required kind]} {
-    if {$kind eq "Cumulative area" && $cumulative ne "" && [string match RM_IHPSG13_* $master]
-        && $required == 200.0 && $cumulative > 150.0} {
-      dict set near_pins $pin 1
-    }
-    set cumulative ""
-  }
-}
-close $handle
-
-global_route -start_incremental
-set diode [[ord::get_db] findMaster sg13g2_antennanp]
-set diode_nets {}
-set diode_count 0
-foreach pin [dict keys $near_pins] {
-  set inst [$block findInst [file dirname $pin]]
-  set iterm [$inst findITerm [file tail $pin]]
-  set net [$iterm getNet]
-  set box [$iterm getBBox]
-  set cell [odb::dbInst_create $block $diode eco_sram_diode_$diode_count]
-  [$cell findITerm A] connect $net
-  $cell setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-  $cell setPlacementStatus PLACED
-  lappend diode_nets $net
-  incr diode_count
-}
-detailed_placement -max_displacement {1100 220}
-foreach net $diode_nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental -allow_congestion
-utl::info FLW 9205 "ECO placed $diode_count diodes beside SRAM inputs near the antenna limit:\
- [dict keys $near_pins]"
-
-# Nets that OpenROAD reads within 10% of the limit get a diode or a layer
-# change too, since its figures and the kit's deck differ by a few points.
+# Antenna repair with a margin of 10% on the checks that OpenROAD makes
 repair_antennas -ratio_margin 10
 detailed_route {*}$route_args
 
