@@ -199,6 +199,43 @@ set ::env(SETUP_SLACK_MARGIN) 0.1
 # without one left input-port hold paths at -5 ps once routed.
 set ::env(HOLD_SLACK_MARGIN) 0.05
 repair_timing_helper
+
+# Input ports
+# The chip's wiring to an input pin adds to the antenna of the gate behind
+# it, which no check of the block sees, and a port net read 200.7 in the
+# kit's deck once the hold repair above put a delay cell on it. Each input
+# port gets a diode beside its pin, except the clock ports, whose trees
+# stay as built.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set port_diodes 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+      || [lsearch -exact $clock_ports [$bterm getName]] >= 0} {
+    continue
+  }
+  set protected 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+      set protected 1
+    }
+  }
+  if {$protected} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set cell [odb::dbInst_create $block $diode eco_port_diode_$port_diodes]
+  [$cell findITerm A] connect $net
+  $cell setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $cell setPlacementStatus PLACED
+  incr port_diodes
+}
+utl::info FLW 9206 "ECO placed $port_diodes diodes beside input ports"
 detailed_placement -max_displacement {1100 220}
 
 set touched_nets [dict create]
