@@ -18,10 +18,12 @@ abstract and times it by its Liberty views.
 Unless a figure says otherwise, positions, pins and clock insertion were
 measured on the final database of run s4eco2 (run 14 of the run table, the
 ECO of commit a0b5abc on the routed top of run s4) with its sign-off
-parasitics. Its sign-off figures (setup +0.061 ns, hold +0.010 ns, mean
-clock arrival 2.521 ns at slow) and its register clock insertion at slow
-(2.440 to 2.914 ns, late) equal those of the release run of ``make
-signoff`` (Release run of make signoff, sections Verdicts and Own checks).
+parasitics. The release 1.0 run rebuilt the same floorplan, pins and clock
+tree (its routed top before the ECO equals run s4), and its LEF abstract
+equals that of run s4eco2. Its ECO added delay cells, diodes and buffers
+but no clock buffer: its register clock insertion at slow is 2.447 to
+2.932 ns late, against 2.440 to 2.914 ns in run s4eco2, and its mean
+clk_core arrival 2.536 ns (Release 1.0, section Own checks).
 
 1.1 Die and orientation
 -----------------------
@@ -214,9 +216,9 @@ Inside the block, TopMetal1 drops onto each tile's supply pins, which are
 Metal5 straps of 2.0 um every 10 um over each SRAM, which join the SRAM's
 Metal4 supply pins.
 
-The release run gives 126.08 mW at the typical corner for the bench's
+The release 1.0 run gives 126.19 mW at the typical corner for the bench's
 workload run, with each tile counted at the 23.27 mW of its own run
-(Release run of make signoff, section Verdicts). That is about 105 mA at
+(Release 1.0, section Verdicts). That is about 105 mA at
 1.2 V.
 
 4.2 Static drop
@@ -242,7 +244,7 @@ Block, both levels                                      0.234%        0.244%    
 The tile's figures come from its sign-off run on the routed tile of run 7
 (commit e12fd6d) in the working build, and the top's from the sign-off run
 of run s4eco. The top's worst drops lie in u_tile3 (VSS) and u_tile1
-(VDD), at the tiles' pins. The release run gives the same worst rail at
+(VDD), at the tiles' pins. The release 1.0 run gives the same worst rail at
 each level (0.099% and 0.146%). The top's figure holds every TopMetal2 pin
 shape at the supply. A chip that feeds the straps only at their ends adds
 the drop along them to its own budget.
@@ -362,6 +364,12 @@ scan_in                       +1.378 ns      +0.036 ns    scan_in[12] to u_tile1
 scan_out                      +0.582 ns      +0.230 ns    u_tile3 to scan_out[24]
 ============================  =============  ===========  =======================================
 
+The release 1.0 run's ECO put a diode beside each input pin and repaired
+setup to 0.1 ns. Its worst setup path of all is the s_axis input
+``s_axis_tdata[32]`` to its pin register, at +0.105 ns, and its worst hold
+path an SRAM data input, at +0.052 ns (Release 1.0, section Worst paths).
+The other rows were not measured again on that run.
+
 In mode shift the worst port setup slack is +29.5 ns (rst_core_n through
 the test-mode bypass) and the hold slacks equal those of mode func. No path
 starts at scan_en or test_mode in either mode, since each mode holds both
@@ -452,7 +460,8 @@ LEF abstract             top, tile      from the routed database, no corner
 Liberty                  top, tile      one view each for slow (slow_1p08V_125C, max RC), typ
                                         (typ_1p20V_25C, nominal RC) and fast (fast_1p32V_m40C,
                                         min RC, SRAM at -55 C), each written in a session of
-                                        its own, at the func periods
+                                        its own, at the func periods with test_mode at 0 and
+                                        scan_en free
 Netlist                  top, tile      final, once with the physical cells (for LVS) and
                                         once without (for simulation)
 SPEF                     top, tile      one per extraction corner (max RC, nominal and min RC)
@@ -469,38 +478,31 @@ The text views among these are also committed in ``views/``.
 10 Cell Liberty revision
 ========================
 
-Sign-off, the flow and the project's checks read the flow platform's copy
-of the cell Liberty (``$FLOW_HOME/platforms/ihp-sg13g2/lib``), revision
-0.1.3. The kit itself now ships revision 0.1.4, whose pin capacitances and
-tables differ. The following table gives the worst setup and hold slack
-at both revisions.
+Sign-off, the flow and the views time the cells with the flow platform's
+copy of the SG13G2 standard-cell Liberty
+(``$FLOW_HOME/platforms/ihp-sg13g2/lib``), revision 0.1.3. The kit itself
+ships revision 0.1.4, whose pin capacitances, tables and some arcs differ.
+The ECO stage repairs at both revisions (corners slow_kit and fast_kit
+beside slow and fast), and the release run's flat timing times both
+levels' final netlists with each. The following table gives the worst
+slack of every path, in modes func and shift.
 
 ==============================  ========  ==================  =====================
-Run                             Revision  Setup, slow         Hold, fast
+Netlist and parasitics          Revision  Setup, slow         Hold, fast
 ==============================  ========  ==================  =====================
-resolver_tile, sign-off layout  0.1.3     +0.713 ns           +0.033 ns
-resolver_tile, sign-off layout  0.1.4     +0.628 ns           +0.005 ns
-bulldog_var, run s4eco          0.1.3     +0.060 ns           +0.010 ns
-bulldog_var, run s4eco          0.1.4     -0.230 ns, 3        -0.031 ns, 10
-                                          endpoints           endpoints
+resolver_tile, release 1.0      0.1.3     +0.713 ns           +0.033 ns
+resolver_tile, release 1.0      0.1.4     +0.628 ns           +0.005 ns
+bulldog_var, release 1.0        0.1.3     +0.113 ns           +0.052 ns
+bulldog_var, release 1.0        0.1.4     +0.052 ns           +0.009 ns
 ==============================  ========  ==================  =====================
 
-Run s4eco is the near-final ECO variant of the top, with the commit
-content of the last release. Its line at 0.1.3 is its sign-off result,
-and every other line is flat timing (the project's flat timing script,
-slow and fast, mode func).
-
-At 0.1.4 the setup misses are the gated registers u_feeder/increment[14],
-[15] and [12]. The hold misses are six SRAM data inputs (A_DIN of
-u_sram_s0, u_sram_d, u_sram_s3 and u_sram_s4) and the scan data pins of
-four feeder registers (unit_turn[7], [2] and [1], step[4]). No path between
-a tile and the spine misses. Tile to spine gives +1.768 ns at slow and
-+0.190 ns at fast, and spine to tile +0.326 ns and +0.116 ns. The first
-release run's flat timing step, which read revision 0.1.4, found the same
-endpoints (-0.229 ns and -0.031 ns).
-
-The ECO stage is being extended to repair at both revisions. The figures of
-the next release run replace those of this section.
+These are the flat timing sessions of the release 1.0 run (Release 1.0,
+section Own checks), with the tiles' contents. Tile to spine, the top
+gives +1.898 and +0.233 ns with 0.1.3, and +1.760 and +0.195 ns with
+0.1.4. Before the ECO stage timed the kit's revision, the
+top missed at 0.1.4 by -0.230 ns of setup on three gated feeder registers
+and -0.031 ns of hold on ten endpoints (Kit Liberty revision, antennas and
+repair displacement, section 1).
 
 11 Known limitations
 ====================
@@ -516,7 +518,12 @@ SRAM fast corner                    The kit gives the SRAM's fast Liberty at -55
 Antennas at the tile edge           The tile's abstract carries no antenna values, and the
                                     top's antenna check leaves the tiles' inputs out. The
                                     top places a diode beside every tile pin, and a stricter
-                                    form of the kit's antenna deck is run on the merged GDS.
+                                    form of the kit's antenna deck passes on the merged GDS
+                                    (worst ratio 195.07 of 200, tile 193.34).
+Antennas at the block edge          Each input port except clk_core and clk_fab has a
+                                    diode beside its pin. The chip's wiring to the clock
+                                    ports counts against the gate of the first clock
+                                    buffer, which has none.
 Tile clock view                     The tile's view gives a scalar clock tree path. By
                                     the view, the latest tile register clock arrives
                                     0.13 ns earlier than flat at slow (section 5.2). The
@@ -533,8 +540,8 @@ Black boxes                         The top's DRC and LVS treat the tiles and th
                                     is the kit's.
 Crossings                           The crossings check is structural. Gray coding and the
                                     data's stability are held by the bench.
-Liberty revision                    Sign-off reads revision 0.1.3, and the top misses at
-                                    0.1.4 until the next release run (section 10).
+Liberty revision                    Sign-off reads revision 0.1.3. Revision 0.1.4 is met
+                                    in flat timing, with less margin (section 10).
 ==================================  ========================================================
 
 Appendix A Pin positions

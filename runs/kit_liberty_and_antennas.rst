@@ -3,9 +3,9 @@
 .. Closure against the kit's Liberty and the strict antenna deck
 .. ===========================================================================
 
-==================================================
+======================================================
 Kit Liberty revision, antennas and repair displacement
-==================================================
+======================================================
 
 1 Liberty revisions
 ===================
@@ -104,6 +104,8 @@ tile (base)         142 s       no marker, worst 193.34 (Metal3 step)
 top s4eco2          9 min 37 s  8 markers on one net, 201.01 at Metal4
 top d1eco           about 10 m  the same net, 201.01
 top d1eco3          about 10 m  three nets, 200.37 to 201.01, and 9 opens
+top d1eco4          about 10 m  one net, 200.74 at Metal4
+top d1eco6          about 10 m  no marker, worst 195.07 (Metal3 step)
 ==================  ==========  ===========================================
 
 2.1 Cause
@@ -121,12 +123,23 @@ Metal5, so it protected nothing below.
 
 ``repair_antennas -ratio_margin 10`` after the ECO's routing inserted six
 diodes (run d1eco), but none on that net, although its figure of 190.84
-lies within 10% of the limit. Diodes placed after the ECO's detailed routing
-(run d1eco3) were left unconnected by the incremental router (9 opens in
-LVS). The ECO now reads OpenROAD's ratios on the routed input before any
-edit, places a diode beside each gate whose cumulative ratio without a
-diode exceeds 180 (150 for an SRAM input), and routes those nets again
-with the rest of its changes (run d1eco4: 34 diodes).
+lies within 10% of the limit. Diodes placed after the ECO's detailed
+routing (run d1eco3) were left unconnected by the incremental router (9
+opens in LVS). The ECO now reads OpenROAD's ratios on the routed input
+before any edit, places a diode beside each gate whose cumulative ratio
+without a diode exceeds 180 (150 for an SRAM input), and routes those nets
+again with the rest of its changes (run d1eco4: 34 diodes). That cleared
+the SRAM pin, and left one gate at 200.74: the delay cell ``hold9891``
+that the ECO's own hold repair had put on the input port
+``s_axis_tdata[62]``, which OpenROAD read at 189. The chip's wiring to an
+input pin adds to the same gate and is seen by no check of the block, so
+the ECO last gives each input port except the clocks a diode beside its
+pin (run d1eco6: 61 diodes). The strict check then passes with a worst
+ratio of 195.07, and the top's sign-off passes (setup +0.105 ns, hold
++0.052 ns with the platform's Liberty; flat timing with the kit's +0.052
+and +0.009 ns). The worst setup path is now the input
+``s_axis_tdata[32]`` through its input buffer (+0.105 ns, repaired to the
+ECO's margin of 0.1 ns), where run d1eco4 gave +0.274 ns on another path.
 
 3 Repair cells moved by legalization
 ====================================

@@ -13,9 +13,9 @@ hold, in ns. Overflow is the global router's count of overflowing cells,
 and DRC is the router's violation count after detailed routing. Area is the
 standard-cell area in um2.
 
-====  ==============  =======  ==========  ======  ======  =======  ========  =====  ========  ==========================
+====  ==============  =======  ==========  ======  ======  =======  ========  =====  ========  ================================
 Run   Level           Commit   Stage       WNS     TNS     Hold     Overflow  DRC    Area      Record
-====  ==============  =======  ==========  ======  ======  =======  ========  =====  ========  ==========================
+====  ==============  =======  ==========  ======  ======  =======  ========  =====  ========  ================================
 1     resolver_tile   3ef47a4  synthesis   n/a     n/a     n/a      n/a       n/a    262,232   tile_synthesis_counts.rst
 2     bulldog_var     9395336  synthesis   n/a     n/a     n/a      n/a       n/a    n/a       top_synthesis_counts.rst
 3     resolver_tile   5d3dea7  placement   0.000   0.000   +0.102   n/a       n/a    295,459   tile_placement.rst (16 lanes)
@@ -34,7 +34,15 @@ Run   Level           Commit   Stage       WNS     TNS     Hold     Overflow  DR
 14    bulldog_var     a0b5abc  ECO         0.000   0.000   +0.010   0         0      n/a       top_closure.rst (s4eco2)
 15    resolver_tile   7734c20  sign-off    0.000   0.000   +0.033   0         0      255,493   release_signoff.rst
 16    bulldog_var     7734c20  sign-off    0.000   0.000   +0.010   0         0      455,148   release_signoff.rst
-====  ==============  =======  ==========  ======  ======  =======  ========  =====  ========  ==========================
+17    bulldog_var     a0b54f2  global      0.000   0.000   +0.080   0         n/a    n/a       kit_liberty_and_antennas.rst
+                               route                                                           (d1)
+18    bulldog_var     1eab3d3  ECO         0.000   0.000   +0.057   0         0      n/a       kit_liberty_and_antennas.rst
+                                                                                               (d1eco2)
+19    bulldog_var     a4b4ed4  sign-off    0.000   0.000   +0.052   0         0      457,485   kit_liberty_and_antennas.rst
+                                                                                               (d1eco6)
+20    resolver_tile   577daa9  release     0.000   0.000   +0.033   0         0      255,493   release_1_0.rst
+21    bulldog_var     577daa9  release     0.000   0.000   +0.052   0         0      457,485   release_1_0.rst
+====  ==============  =======  ==========  ======  ======  =======  ========  =====  ========  ================================
 
 Run 6's hold figure is with ideal clocks before any hold repair. Run 7 is
 the tile's whole ``signoff run``, which gives SIGNOFF PASS. Run 9 started
@@ -48,4 +56,8 @@ ECO's own reports (worst setup +0.060 and +0.061 ns). Runs 15 and 16 are
 ``make signoff`` from a clean clone: the tile gives SIGNOFF PASS and the
 top SIGNOFF OPEN, with worst setup slack +0.713 and +0.061 ns. The second
 release run, of commit f67332f, repeats both rows exactly
-(``release_signoff.rst``).
+(``release_signoff.rst``). Run 17 is the global route of the flow with the
+overflow rule and the displacement report, equal to run 11. Runs 18 and 19
+are the ECO stage with the kit's Liberty as two more corners: run 18 the
+ECO's own figures, run 19 the top's sign-off after the antenna diodes, with
+worst setup +0.105 ns. Runs 20 and 21 are release 1.0 (``release_1_0.rst``).
