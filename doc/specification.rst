@@ -239,8 +239,8 @@ Ingest               top              s_axis pin registers, packet parser,
 Store                top              nine SRAMs as a circular buffer of 256
                                       detections
 Feeder               top              reads a detection from all nine SRAMs
-                                      in one cycle, eight CORDIC phases,
-                                      base phases, broadcast
+                                      in one cycle, two CORDIC units, base
+                                      phases, broadcast
 Tile (x4)            resolver_tile    L lanes by 2 sub-frames: residual
                                       accumulators, phasor table, lane sum
 Center reduction     top              four-tile sum, magnitude, argmax,
@@ -282,17 +282,58 @@ SRAM, and the ingest holds that beat for one cycle.
 
 The feeder works one detection ahead of the tiles. It starts a detection
 only when the buffer is not empty and it holds a credit for an output FIFO
-slot. It reads the nine SRAMs at the read pointer in one cycle, runs eight
-iterative CORDIC units (one iteration per cycle), computes the eight base
-phases of section 2.2, and sends them to the tiles' shadow registers over
-the spine. At the next detection boundary the tiles move the shadow
-registers into their accumulators and start scoring. The feeder needs
-fewer than 40 cycles per detection, so it is never the bottleneck.
+slot. It reads the nine SRAMs at the read pointer in one cycle and
+captures the eight snapshots and the descriptor. Two iterative CORDIC
+units then take the snapshot phases of section 2.1, one iteration per
+cycle. Unit 0 takes the even sub-frames and unit 1 the odd ones, in four
+rounds of 13 cycles (one load and 12 iterations), so both units read the
+captured snapshots through a four-way select indexed by the round. At the
+end of round r the two phases 64 psi are written into the base-phase
+registers of sub-frames 2r and 2r + 1.
+
+A single turn adder then subtracts the offset s D Kd + s^2 Ka0 of section
+2.2 from one base-phase register per cycle, in sub-frame order, so the
+offset sequence steps once per sub-frame. The offset register walks this
+sequence from D Kd, which is accumulated bit-serially from the Doppler bin
+while the first round runs. The eight base phases are sent to the tiles'
+shadow registers over the spine. At the next detection boundary the tiles
+move the shadow registers into their accumulators and start scoring.
+
+The following table gives the feeder's steps for one detection, counted
+in clk_core cycles from the SRAM read.
+
+=========  ===========================================================
+Step       Work
+=========  ===========================================================
+0          read of all nine SRAMs at the read pointer
+1          capture of the eight snapshots and the descriptor
+2 to 11    D Kd, one bit of the Doppler bin per cycle
+12         offset increment set to D Kd + Ka0, offset cleared
+2 + 13r    load of round r (r = 0 to 3) into both units
+3 + 13r    12 iterations of round r
+to 14 + 13r
+15 + 13r   base phases of sub-frames 2r and 2r + 1 written
+16 + 13r   offset of sub-frame 2r subtracted (none for sub-frame 0)
+17 + 13r   offset of sub-frame 2r + 1 subtracted
+56         last offset (sub-frame 7), detection done
+57         base phases sent to the tiles, feeder waits for the boundary
+=========  ===========================================================
+
+A detection therefore occupies the feeder for 57 cycles, against 86 for
+a detection in the tiles at L = 12, so the feeder is never the
+bottleneck. Over a feeder with one unit per sub-frame, which took 22
+cycles, it adds 35 cycles to the latency of every detection and so to a
+frame's fill, but nothing to the rate (section 4.7). One unit alone would need at least 4 + 8 x 13 =
+108 cycles and could not keep the rate, so two is the fewest units that
+can.
 
 At configuration time the feeder computes each sub-frame's constants
 B(s) = s^2 Ka, the normal step L B(s) and the wrap step
 (L - 64) B(s) + s Kf, all modulo 2^16, and shifts the lane offsets
-j B(s) (j = 0 to L - 1) into the tiles.
+j B(s) (j = 0 to L - 1) into the tiles. The products s^2 x j Ka are
+loaded into all eight base-phase registers at once, one lane offset per
+cycle, and the turn adder adds s Kf to each register in turn for the wrap
+step, so the configuration takes L + 10 cycles as before.
 
 4.4 Tile
 --------
@@ -352,6 +393,22 @@ lane count L = 12 it is floor(256 x 1024 / 12) + 300 = 22,145 cycles
 (16,684 at L = 16). The fill is the time from the first beat to the first
 detection's start, plus the tile, reduction and FIFO latency after the last
 detection.
+
+The following table gives the frame at L = 12. The rate is 256 x 86 =
+22,016 cycles. The fill of the feeder with eight CORDIC units was measured
+by the bench's workload run of release 1.0 as 63 cycles (22,079 in all).
+The two-unit feeder adds 35 cycles to it.
+
+=========================  ============  ============  ==========
+Item                       Eight units   Two units     Limit
+=========================  ============  ============  ==========
+Feeder steps a detection   22            57            86
+Fill                       63            98            129
+Frame, 256 detections      22,079        22,114        22,145
+=========================  ============  ============  ==========
+
+The two-unit figures are the sum above. The measured frame of each
+release is given in its run record.
 
 5 Timing budgets
 ================
@@ -443,7 +500,14 @@ Die                 core + 2 x 18.24 (x), + 2 x 18.90 (y)       1,386.72 x 2,313
 ==================  ==========================================  ===========
 
 The macros therefore set the outline, and the standard cells take what
-is left. In the release run of ``make signoff`` they fill 44.1% of the
+is left. The smaller feeder of release 1.1 frees about 6,000 cells of the
+central column, but neither dimension follows from it. The width is the
+SRAM row's, which exceeds the narrowest core that the tiles allow
+(2 x 502.56 + 2 x 20 + 250 = 1,295.12 um) by 55 um. The height is the
+SRAM stack's and the two tiles', and the feeder and the ingest stand
+beside the stacks, between them in the central column. A smaller outline
+would need a different arrangement of the SRAMs, so the outline of release
+1.0 is kept. In the release run of ``make signoff`` they fill 44.1% of the
 core less the macros after routing (42.1% without the tie and antenna
 cells), which leaves the rows of the spine and the SRAM channels free for
 the routes that meet there. The tile's outline comes from its own
@@ -487,8 +551,8 @@ on the west edge.
 
 Clock gates are the kit's sg13g2_slgcp_1 behind the wrapper
 ``clock_gate``, with scan_en on their test enable. They gate the idle
-lanes, the feeder's capture and CORDIC registers, the configuration
-registers, the tiles' shadow phase, step and offset registers and the FIFO
+lanes, the feeder's capture, CORDIC and base-phase registers, the
+configuration registers, the tiles' shadow phase, step and offset registers and the FIFO
 storage. Registers
 that capture a port of either level stay on the ungated clock with a
 load-enable multiplexer, because the tree builder balances gated branches
@@ -515,3 +579,14 @@ sign-off from it, and the top's sign-off timing closed by floorplan, flow
 and ECO changes alone. From the freeze on, a change to ``rtl/`` needs a reason from
 a report, a review finding or a failing test, which its commit and the run
 records name, and CI holds the bench's line and branch coverage to 90%.
+
+Release 1.1 changes the feeder after the freeze, for the reason that its
+synthesis count gives. Release 1.0 counted 29,351 cells in the top after
+routing, where the requirements plan about 16,000 for the center
+reduction with the rest of the top, and 9,712 of the feeder's 11,366
+synthesized cells were its eight CORDIC units. Each unit finished its
+snapshot in 12 iterations while a detection lasts 86 cycles, so six of the
+eight served no rate that the block needs. The feeder of section 4.3 has
+two units, the fewest that keep the rate. The tile, the bench and its
+stored cases are unchanged, so function is judged by the bench of release
+1.0.
