@@ -72,3 +72,57 @@ DR-10  After a core reset alone, the           medium    Result and report words
        next one, since only TLAST marked                 A receiver drops an unfinished      bit 62 set, as the model gives.
        frame boundaries.                                 frame when it arrives.
 =====  ======================================  ========  ==================================  ==================================
+
+2 Feeder of release 1.1
+=======================
+
+The two-unit feeder of release 1.1 (specification, section 4.3) was
+reviewed before its RTL, from the requirements and the changed
+specification alone. Four cases were worked through it: the 256-detection
+frame with its fill, a configuration packet between two detections, a core
+reset in each feeder step, and a full output FIFO with the feeder waiting
+for a credit. The frame came to 22,114 cycles against 22,145, and no turn
+read a base-phase register before its write. The following table gives
+the findings.
+
+=====  ======================================  ========  ==================================  ==================================
+Row    Failing case                            Severity  Fix                                 Covered by
+=====  ======================================  ========  ==================================  ==================================
+DR-11  The offset walk as written never        high      Section 4.3 gives the walk: offset  All twelve bench runs on RTL and
+       stepped its increment, so sub-frame 7             cleared and increment set to D Kd   netlists, whose stored cases carry
+       got 7 (D Kd + Ka0) instead of                     + Ka0 at step 12, then O(s + 1) =   random Ka0 and Kd (bit-exact
+       7 D Kd + 49 Ka0.                                  O(s) + increment and increment      against the model).
+                                                         + 2 Ka0 at each turn step.
+DR-12  A detection could start while the       medium    Section 4.3 states that the feeder  ``test=random``: twelve
+       configuration sequence still used the             runs one sequence at a time. No     configurations among detections;
+       base-phase registers and the turn                 detection starts while a            ``test=malformed``: a new N in
+       adder, and two configurations back                configuration is pending or         mid-frame.
+       to back could overlap.                            running, and the parser holds a
+                                                         configuration header until the
+                                                         feeder is idle.
+DR-13  The configuration text gave (L - 1)     medium    Section 4.3 gives the sequence as   ``test=random`` and
+       B(s) for the normal step and did not              a table, with the multiple          ``test=full``: configurations with
+       say where -64 B(s) and s Kf came                  register and the fixed multipliers  random Ka and Kf, bit-exact.
+       from.                                             by s^2.
+DR-14  At L = 18 and above the feeder's 57     low       Section 4.3 states the bound        ``test=workload`` at L = 12:
+       steps no longer fit in a detection,               (L up to 17). The build has         ``FIGURE frame_cycles``, held by
+       so the rate would drop.                           L = 12.                             the sign-off goal.
+DR-15  The text did not say that D Kd starts   low       Section 4.3: D Kd starts from zero  ``test=random``: Doppler bins
+       from zero in each detection.                      at step 2.                          change between detections.
+DR-16  Section 7 gates the tiles' shadow       low       None. The tile is unchanged: its    The ``clocks`` check of the tile's
+       registers while section 5.2 makes                 port registers are ungated and the  sign-off (port skew).
+       every tile input a port register.                 gated shadow registers sit behind
+                                                         them.
+DR-17  The bench is held at release 1.0, so    medium    Open. Function is judged by the     Coverage and mutants of the
+       no stored case was written for the                stored cases, which pass on the     top's sign-off. A core reset in
+       new feeder, and core resets do not                new feeder; the sign-off's          each feeder step is not run; see
+       fall in every one of its 57 steps.                coverage and mutant checks include  the release 1.1 run record.
+                                                         its logic.
+DR-18  If the in-flight count fell a cycle     low       None. The in-flight count falls on  ``test=malformed`` with
+       before the stored count rose, the                 the FIFO write, the same edge on    m_axis_tready low, and the
+       feeder would see a spurious credit.               which the write pointer, and so     reset runs (DR-2).
+                                                         the stored count, rises.
+DR-19  The outline paragraph did not name      low       Named release 1.0, and the freed    Release 1.1 run record.
+       the run of its 44.1% or the source of             cells marked as an estimate.
+       its freed cells.
+=====  ======================================  ========  ==================================  ==================================

@@ -291,11 +291,15 @@ captured snapshots through a four-way select indexed by the round. At the
 end of round r the two phases 64 psi are written into the base-phase
 registers of sub-frames 2r and 2r + 1.
 
-A single turn adder then subtracts the offset s D Kd + s^2 Ka0 of section
-2.2 from one base-phase register per cycle, in sub-frame order, so the
-offset sequence steps once per sub-frame. The offset register walks this
-sequence from D Kd, which is accumulated bit-serially from the Doppler bin
-while the first round runs. The eight base phases are sent to the tiles'
+A single turn adder then subtracts the offset O(s) = s D Kd + s^2 Ka0 of
+section 2.2 from one base-phase register per cycle, in sub-frame order.
+The product D Kd is accumulated bit-serially from the Doppler bin while
+the first round runs, starting from zero at step 2. At step 12 the offset
+register is cleared and the increment register set to D Kd + Ka0. At
+each sub-frame's turn step the offset register takes O(s) + increment =
+O(s + 1) and the increment grows by 2 Ka0, so the offset register holds
+the next sub-frame's offset until its turn. Sub-frame 0 steps the
+sequence in its turn step but subtracts nothing, since O(0) = 0. The eight base phases are sent to the tiles'
 shadow registers over the spine. At the next detection boundary the tiles
 move the shadow registers into their accumulators and start scoring.
 
@@ -327,13 +331,38 @@ frame's fill, but nothing to the rate (section 4.7). One unit alone would need a
 108 cycles and could not keep the rate, so two is the fewest units that
 can.
 
+The feeder runs either a detection or the configuration sequence, never
+both. A configuration waits until the feeder is idle and the detection
+boundary has passed, and no detection starts while a configuration is
+pending or running. The parser holds a configuration header until the
+buffer, the feeder and the reduction are empty (section 4.1), so a second
+configuration waits for the first one's sequence.
+
 At configuration time the feeder computes each sub-frame's constants
 B(s) = s^2 Ka, the normal step L B(s) and the wrap step
 (L - 64) B(s) + s Kf, all modulo 2^16, and shifts the lane offsets
-j B(s) (j = 0 to L - 1) into the tiles. The products s^2 x j Ka are
-loaded into all eight base-phase registers at once, one lane offset per
-cycle, and the turn adder adds s Kf to each register in turn for the wrap
-step, so the configuration takes L + 10 cycles as before.
+j B(s) (j = 0 to L - 1) into the tiles. A multiple register M runs through
+j Ka, and each base-phase register has a fixed multiplier by s^2 (shifts
+and at most two adders), so all eight registers load s^2 M at once. The
+following table gives the sequence, counted from its first step.
+
+=============  ================================  ==========================
+Step           Multiple M after the step         Base-phase register s
+=============  ================================  ==========================
+0 to L - 1     (j + 1) Ka after step j           s^2 j Ka, sent as lane
+                                                 offset j in step j + 1
+L              (L - 64) Ka                       s^2 L Ka, sent as the
+                                                 normal step in step L + 1
+L + 1          unchanged                         s^2 (L - 64) Ka, offset
+                                                 cleared, increment Kf
+L + 2 + s      unchanged                         s Kf added by the turn
+(s = 1 to 7)                                     adder
+L + 10         unchanged                         sent as the wrap step
+=============  ================================  ==========================
+
+The configuration therefore takes L + 10 cycles, as it did with eight
+units. The rate holds while the feeder's 57 steps and the send fit in a
+detection, which is true for L up to 17. L is 12.
 
 4.4 Tile
 --------
@@ -500,19 +529,21 @@ Die                 core + 2 x 18.24 (x), + 2 x 18.90 (y)       1,386.72 x 2,313
 ==================  ==========================================  ===========
 
 The macros therefore set the outline, and the standard cells take what
-is left. The smaller feeder of release 1.1 frees about 6,000 cells of the
-central column, but neither dimension follows from it. The width is the
-SRAM row's, which exceeds the narrowest core that the tiles allow
-(2 x 502.56 + 2 x 20 + 250 = 1,295.12 um) by 55 um. The height is the
-SRAM stack's and the two tiles', and the feeder and the ingest stand
-beside the stacks, between them in the central column. A smaller outline
-would need a different arrangement of the SRAMs, so the outline of release
-1.0 is kept. In the release run of ``make signoff`` they fill 44.1% of the
+is left. In the release 1.0 run of ``make signoff`` they fill 44.1% of the
 core less the macros after routing (42.1% without the tie and antenna
 cells), which leaves the rows of the spine and the SRAM channels free for
 the routes that meet there. The tile's outline comes from its own
 utilization of 58% at the floorplan (section 6.1), and it ends at 68.7%
 after routing.
+
+The smaller feeder of release 1.1 frees about 5,900 synthesized cells of
+the central column (estimated from its first synthesis), but neither
+dimension follows from it. The width is the SRAM row's, which exceeds the
+narrowest core that the tiles allow (2 x 502.56 + 2 x 20 + 250 = 1,295.12
+um) by 55 um. The height is the SRAM stack's and the two tiles', and the
+feeder and the ingest stand beside the stacks, between them in the central
+column. A smaller outline would need a different arrangement of the SRAMs,
+so the outline of release 1.0 is kept.
 
 The SRAMs stand below the tiles in two stacks, S0 to S3 under the west
 column and S4 to S7 under the east one, alternating MX and R0 so that each
