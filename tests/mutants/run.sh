@@ -31,6 +31,7 @@ cases=(
   "tile_93|tile_93.patch|tile 93: start stuck at 1 in g_group[1].score_enable"
   "tile_107|tile_107.patch|tile 107: bit 3 of LAST_COUNT inverted at the load of remaining"
   "tile_busy|tile_busy.patch|top 95: busy stuck at 1, planted in the tile"
+  "tile_4|tile_4.patch|1.1 draw 4: bit 5 of g_group[1].shadow_base stuck at 0"
 )
 
 # ============================================================================

@@ -110,7 +110,7 @@ module tile_scoring_tb;
     put(18, CMD_BASE,        32'h4A00_B3C0, 2'b11);
     put(20, CMD_START,       next_random(), 2'b00);
 
-    put(60,  CMD_BASE,  32'hD740_1E80, 2'b01);
+    put(60,  CMD_BASE,  32'hD740_1EA0, 2'b01);
     put(140, CMD_START, next_random(), 2'b11);
     put(200, CMD_BASE,  32'h0AC0_7F40, 2'b10);
     put(140 + DETECTION_CYCLES, CMD_START, next_random(), 2'b00);
