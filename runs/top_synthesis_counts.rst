@@ -1,6 +1,6 @@
 .. ===========================================================================
 .. top_synthesis_counts.rst
-.. First synthesis of bulldog_var: cells per unit
+.. Synthesis counts of bulldog_var per unit, releases 1.0 and 1.1
 .. ===========================================================================
 
 ===================================
@@ -51,6 +51,40 @@ standard cells: 1,018 in the ingest, 36 in the store, 11,379 in the feeder,
 10,755 in the center reduction, 957 in the output FIFO and 169 at the top
 level. The difference lies almost wholly in the reduction, whose width
 follows the lane count.
+
+Release 1.1
+===========
+
+The feeder of release 1.1 has two CORDIC units in place of eight, with
+eight base-phase registers and one turn adder (specification, section
+4.3). Its RTL (commit 238a774) was synthesized by ``make counts`` in
+``flow/bulldog_var`` with the same settings, against the tile's view of
+release 1.0. The following table gives the count per unit beside release
+1.0's.
+
+================================================  ===========  ===========
+Unit                                               Release 1.0  Release 1.1
+================================================  ===========  ===========
+Ingest                                                  1,018        1,018
+Store (SRAM ties)                                          36           36
+Feeder                                                 11,366        5,408
+of which CORDIC units with their clock gates            9,712        2,324
+Center reduction                                        8,263        8,321
+Output FIFO                                               957          957
+Top level (spine registers, reset synchronizers)          169          169
+Total                                                  21,809       15,909
+Standard-cell area (um2)                              318,272      256,439
+Flops                                                   2,940        2,716
+================================================  ===========  ===========
+
+Each unit takes 1,162 cells with its one clock gate (1,214 with two in
+release 1.0, when each unit also held its base phase and offset adder).
+The feeder's own logic grew from 1,654 to 3,084 cells, for the eight
+base-phase registers with their three-way input select and clock gates,
+the turn adder with its eight-way select, and the snapshot select of the
+two units. The center reduction differs by 58 cells from ABC's mapping
+alone, since its RTL is unchanged. The counts are before the floorplan
+removes ABC's buffers and before the scan swap.
 
 Statistics
 ==========
