@@ -42,7 +42,7 @@ ABSTRACT = taskset -c $(CORE_LIST) $(MAKE) --no-print-directory -C $(PROJECT_ROO
            --file=$(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
            DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(VIEW_WORK) ABSTRACT_SOURCE=$(TILE_SOURCE)
 
-.PHONY: snapshot tile_views ci_synth synth counts floorplan place cts route finish eco \
+.PHONY: snapshot tile_views ci_synth synth counts floorplan place cts route finish eco eco_gds \
         timing cts_timing views routed_view merged_view check early clean
 
 snapshot:
@@ -103,7 +103,10 @@ finish: route
 
 # The ECO stage repairs the routed top with extracted parasitics, routes the
 # changed nets again and writes its result as a variant of its own, from
-# which the stock steps write the final database, netlist and GDS.
+# which the stock steps write the final database, netlist and GDS. The
+# stock merge adds the tile's copies of the standard cells and vias to the
+# kit's, so eco_gds writes the GDS again with each shape once and without
+# dates, and holds it to the stock one layer by layer.
 ECO_SOURCE  ?= $(FLOW_VARIANT)
 ECO_VARIANT ?= eco
 ECO_CORNERS ?= slow fast slow_kit fast_kit
@@ -125,7 +128,18 @@ eco:
 	  GRT_DISPLACEMENT=$(REPORTS)/grt_displacement.rpt
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco_extract.tcl ECO_DB=6_1_fill RUN_LOG_NAME_STEM=6_0_eco_after \
 	  CORNERS="$(ECO_CORNERS)"
-	$(ECO_ORFS) do-6_report do-gds
+	$(ECO_ORFS) do-6_report
+	$(MAKE) --no-print-directory eco_gds
+
+PYTHON_EXE ?= python3
+
+eco_gds:
+	test -f $(ECO_RESULTS)/6_final.def
+	$(ECO_ORFS) do-gds
+	taskset -c $(CORE_LIST) $(PYTHON_EXE) $(PROJECT_ROOT)/scripts/gds_final.py \
+	  $(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_final.gds
+	taskset -c $(CORE_LIST) $(PYTHON_EXE) $(PROJECT_ROOT)/scripts/gds_compare.py \
+	  $(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_final.gds
 
 # ============================================================================
 # Hand-off views

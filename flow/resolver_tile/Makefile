@@ -18,7 +18,7 @@ ORFS = taskset -c $(CORE_LIST) $(MAKE) --no-print-directory -C $(PROJECT_ROOT) \
        --file=$(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
        DESIGN_CONFIG=$(CURDIR)/config.mk FLOW_VARIANT=$(FLOW_VARIANT) $(RTL_ARGS)
 
-.PHONY: snapshot synth floorplan global_place place cts route finish ci check clean
+.PHONY: snapshot synth floorplan global_place place cts route finish final_gds ci check clean
 
 snapshot:
 ifdef RTL_COMMIT
@@ -48,6 +48,19 @@ route: snapshot
 
 finish: snapshot
 	$(ORFS) finish
+	$(MAKE) --no-print-directory final_gds
+
+# The stock GDS is written again with each shape once and without dates,
+# then held to the stock one layer by layer.
+PYTHON_EXE    ?= python3
+FINAL_RESULTS := $(PROJECT_ROOT)/build/resolver_tile/results/ihp-sg13g2/resolver_tile/$(FLOW_VARIANT)
+
+final_gds:
+	test -f $(FINAL_RESULTS)/6_1_merged.gds
+	taskset -c $(CORE_LIST) $(PYTHON_EXE) $(PROJECT_ROOT)/scripts/gds_final.py \
+	  $(FINAL_RESULTS)/6_1_merged.gds $(FINAL_RESULTS)/6_final.gds
+	taskset -c $(CORE_LIST) $(PYTHON_EXE) $(PROJECT_ROOT)/scripts/gds_compare.py \
+	  $(FINAL_RESULTS)/6_1_merged.gds $(FINAL_RESULTS)/6_final.gds
 
 ci:
 	$(CURDIR)/ci_place.sh
