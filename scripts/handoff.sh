@@ -142,7 +142,6 @@ if grep -q '(merged)' "$LOGS/gds.log"; then
 else
   top_gds="as the flow wrote it, holding the tile's layout"
 fi
-grep '^note:' "$LOGS/gds.log" || true
 
 # Netlists and parasitics
 # Both come from the sign-off's own copy of the layout, whose object names
@@ -163,6 +162,14 @@ done
 # ============================================================================
 # Manifest
 # ============================================================================
+
+# Dates
+# Both GDS files are written with zero dates. The SPEF files keep the date
+# that the sign-off's extraction wrote in their header, since they are the
+# parasitics that it timed, so the manifest gives where each date stands.
+packaged=$(cd "$HANDOFF" && find gds netlist spef views -type f | sort)
+# shellcheck disable=SC2086
+step dates "$PYTHON_EXE" scripts/handoff_dates.py "$HANDOFF" $packaged
 
 manifest=$HANDOFF/MANIFEST.txt
 changes=$(git status --porcelain)
@@ -186,10 +193,13 @@ fi
   printf '%-14s %s\n' "top GDS" "$top_gds"
   echo
   printf '%12s  %-64s  %s\n' bytes sha256 file
-  (cd "$HANDOFF" && find gds netlist spef views -type f | sort) | while read -r file; do
+  for file in $packaged; do
     printf '%12s  %s  %s\n' "$(stat -c %s "$HANDOFF/$file")" \
       "$(sha256sum "$HANDOFF/$file" | awk '{print $1}')" "$file"
   done
+  echo
+  printf '%-44s %s\n' file "date fields"
+  cat "$LOGS/dates.log"
   if [ -n "$changes" ]; then
     echo
     echo "local changes"

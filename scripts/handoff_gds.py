@@ -5,10 +5,10 @@
 
 # handoff_gds.py TOP_GDS TILE_GDS OUTPUT_GDS
 # Every cell of the tile's hierarchy must appear in the top's GDS with the
-# same shapes and instances. A tile cell left empty in the top (the flow
-# wrote the abstract alone) is filled from the tile's GDS; any other
-# difference fails, since a merge would then change cells that the top's
-# own layout uses.
+# same shapes and instances, and each shape once in both files. A tile cell
+# left empty in the top (the flow wrote the abstract alone) is filled from
+# the tile's GDS; any other difference fails, since a merge would then
+# change cells that the top's own layout uses.
 
 import collections
 import shutil
@@ -44,7 +44,6 @@ def instances(layout, cell):
 def differences(top, tile, tile_top):
     """Cells of the tile's hierarchy that the top holds otherwise."""
     differing = []
-    repeated = 0
     for index in [tile_top.cell_index()] + list(tile_top.each_child_cell()):
         cell = tile.cell(index)
         other = top.cell(cell.name)
@@ -52,12 +51,20 @@ def differences(top, tile, tile_top):
             differing.append(f"{cell.name} (absent)")
             continue
         tile_shapes, _ = shapes(tile, cell)
-        top_shapes, top_count = shapes(top, other)
+        top_shapes, _ = shapes(top, other)
         if tile_shapes != top_shapes or instances(tile, cell) != instances(top, other):
             differing.append(cell.name)
-        if top_count != len(top_shapes):
-            repeated += 1
-    return differing, repeated
+    return differing
+
+
+def repeating(layout):
+    """Cells that hold a shape more than once."""
+    found = []
+    for cell in layout.each_cell():
+        unique, count = shapes(layout, cell)
+        if len(unique) != count:
+            found.append(cell.name)
+    return found
 
 
 if len(sys.argv) != 4:
@@ -95,18 +102,27 @@ if merged:
         fail(f"the tile's GDS would change {len(changed)} cells of the top, first {changed[0]}")
 
 # Tile contents
-differing, repeated = differences(top, tile, tile_top)
+differing = differences(top, tile, tile_top)
 if differing:
     fail(f"{len(differing)} cells of {name} differ from {tile_path}: {' '.join(differing[:5])}")
 print(f"{name}: {len(list(tile_top.each_child_cell())) + 1} cells equal to {tile_path}")
 
-# Identical copies of a shape come from the flow's merge, which reads the
-# tile's copies of the shared cells onto the top's. They change no geometry.
-if repeated:
-    print(f"note: {repeated} cells of {name} hold some shapes twice in the top's GDS")
+# Repeated shapes
+# The stock merge reads the tile's copies of the shared cells onto the
+# kit's. The flow's final GDS step drops the copies, so any left here come
+# from a GDS that it did not write.
+for layout, path, target in ((top, top_path, "flow/bulldog_var eco_gds"),
+                             (tile, tile_path, "flow/resolver_tile final_gds")):
+    repeated = repeating(layout)
+    if repeated:
+        fail(f"{len(repeated)} cells hold some shapes twice in {path}, first {repeated[0]}; run make -C {target}")
+print(f"each shape once in {top_path} and {tile_path}")
 
 if merged:
-    top.write(output_path)
+    options = db.SaveLayoutOptions()
+    options.format = "GDS2"
+    options.gds2_write_timestamps = False
+    top.write(output_path, options)
 else:
     shutil.copyfile(top_path, output_path)
 print(f"wrote {output_path}{' (merged)' if merged else ''}")
