@@ -454,8 +454,8 @@ and mode each comes from.
 =======================  =============  ========================================================
 View                     Levels         Corner and mode
 =======================  =============  ========================================================
-GDS                      top, tile      final layout. The top's GDS has the tiles and the
-                                        SRAMs merged.
+GDS                      top, tile      final layout, each shape once and the dates zero.
+                                        The top's GDS has the tiles and the SRAMs merged.
 LEF abstract             top, tile      from the routed database, no corner
 Liberty                  top, tile      one view each for slow (slow_1p08V_125C, max RC), typ
                                         (typ_1p20V_25C, nominal RC) and fast (fast_1p32V_m40C,
@@ -466,7 +466,8 @@ Netlist                  top, tile      final, once with the physical cells (for
                                         once without (for simulation)
 SPEF                     top, tile      one per extraction corner (max RC, nominal and min RC)
 SDC                      top, tile      modes func and shift
-Manifest                 all            every file with its size, SHA-256 and the commit
+Manifest                 all            every file with its size, SHA-256 and date fields,
+                                        and the commit
 =======================  =============  ========================================================
 
 Each Liberty view is written from an SDC without set_driving_cell, whose
@@ -474,6 +475,14 @@ delay the abstract writer would otherwise count into every arc. The
 kit's extraction rules are nominal only, and the max and min RC corners
 take their capacitance times 1.12 and 0.88, as sign-off does.
 The text views among these are also committed in ``views/``.
+
+The stock GDS merge adds the tile's copies of the standard cells and vias
+to the kit's own, which doubles their shapes. ``eco_gds`` (top) and
+``final_gds`` (tile) write the final GDS again from the stock one with
+each shape once and zero dates, and an XOR of every layer must find no
+difference between the two. Only the SPEF files then carry a date, in
+their ``*DATE`` header line, which is left as sign-off's extraction wrote
+it.
 
 10 Cell Liberty revision
 ========================

@@ -10,6 +10,7 @@
 # removed compares equal to the one that had them.
 
 import collections
+import os
 import struct
 import sys
 
@@ -51,16 +52,22 @@ if len(sys.argv) != 3:
     fail("expected REFERENCE_GDS CANDIDATE_GDS")
 reference_path, candidate_path = sys.argv[1:]
 
-reference = db.Layout()
-reference.read(reference_path)
-candidate = db.Layout()
-candidate.read(candidate_path)
+for path in (reference_path, candidate_path):
+    if not os.path.isfile(path):
+        fail(f"{path} not found")
 
 # Structure
+# KLayout refuses a stream that defines a structure twice, so the records
+# are counted first.
 names = structure_names(candidate_path)
 repeated = sorted(name for name, count in names.items() if count > 1)
 if repeated:
     fail(f"{candidate_path} defines {len(repeated)} structures more than once, first {repeated[0]}")
+
+reference = db.Layout()
+reference.read(reference_path)
+candidate = db.Layout()
+candidate.read(candidate_path)
 if reference.dbu != candidate.dbu:
     fail(f"database units differ: {reference.dbu} and {candidate.dbu}")
 if reference.top_cell().name != candidate.top_cell().name:
@@ -73,7 +80,7 @@ layers = sorted({str(reference.get_info(index)) for index in reference.layer_ind
 store = db.DeepShapeStore()
 store.threads = 2
 differing = []
-print(f"{'layer':10s} {'polygons':>10s} {'xor':>6s} {'labels':>8s} {'differ':>6s}")
+print(f"{'layer':10s} {'reference':>10s} {'candidate':>10s} {'xor':>6s} {'labels':>8s} {'differ':>6s}")
 for name in layers:
     info = db.LayerInfo.from_string(name)
     reference_index = reference.find_layer(info)
@@ -94,7 +101,8 @@ for name in layers:
         candidate_labels = labels(candidate, candidate_index)
     label_difference = len(reference_labels ^ candidate_labels)
     xor_count = xor.count()
-    print(f"{name:10s} {reference_region.count():10d} {xor_count:6d} {len(reference_labels):8d} {label_difference:6d}")
+    print(f"{name:10s} {reference_region.count():10d} {candidate_region.count():10d} {xor_count:6d} "
+          f"{len(reference_labels):8d} {label_difference:6d}")
     if xor_count or label_difference:
         differing.append(name)
 

@@ -48,6 +48,7 @@ step function signoff run signoff/bulldog_var.toml --only lock,design,bench,cove
 step reduction_latency bash tests/reduction_latency/run.sh
 step current_density_rejects bash tests/current_density/run.sh
 step antenna_strict_rejects bash tests/antenna_strict/run.sh
+step gds_final_rejects bash tests/gds_final/run.sh
 step mutant_runs bash tests/mutants/run.sh
 step mutant_equivalence bash tests/mutants/equivalence.sh
 

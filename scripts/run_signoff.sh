@@ -168,6 +168,7 @@ step flat_timing_rejects bash tests/flat_timing/run.sh
 step physical_summary_rejects bash tests/physical_summary/run.sh
 step current_density_rejects bash tests/current_density/run.sh
 step antenna_strict_rejects bash tests/antenna_strict/run.sh
+step gds_final_rejects bash tests/gds_final/run.sh
 
 echo "steps that failed:${failures:- none}"
 echo "$passed passed, $failed failed"
