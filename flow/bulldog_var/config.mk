@@ -102,7 +102,8 @@ export PDN_TCL             = $(BULLDOG_FLOW_DIR)/pdn.tcl
 
 # Scan flops replace plain ones before the grid, since odb edits of flops
 # crash once the grid is built on this kit.
-export POST_FLOORPLAN_TCL     = $(COMMON_DIR)/scan_swap.tcl
+export SKIP_REPAIR_TIE_FANOUT = 1
+export POST_FLOORPLAN_TCL     = $(BULLDOG_FLOW_DIR)/post_floorplan.tcl
 export SCAN_CELL_MAP          = sg13g2_dfrbp_1:sg13g2_sdfrbp_1 \
                                 sg13g2_dfrbp_2:sg13g2_sdfrbp_2 \
                                 sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 \

@@ -198,7 +198,34 @@ set ::env(SETUP_SLACK_MARGIN) 0.1
 # The route stage's variables leave out the flow's hold margin, and a round
 # without one left input-port hold paths at -5 ps once routed.
 set ::env(HOLD_SLACK_MARGIN) 0.05
+
+# Snapshot-input hold
+# Routing the repaired nets took up to 50 ps more from the snapshot inputs'
+# hold paths at the fast corners (a repair to 53 ps ended at 40 ps, and at
+# 6 ps with the kit's Liberty), and a margin of 100 ps on every path added
+# 280 hold cells and congested the SRAM channels. The snapshot inputs' own
+# minimum input delay is therefore lowered by 80 ps for the repair alone,
+# from the stage's SDC lines, which are restored after it.
+set snapshot_min_lines {}
+set sdc_file [open $::env(RESULTS_DIR)/6_0_eco_input.sdc]
+while {[gets $sdc_file line] >= 0} {
+  if {[regexp {^set_input_delay 0\.0000 .* -min .*\{s_axis_} $line]} {
+    lappend snapshot_min_lines $line
+  }
+}
+close $sdc_file
+if {[llength $snapshot_min_lines] == 0} {
+  utl::error FLW 9207 "no minimum input delay of a snapshot input in 6_0_eco_input.sdc"
+}
+foreach line $snapshot_min_lines {
+  eval [regsub {^set_input_delay 0\.0000 } $line {set_input_delay -0.0800 }]
+}
 repair_timing_helper
+unset_input_delay -min -clock [get_clocks clk_core] [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tuser*}]
+foreach line $snapshot_min_lines {
+  eval $line
+}
+utl::info FLW 9208 "ECO held [llength $snapshot_min_lines] snapshot inputs 80 ps further from hold during repair"
 
 # Input ports
 # The chip's wiring to an input pin adds to the antenna of the gate behind
