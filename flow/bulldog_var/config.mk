@@ -128,6 +128,10 @@ export SCAN_REPORT                   = $(WORK_HOME)/reports/scan_chains.txt
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal4
 
+# io.tcl places the stream pins during the floorplan, whose session does
+# not see the pin placer's settings.
+export STREAM_PIN_LAYER = $(IO_PLACER_V)
+
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY_LB_ADDON = 0.2
