@@ -86,50 +86,78 @@ descriptor SRAM are 49.92 um (west) and 50.40 um (east) wide.
 
 Every signal pin lies flush with the die edge. Pins on the south and north
 edges are Metal4 rectangles of 0.20 x 0.72 um, and pins on the west edge
-are Metal3 rectangles of 0.72 x 0.20 um. The pin placer set the order of
-the bits, which follows no bus order, and the chip routes to them by the
-positions of the abstract (Appendix A gives them). The following table
-gives the pin groups by interface, with positions of pin centres along the
-edge.
+are Metal3 rectangles of 0.72 x 0.20 um. The stream pins of the south and
+north edges stand in bit order on every second Metal4 track, a pitch of
+0.96 um, so that the chip's repeater rows can map onto them bit for bit.
+The floorplan places and fixes them at positions derived from the macro
+outlines, so every run of the floorplan gives the same positions. The pin
+placer orders the test pins of the west edge, and the chip routes to all
+of them by the positions of the abstract (Appendix A gives them). The
+following table gives the pin groups by interface, with positions of pin
+centres along the edge.
 
-=============  =====  ======  ====  ====================  =========  ===============================
-Group          Edge   Layer   Pins  Span (um)             Min pitch  Ports
-=============  =====  ======  ====  ====================  =========  ===============================
-Snapshot low   south  Metal4  35    x = 440.16 to 479.52  0.96 um    clk_core, s_axis_tdata[31:0],
-                                                                     s_axis_tvalid, s_axis_tuser
-Snapshot high  south  Metal4  35    x = 906.72 to 939.36  0.96 um    s_axis_tdata[63:32],
-                                                                     s_axis_tlast, s_axis_tready,
-                                                                     rst_core_n
-Result         north  Metal4  69    x = 700.32 to 845.28  0.96 um    m_axis_tdata[63:0],
-                                                                     m_axis_tvalid, m_axis_tlast,
-                                                                     m_axis_tready, clk_fab,
-                                                                     rst_fab_n
-Test           west   Metal3  88    y = 31.50 to 669.90   0.84 um    scan_in[42:0], scan_out[42:0],
-                                                                     scan_en, test_mode
-=============  =====  ======  ====  ====================  =========  ===============================
+=============  =====  ======  ====  ====================  ==============  ===============================
+Group          Edge   Layer   Pins  Span (um)             Pitch           Ports
+=============  =====  ======  ====  ====================  ==============  ===============================
+Snapshot low   south  Metal4  35    x = 443.04 to 476.64  0.96 um         clk_core, s_axis_tdata[31:0],
+                                                                          s_axis_tvalid, s_axis_tuser
+Snapshot high  south  Metal4  35    x = 909.60 to 943.20  0.96 um         s_axis_tdata[63:32],
+                                                                          s_axis_tlast, s_axis_tready,
+                                                                          rst_core_n
+Result         north  Metal4  69    x = 660.00 to 727.20  0.96 um         clk_fab, m_axis_tdata[63:0],
+                                                                          m_axis_tvalid, m_axis_tlast,
+                                                                          m_axis_tready, rst_fab_n
+Test           west   Metal3  88    y = 20.58 to 669.90   0.84 um, least  scan_in[42:0], scan_out[42:0],
+                                                                          scan_en, test_mode
+=============  =====  ======  ====  ====================  ==============  ===============================
 
-The south groups use the routing gaps beside the descriptor SRAM, the
-north group the end of the spine and the west group the edge of the west
-SRAM stack, since the macros block every other path from those edges. The
-single control pins stand at the positions of the following table.
+The snapshot groups are centred in the routing gaps beside the descriptor
+SRAM and the result group on the spine, and the test group stands at the
+edge of the west SRAM stack, since the macros block every other path from
+those edges. Within each stream group the pins run west to east in the
+order of the following table, one pitch apart. The clock stands at its
+group's west end and the reset at its east end, each with one free slot
+(1.92 um from centre to centre) between it and the next pin, which leaves
+the chip room to shield the clock and keeps the reset apart from the data.
+The beat controls follow the data.
+
+=============  ==================================================  ============================
+Group          Order, west to east                                 Centre of bit n (um)
+=============  ==================================================  ============================
+Snapshot low   clk_core, free slot, s_axis_tdata[0] to [31],       x = 444.96 + 0.96 n
+               s_axis_tvalid, s_axis_tuser
+Snapshot high  s_axis_tdata[32] to [63], s_axis_tlast,             x = 909.60 + 0.96 (n - 32)
+               s_axis_tready, free slot, rst_core_n
+Result         clk_fab, free slot, m_axis_tdata[0] to [63],        x = 661.92 + 0.96 n
+               m_axis_tvalid, m_axis_tlast, m_axis_tready,
+               free slot, rst_fab_n
+=============  ==================================================  ============================
+
+The single control pins stand at the positions of the following table.
 
 ===============  =====  ================
 Port             Edge   Centre (um)
 ===============  =====  ================
-clk_core         south  x = 440.16
-s_axis_tvalid    south  x = 448.80
-s_axis_tuser     south  x = 449.76
-s_axis_tready    south  x = 906.72
-s_axis_tlast     south  x = 932.64
-rst_core_n       south  x = 939.36
-rst_fab_n        north  x = 741.60
-m_axis_tready    north  x = 753.12
-m_axis_tvalid    north  x = 758.88
-m_axis_tlast     north  x = 760.80
-clk_fab          north  x = 840.48
+clk_core         south  x = 443.04
+s_axis_tvalid    south  x = 475.68
+s_axis_tuser     south  x = 476.64
+s_axis_tlast     south  x = 940.32
+s_axis_tready    south  x = 941.28
+rst_core_n       south  x = 943.20
+clk_fab          north  x = 660.00
+m_axis_tvalid    north  x = 723.36
+m_axis_tlast     north  x = 724.32
+m_axis_tready    north  x = 725.28
+rst_fab_n        north  x = 727.20
 scan_en          west   y = 615.30
 test_mode        west   y = 664.02
 ===============  =====  ================
+
+Every s_axis pin register, and the register that drives s_axis_tready,
+stands in the rows of the gap above its pin, in the order of the pins and
+108 um or less from it (run p2). The wire from each snapshot pin to its
+register is therefore short, and the input budget inside the block goes
+to the input buffer and the hold delay that the flow adds.
 
 2.2 Tile pins
 -------------
@@ -547,9 +575,10 @@ Liberty revision                    Sign-off reads revision 0.1.3. Revision 0.1.
 Appendix A Pin positions
 ========================
 
-The following tables give every signal pin of run s4eco2 in order along
+The following tables give every signal pin of run p2 in order along
 its edge, by the position of its centre in um from the die origin (x on
-the south and north edges, y on the west edge).
+the south and north edges, y on the west edge). They are generated by
+``scripts/pin_map.py`` from the run's placed database.
 
 A.1 South edge
 --------------
@@ -557,30 +586,30 @@ A.1 South edge
 ========  ================  ========  ================  ========  ================
 Position  Port              Position  Port              Position  Port
 ========  ================  ========  ================  ========  ================
-440.16    clk_core          469.92    s_axis_tdata[1]   919.20    s_axis_tdata[58]
-447.84    s_axis_tdata[0]   470.88    s_axis_tdata[19]  920.16    s_axis_tdata[43]
-448.80    s_axis_tvalid     471.84    s_axis_tdata[18]  921.12    s_axis_tdata[62]
-449.76    s_axis_tuser      472.80    s_axis_tdata[17]  922.08    s_axis_tdata[61]
-450.72    s_axis_tdata[9]   473.76    s_axis_tdata[16]  923.04    s_axis_tdata[32]
-451.68    s_axis_tdata[8]   474.72    s_axis_tdata[15]  924.00    s_axis_tdata[35]
-452.64    s_axis_tdata[7]   475.68    s_axis_tdata[14]  924.96    s_axis_tdata[45]
-453.60    s_axis_tdata[6]   476.64    s_axis_tdata[13]  925.92    s_axis_tdata[41]
-454.56    s_axis_tdata[5]   477.60    s_axis_tdata[12]  926.88    s_axis_tdata[44]
-455.52    s_axis_tdata[4]   478.56    s_axis_tdata[11]  927.84    s_axis_tdata[47]
-456.48    s_axis_tdata[3]   479.52    s_axis_tdata[10]  928.80    s_axis_tdata[50]
-457.44    s_axis_tdata[31]  906.72    s_axis_tready     929.76    s_axis_tdata[53]
-458.40    s_axis_tdata[30]  907.68    s_axis_tdata[33]  930.72    s_axis_tdata[56]
-459.36    s_axis_tdata[2]   908.64    s_axis_tdata[55]  931.68    s_axis_tdata[60]
-460.32    s_axis_tdata[29]  909.60    s_axis_tdata[39]  932.64    s_axis_tlast
-461.28    s_axis_tdata[28]  910.56    s_axis_tdata[51]  933.60    s_axis_tdata[34]
-462.24    s_axis_tdata[27]  911.52    s_axis_tdata[36]  934.56    s_axis_tdata[38]
-463.20    s_axis_tdata[26]  912.48    s_axis_tdata[57]  935.52    s_axis_tdata[40]
-464.16    s_axis_tdata[25]  913.44    s_axis_tdata[46]  936.48    s_axis_tdata[59]
-465.12    s_axis_tdata[24]  914.40    s_axis_tdata[48]  937.44    s_axis_tdata[42]
-466.08    s_axis_tdata[23]  915.36    s_axis_tdata[63]  938.40    s_axis_tdata[49]
-467.04    s_axis_tdata[22]  916.32    s_axis_tdata[52]  939.36    rst_core_n
-468.00    s_axis_tdata[21]  917.28    s_axis_tdata[54]
-468.96    s_axis_tdata[20]  918.24    s_axis_tdata[37]
+443.04    clk_core          467.04    s_axis_tdata[23]  922.08    s_axis_tdata[45]
+444.96    s_axis_tdata[0]   468.00    s_axis_tdata[24]  923.04    s_axis_tdata[46]
+445.92    s_axis_tdata[1]   468.96    s_axis_tdata[25]  924.00    s_axis_tdata[47]
+446.88    s_axis_tdata[2]   469.92    s_axis_tdata[26]  924.96    s_axis_tdata[48]
+447.84    s_axis_tdata[3]   470.88    s_axis_tdata[27]  925.92    s_axis_tdata[49]
+448.80    s_axis_tdata[4]   471.84    s_axis_tdata[28]  926.88    s_axis_tdata[50]
+449.76    s_axis_tdata[5]   472.80    s_axis_tdata[29]  927.84    s_axis_tdata[51]
+450.72    s_axis_tdata[6]   473.76    s_axis_tdata[30]  928.80    s_axis_tdata[52]
+451.68    s_axis_tdata[7]   474.72    s_axis_tdata[31]  929.76    s_axis_tdata[53]
+452.64    s_axis_tdata[8]   475.68    s_axis_tvalid     930.72    s_axis_tdata[54]
+453.60    s_axis_tdata[9]   476.64    s_axis_tuser      931.68    s_axis_tdata[55]
+454.56    s_axis_tdata[10]  909.60    s_axis_tdata[32]  932.64    s_axis_tdata[56]
+455.52    s_axis_tdata[11]  910.56    s_axis_tdata[33]  933.60    s_axis_tdata[57]
+456.48    s_axis_tdata[12]  911.52    s_axis_tdata[34]  934.56    s_axis_tdata[58]
+457.44    s_axis_tdata[13]  912.48    s_axis_tdata[35]  935.52    s_axis_tdata[59]
+458.40    s_axis_tdata[14]  913.44    s_axis_tdata[36]  936.48    s_axis_tdata[60]
+459.36    s_axis_tdata[15]  914.40    s_axis_tdata[37]  937.44    s_axis_tdata[61]
+460.32    s_axis_tdata[16]  915.36    s_axis_tdata[38]  938.40    s_axis_tdata[62]
+461.28    s_axis_tdata[17]  916.32    s_axis_tdata[39]  939.36    s_axis_tdata[63]
+462.24    s_axis_tdata[18]  917.28    s_axis_tdata[40]  940.32    s_axis_tlast
+463.20    s_axis_tdata[19]  918.24    s_axis_tdata[41]  941.28    s_axis_tready
+464.16    s_axis_tdata[20]  919.20    s_axis_tdata[42]  943.20    rst_core_n
+465.12    s_axis_tdata[21]  920.16    s_axis_tdata[43]
+466.08    s_axis_tdata[22]  921.12    s_axis_tdata[44]
 ========  ================  ========  ================  ========  ================
 
 A.2 North edge
@@ -589,29 +618,29 @@ A.2 North edge
 ========  ================  ========  ================  ========  ================
 Position  Port              Position  Port              Position  Port
 ========  ================  ========  ================  ========  ================
-700.32    m_axis_tdata[61]  756.96    m_axis_tdata[8]   811.68    m_axis_tdata[15]
-701.28    m_axis_tdata[35]  758.88    m_axis_tvalid     813.60    m_axis_tdata[42]
-704.16    m_axis_tdata[3]   759.84    m_axis_tdata[45]  814.56    m_axis_tdata[22]
-715.68    m_axis_tdata[33]  760.80    m_axis_tlast      817.44    m_axis_tdata[50]
-724.32    m_axis_tdata[2]   761.76    m_axis_tdata[1]   823.20    m_axis_tdata[57]
-726.24    m_axis_tdata[40]  765.60    m_axis_tdata[53]  824.16    m_axis_tdata[48]
-729.12    m_axis_tdata[52]  766.56    m_axis_tdata[60]  825.12    m_axis_tdata[14]
-732.00    m_axis_tdata[37]  769.44    m_axis_tdata[44]  826.08    m_axis_tdata[56]
-735.84    m_axis_tdata[34]  771.36    m_axis_tdata[9]   827.04    m_axis_tdata[17]
-738.72    m_axis_tdata[6]   772.32    m_axis_tdata[46]  828.00    m_axis_tdata[28]
-739.68    m_axis_tdata[4]   781.92    m_axis_tdata[21]  828.96    m_axis_tdata[20]
-740.64    m_axis_tdata[39]  784.80    m_axis_tdata[63]  829.92    m_axis_tdata[25]
-741.60    rst_fab_n         786.72    m_axis_tdata[51]  831.84    m_axis_tdata[19]
-742.56    m_axis_tdata[7]   790.56    m_axis_tdata[43]  832.80    m_axis_tdata[26]
-743.52    m_axis_tdata[55]  791.52    m_axis_tdata[59]  837.60    m_axis_tdata[27]
-744.48    m_axis_tdata[54]  795.36    m_axis_tdata[47]  838.56    m_axis_tdata[11]
-745.44    m_axis_tdata[41]  796.32    m_axis_tdata[23]  839.52    m_axis_tdata[31]
-746.40    m_axis_tdata[32]  802.08    m_axis_tdata[62]  840.48    clk_fab
-747.36    m_axis_tdata[5]   803.04    m_axis_tdata[58]  841.44    m_axis_tdata[13]
-750.24    m_axis_tdata[36]  804.00    m_axis_tdata[49]  842.40    m_axis_tdata[30]
-751.20    m_axis_tdata[38]  804.96    m_axis_tdata[24]  843.36    m_axis_tdata[10]
-752.16    m_axis_tdata[0]   809.76    m_axis_tdata[18]  844.32    m_axis_tdata[29]
-753.12    m_axis_tready     810.72    m_axis_tdata[16]  845.28    m_axis_tdata[12]
+660.00    clk_fab           683.04    m_axis_tdata[22]  705.12    m_axis_tdata[45]
+661.92    m_axis_tdata[0]   684.00    m_axis_tdata[23]  706.08    m_axis_tdata[46]
+662.88    m_axis_tdata[1]   684.96    m_axis_tdata[24]  707.04    m_axis_tdata[47]
+663.84    m_axis_tdata[2]   685.92    m_axis_tdata[25]  708.00    m_axis_tdata[48]
+664.80    m_axis_tdata[3]   686.88    m_axis_tdata[26]  708.96    m_axis_tdata[49]
+665.76    m_axis_tdata[4]   687.84    m_axis_tdata[27]  709.92    m_axis_tdata[50]
+666.72    m_axis_tdata[5]   688.80    m_axis_tdata[28]  710.88    m_axis_tdata[51]
+667.68    m_axis_tdata[6]   689.76    m_axis_tdata[29]  711.84    m_axis_tdata[52]
+668.64    m_axis_tdata[7]   690.72    m_axis_tdata[30]  712.80    m_axis_tdata[53]
+669.60    m_axis_tdata[8]   691.68    m_axis_tdata[31]  713.76    m_axis_tdata[54]
+670.56    m_axis_tdata[9]   692.64    m_axis_tdata[32]  714.72    m_axis_tdata[55]
+671.52    m_axis_tdata[10]  693.60    m_axis_tdata[33]  715.68    m_axis_tdata[56]
+672.48    m_axis_tdata[11]  694.56    m_axis_tdata[34]  716.64    m_axis_tdata[57]
+673.44    m_axis_tdata[12]  695.52    m_axis_tdata[35]  717.60    m_axis_tdata[58]
+674.40    m_axis_tdata[13]  696.48    m_axis_tdata[36]  718.56    m_axis_tdata[59]
+675.36    m_axis_tdata[14]  697.44    m_axis_tdata[37]  719.52    m_axis_tdata[60]
+676.32    m_axis_tdata[15]  698.40    m_axis_tdata[38]  720.48    m_axis_tdata[61]
+677.28    m_axis_tdata[16]  699.36    m_axis_tdata[39]  721.44    m_axis_tdata[62]
+678.24    m_axis_tdata[17]  700.32    m_axis_tdata[40]  722.40    m_axis_tdata[63]
+679.20    m_axis_tdata[18]  701.28    m_axis_tdata[41]  723.36    m_axis_tvalid
+680.16    m_axis_tdata[19]  702.24    m_axis_tdata[42]  724.32    m_axis_tlast
+681.12    m_axis_tdata[20]  703.20    m_axis_tdata[43]  725.28    m_axis_tready
+682.08    m_axis_tdata[21]  704.16    m_axis_tdata[44]  727.20    rst_fab_n
 ========  ================  ========  ================  ========  ================
 
 A.3 West edge
@@ -620,27 +649,27 @@ A.3 West edge
 ========  ============  ========  ============  ========  ============
 Position  Port          Position  Port          Position  Port
 ========  ============  ========  ============  ========  ============
-31.50     scan_in[41]   622.02    scan_in[30]   647.22    scan_in[31]
-65.10     scan_out[41]  622.86    scan_in[27]   648.06    scan_out[29]
-71.82     scan_out[32]  623.70    scan_in[23]   648.90    scan_in[26]
+20.58     scan_in[41]   622.02    scan_in[30]   647.22    scan_in[31]
+147.42    scan_out[41]  622.86    scan_in[27]   648.06    scan_out[29]
+148.26    scan_out[38]  623.70    scan_in[23]   648.90    scan_in[26]
 149.10    scan_in[32]   624.54    scan_in[1]    649.74    scan_out[25]
 149.94    scan_in[33]   625.38    scan_in[16]   650.58    scan_in[28]
-151.62    scan_in[40]   626.22    scan_in[12]   651.42    scan_out[8]
-153.30    scan_out[37]  627.06    scan_out[9]   652.26    scan_out[18]
-154.14    scan_in[35]   627.90    scan_out[5]   653.10    scan_in[29]
-154.98    scan_in[39]   628.74    scan_out[21]  653.94    scan_out[15]
-155.82    scan_in[36]   629.58    scan_out[27]  654.78    scan_out[28]
-156.66    scan_in[38]   630.42    scan_out[23]  655.62    scan_out[12]
-157.50    scan_in[34]   631.26    scan_out[1]   656.46    scan_out[10]
-158.34    scan_out[33]  632.10    scan_out[17]  657.30    scan_out[20]
-159.18    scan_out[40]  632.94    scan_in[22]   658.14    scan_in[7]
-165.06    scan_in[37]   633.78    scan_out[11]  658.98    scan_in[5]
-165.90    scan_out[39]  634.62    scan_in[11]   659.82    scan_out[19]
-196.14    scan_in[42]   635.46    scan_in[15]   660.66    scan_in[17]
-487.62    scan_out[34]  636.30    scan_in[3]    661.50    scan_out[2]
-488.46    scan_out[38]  637.14    scan_out[3]   662.34    scan_out[0]
-491.82    scan_out[36]  637.98    scan_out[6]   663.18    scan_in[25]
-496.02    scan_out[35]  638.82    scan_in[24]   664.02    test_mode
+150.78    scan_out[33]  626.22    scan_in[12]   651.42    scan_out[8]
+151.62    scan_in[34]   627.06    scan_out[9]   652.26    scan_out[18]
+152.46    scan_in[35]   627.90    scan_out[5]   653.10    scan_in[29]
+153.30    scan_out[34]  628.74    scan_out[21]  653.94    scan_out[15]
+154.14    scan_in[39]   629.58    scan_out[27]  654.78    scan_out[28]
+154.98    scan_in[40]   630.42    scan_out[23]  655.62    scan_out[12]
+155.82    scan_out[39]  631.26    scan_out[1]   656.46    scan_out[10]
+156.66    scan_in[37]   632.10    scan_out[17]  657.30    scan_out[20]
+157.50    scan_out[37]  632.94    scan_in[22]   658.14    scan_in[7]
+158.34    scan_out[36]  633.78    scan_out[11]  658.98    scan_in[5]
+159.18    scan_out[35]  634.62    scan_in[11]   659.82    scan_out[19]
+160.02    scan_in[38]   635.46    scan_in[15]   660.66    scan_in[17]
+160.86    scan_in[36]   636.30    scan_in[3]    661.50    scan_out[2]
+165.90    scan_out[32]  637.14    scan_out[3]   662.34    scan_out[0]
+333.90    scan_out[40]  637.98    scan_out[6]   663.18    scan_in[25]
+406.98    scan_in[42]   638.82    scan_in[24]   664.02    test_mode
 614.46    scan_out[42]  639.66    scan_in[21]   664.86    scan_in[4]
 615.30    scan_en       640.50    scan_in[19]   665.70    scan_out[26]
 616.14    scan_in[0]    641.34    scan_out[22]  666.54    scan_in[18]
