@@ -119,6 +119,12 @@ export SCAN_NO_END_PATTERNS   = *stage1*
 # Placement
 # ============================================================================
 
+# The s_axis pin registers are placed above their pins after the scan swap
+# and before the chains are stitched, and are held there through global
+# placement.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(BULLDOG_FLOW_DIR)/snapshot_place.tcl
+export POST_GLOBAL_PLACE_TCL         = $(BULLDOG_FLOW_DIR)/snapshot_release.tcl
+
 # The top's own chains take the free port pairs after the tile chains:
 # clk_core's first, then the one clk_fab chain.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
