@@ -43,7 +43,7 @@ ABSTRACT = taskset -c $(CORE_LIST) $(MAKE) --no-print-directory -C $(PROJECT_ROO
            DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(VIEW_WORK) ABSTRACT_SOURCE=$(TILE_SOURCE)
 
 .PHONY: snapshot tile_views ci_synth synth counts floorplan place cts route finish eco \
-        timing cts_timing views routed_view merged_view check early clean
+        timing cts_timing snapshot_timing views routed_view merged_view check early clean
 
 snapshot:
 ifdef RTL_COMMIT
@@ -234,6 +234,17 @@ timing:
 cts_timing:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/report_stage.tcl RUN_LOG_NAME_STEM=cts_timing \
 	  STAGE_ODB=4_cts.odb STAGE_NAME=cts
+
+# s_axis port registers against their pins, with both cell Liberty
+# revisions, from the placed database or a later one (SNAPSHOT_STAGE), by
+# the stage's SDC or the project's sourced afresh (SNAPSHOT_SDC=fresh).
+SNAPSHOT_STAGE ?= 3_place
+SNAPSHOT_SDC   ?= stage
+
+snapshot_timing:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/snapshot_timing.tcl RUN_LOG_NAME_STEM=$(SNAPSHOT_STAGE)_$(SNAPSHOT_SDC)_snapshot \
+	  STAGE_ODB=$(SNAPSHOT_STAGE).odb STAGE_NAME=$(SNAPSHOT_STAGE) SNAPSHOT_SDC=$(SNAPSHOT_SDC) \
+	  CORNERS="slow fast slow_kit fast_kit"
 
 VIEWS := $(REPORTS)/placed_views
 
