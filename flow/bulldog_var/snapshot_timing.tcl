@@ -33,7 +33,16 @@ if {$tree_built} {
 # database. Its route guides read back gave SRAM input hold 0.2 ns below
 # what the stage reported, so the routes are made again.
 set parasitics placement
-if {[string match 5_* $::env(STAGE_ODB)]} {
+set spef_stem $::env(RESULTS_DIR)/[file rootname $::env(STAGE_ODB)]
+if {[file exists ${spef_stem}_slow.spef]} {
+  # Extracted wires of a routed database, as eco_extract.tcl wrote them;
+  # the kit's corners share the wires of slow and fast.
+  foreach corner $::env(CORNERS) {
+    regsub {_kit$} $corner {} wires
+    read_spef -corner $corner ${spef_stem}_$wires.spef
+  }
+  set parasitics extracted
+} elseif {[string match 5_* $::env(STAGE_ODB)]} {
   source $::env(FASTROUTE_TCL)
   global_route -allow_congestion
   estimate_parasitics -global_routing
