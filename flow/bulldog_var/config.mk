@@ -120,6 +120,15 @@ export SCAN_NO_END_PATTERNS   = *stage1*
 # Placement
 # ============================================================================
 
+# With SNAPSHOT_PLACEMENT = 1 the s_axis pin registers are placed above
+# their pins after the scan swap and before the chains are stitched, and are
+# held there through global placement.
+SNAPSHOT_PLACEMENT ?= 1
+ifeq ($(SNAPSHOT_PLACEMENT),1)
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(BULLDOG_FLOW_DIR)/snapshot_place.tcl
+export POST_GLOBAL_PLACE_TCL         = $(BULLDOG_FLOW_DIR)/snapshot_release.tcl
+endif
+
 # The top's own chains take the free port pairs after the tile chains:
 # clk_core's first, then the one clk_fab chain.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
@@ -128,6 +137,10 @@ export SCAN_REPORT                   = $(WORK_HOME)/reports/scan_chains.txt
 
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal4
+
+# io.tcl places the stream pins during the floorplan, whose session does
+# not see the pin placer's settings.
+export STREAM_PIN_LAYER = $(IO_PLACER_V)
 
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
