@@ -16,14 +16,12 @@ RM_IHPSG13_1P_256x32_c2_bm_bist SRAMs, and the chip places it by its LEF
 abstract and times it by its Liberty views.
 
 Unless a figure says otherwise, positions, pins and clock insertion were
-measured on the final database of run s4eco2 (run 14 of the run table, the
-ECO of commit a0b5abc on the routed top of run s4) with its sign-off
-parasitics. The release 1.0 run rebuilt the same floorplan, pins and clock
-tree (its routed top before the ECO equals run s4), and its LEF abstract
-equals that of run s4eco2. Its ECO added delay cells, diodes and buffers
-but no clock buffer: its register clock insertion at slow is 2.447 to
-2.932 ns late, against 2.440 to 2.914 ns in run s4eco2, and its mean
-clk_core arrival 2.536 ns (Release 1.0, section Own checks).
+measured on the final database of run f1eco, the top of release 1.1. Run
+f1eco is the flow of commit 520d7a7, which the release run rebuilds. Its
+die, core and macros stand as sections 1.1 and 1.2 give them, and
+Appendix A is generated from its database. Clock insertion
+was measured with the sign-off parasitics of run f1eco, and port slack
+with the flow's own extraction of that run (sections 5.2 and 6.2).
 
 1.1 Die and orientation
 -----------------------
@@ -150,7 +148,7 @@ m_axis_tlast     north  x = 724.32
 m_axis_tready    north  x = 725.28
 rst_fab_n        north  x = 727.20
 scan_en          west   y = 614.46
-test_mode        west   y = 643.02
+test_mode        west   y = 634.62
 ===============  =====  ================
 
 Every s_axis pin register, and the register that drives s_axis_tready,
@@ -298,8 +296,8 @@ clk_core and clk_fab are asynchronous and may come from unrelated
 sources. Every path between them ends on a two-flop synchronizer, on a
 reset pin cleared by the FIFO flush, or on the m_axis register behind the
 FIFO's read multiplexer, and each is bounded to 7.519 ns without clock
-latency. The 42 clock gates inside the block (sg13g2_slgcp_1) are all on
-clk_core.
+latency. The 84 clock gates inside the block (sg13g2_slgcp_1, 36 in the
+top and 12 in each tile) are all on clk_core.
 
 5.2 Insertion delay
 -------------------
@@ -314,27 +312,30 @@ constraints (early arrivals at 0.95, late at 1.05), in ns.
 Sinks                      Pins   slow             typ              fast
                                   early to late    early to late    early to late
 =========================  =====  ===============  ===============  ===============
-clk_core, top registers    2,859  2.208 to 2.914   1.386 to 1.841   0.944 to 1.268
-clk_core, tile registers   6,952  2.183 to 2.730   1.415 to 1.773   0.979 to 1.235
-clk_core, SRAM clock pins  9      2.257 to 2.948   1.480 to 1.879   1.044 to 1.306
-clk_fab, registers         81     0.845 to 0.953   0.551 to 0.619   0.384 to 0.436
-clk_core, mean arrival            2.521            1.613            1.107
-clk_fab, mean arrival             0.896            0.585            0.411
+clk_core, top registers    2,635  2.124 to 2.800   1.351 to 1.776   0.924 to 1.216
+clk_core, tile registers   6,952  2.111 to 2.632   1.361 to 1.705   0.938 to 1.184
+clk_core, SRAM clock pins  9      2.127 to 2.758   1.373 to 1.731   0.960 to 1.180
+clk_fab, registers         81     0.894 to 1.019   0.584 to 0.676   0.406 to 0.479
+clk_core, mean arrival            2.448            1.556            1.064
+clk_fab, mean arrival             0.959            0.632            0.445
 =========================  =====  ===============  ===============  ===============
 
 The arrivals were measured in OpenSTA sessions, one corner each, on the
-final netlists of run s4eco2 and of the routed tile (run 7), read flat with
-the sign-off parasitics of both levels and the cell Liberty that sign-off
-reads. The mean arrivals are the figures of the sign-off of run s4eco2. Each
+final netlists of run f1eco and of the routed tile of release 1.0, read
+flat with the sign-off parasitics of both levels and the cell Liberty that
+sign-off reads. The mean arrivals are the figures of the sign-off timing
+of run f1eco. Each
 is the mean, over the top's registers, of the midpoint between early and
 late, which is how the constraints pick the reference register of every
 port budget. The tree is the same in mode shift, since the clock gates are
 then open.
 
-Timed by the tile's Liberty view instead of flat, the tile registers read
-2.199 to 2.596 ns at slow, because the view's clock tree path is a scalar
-(1.111 to 1.355 ns at slow) that does not follow the slew at the tile's
-clock pin. The flat figures above are the ones to balance against.
+Timed by the tile's Liberty view instead of flat, the tile registers of
+run f1eco read 2.082 to 2.457 ns at slow. The clock reaches the tiles'
+clock pins at 0.971 to 1.103 ns, and the view adds its clock tree path,
+a scalar of 1.111 to 1.355 ns at slow that does not follow the slew at
+the tile's clock pin. The flat figures above are the ones to balance
+against.
 
 6 Port timing
 =============
@@ -372,34 +373,43 @@ specification (Bulldog-VAR velocity-acceleration fold resolver, section
 6.2 Measured slack
 ------------------
 
-The following table gives the worst port-path slack of run s4eco2 in mode
-func, timed as sign-off times it, by the tile's views, with the sign-off
-parasitics and the cell Liberty that sign-off reads. Setup is at slow and
-hold at fast, where each is worst.
+The following table gives the worst port-path slack of run f1eco in mode
+func, timed as sign-off times it, by the tile's views, with the flow's
+extraction of that run (capacitance times 1.12 at slow and 0.88 at fast)
+and the cell Liberty that sign-off reads. Setup is at slow and hold at
+fast, where each is worst.
 
 ============================  =============  ===========  =======================================
 Ports                         Setup (slow)   Hold (fast)  Worst setup path
 ============================  =============  ===========  =======================================
-s_axis inputs                 +0.831 ns      +0.033 ns    s_axis_tdata[44] to its pin register
-s_axis_tready                 +1.181 ns      +0.297 ns    from its register
-m_axis_tready                 +1.963 ns      +0.301 ns    to the m_axis register
-m_axis outputs                +3.361 ns      +0.275 ns    from the m_axis register
-rst_core_n                    +3.084 ns      +0.212 ns    recovery and removal at the core
+s_axis inputs                 +0.312 ns      +0.205 ns    s_axis_tdata[6] to its pin register
+s_axis_tready                 +1.019 ns      +0.453 ns    from its register
+m_axis_tready                 +2.011 ns      +0.294 ns    to the m_axis register
+m_axis outputs                +2.839 ns      +0.292 ns    from the m_axis register
+rst_core_n                    +3.321 ns      +0.092 ns    recovery and removal at the core
                                                           reset synchronizer
-rst_fab_n                     +5.752 ns      +0.201 ns    recovery and removal at the fab
+rst_fab_n                     +5.138 ns      +0.356 ns    recovery and removal at the fab
                                                           reset synchronizer
-scan_in                       +1.378 ns      +0.036 ns    scan_in[12] to u_tile1
-scan_out                      +0.582 ns      +0.230 ns    u_tile3 to scan_out[24]
+scan_in                       +1.473 ns      +0.115 ns    scan_in[27] to u_tile3
+scan_out                      +1.092 ns      +0.232 ns    u_tile1 to scan_out[8]
 ============================  =============  ===========  =======================================
 
-The release 1.0 run's ECO put a diode beside each input pin and repaired
-setup to 0.1 ns. Its worst setup path of all is the s_axis input
-``s_axis_tdata[32]`` to its pin register, at +0.105 ns, and its worst hold
-path an SRAM data input, at +0.052 ns (Release 1.0, section Worst paths).
-The other rows were not measured again on that run.
+The ECO of release 1.1 puts a diode beside each input pin and repairs
+setup to 0.1 ns. For its hold repair alone it lowers the minimum input
+delay of the snapshot inputs by 80 ps, because routing takes up to 50 ps
+from those paths, and it restores the delay afterwards. The hold slack
+above is therefore against the constraints' own minimum of 0.0 ns. The
+worst setup path of run f1eco is the s_axis row's, at +0.312 ns, and its
+worst hold path ends on a FIFO word register
+(``u_fifo/g_word[2].word_data[36]``) at +0.076 ns. The sign-off timing of
+run f1eco, with its own extraction, gives the same worst slacks. With the
+kit's cell Liberty (revision 0.1.4, section 10) instead, the s_axis inputs
+give +0.262 ns setup and +0.168 ns hold, and s_axis_tready gives
++1.013 ns setup and +0.453 ns hold.
 
-In mode shift the worst port setup slack is +29.5 ns (rst_core_n through
-the test-mode bypass) and the hold slacks equal those of mode func. No path
+In mode shift the worst port setup slack is +28.1 ns (rst_core_n through
+the test-mode bypass to the m_axis register) and the hold slacks equal
+those of mode func. No path
 starts at scan_en or test_mode in either mode, since each mode holds both
 constant.
 
@@ -584,7 +594,7 @@ Liberty revision                    Sign-off reads revision 0.1.3. Revision 0.1.
 Appendix A Pin positions
 ========================
 
-The following tables give every signal pin of run p4 in order along
+The following tables give every signal pin of run f1eco in order along
 its edge, by the position of its centre in um from the die origin (x on
 the south and north edges, y on the west edge). They are generated by
 ``scripts/pin_map.py`` from the run's placed database.
@@ -658,34 +668,34 @@ A.3 West edge
 ========  ============  ========  ============  ========  ============
 Position  Port          Position  Port          Position  Port
 ========  ============  ========  ============  ========  ============
-20.58     scan_in[41]   622.02    scan_in[25]   647.22    scan_out[30]
-147.42    scan_out[37]  622.86    scan_in[24]   648.06    scan_in[15]
-148.26    scan_out[38]  623.70    scan_in[21]   648.90    scan_out[27]
-149.10    scan_in[32]   624.54    scan_in[11]   649.74    scan_in[23]
-149.94    scan_in[33]   625.38    scan_in[14]   650.58    scan_out[31]
-150.78    scan_out[33]  626.22    scan_in[10]   651.42    scan_in[6]
-151.62    scan_in[34]   627.06    scan_out[6]   652.26    scan_out[1]
-152.46    scan_in[40]   627.90    scan_out[22]  653.10    scan_in[12]
-153.30    scan_in[35]   628.74    scan_out[14]  653.94    scan_out[19]
-154.14    scan_in[39]   629.58    scan_out[25]  654.78    scan_out[11]
-154.98    scan_out[39]  630.42    scan_out[21]  655.62    scan_out[42]
-155.82    scan_out[34]  631.26    scan_out[18]  656.46    scan_out[26]
-156.66    scan_out[35]  632.10    scan_out[15]  657.30    scan_in[9]
-157.50    scan_in[38]   632.94    scan_out[12]  658.14    scan_in[8]
-158.34    scan_in[37]   633.78    scan_out[0]   658.98    scan_out[7]
-159.18    scan_in[36]   634.62    scan_in[7]    659.82    scan_in[20]
-160.86    scan_out[36]  635.46    scan_in[4]    660.66    scan_out[20]
-165.06    scan_out[41]  636.30    scan_in[30]   661.50    scan_out[28]
-165.90    scan_out[32]  637.14    scan_in[28]   662.34    scan_in[27]
-422.94    scan_in[42]   637.98    scan_out[4]   663.18    scan_out[9]
-613.62    scan_out[40]  638.82    scan_in[22]   664.02    scan_out[17]
-614.46    scan_en       639.66    scan_in[1]    664.86    scan_in[16]
-615.30    scan_in[0]    640.50    scan_in[17]   665.70    scan_in[26]
-616.14    scan_in[3]    641.34    scan_in[29]   666.54    scan_in[31]
-616.98    scan_out[29]  642.18    scan_out[13]  667.38    scan_out[5]
-617.82    scan_in[2]    643.02    test_mode     668.22    scan_in[19]
-618.66    scan_in[18]   643.86    scan_out[8]   669.06    scan_out[2]
-619.50    scan_out[3]   644.70    scan_out[10]  669.90    scan_in[13]
-620.34    scan_out[24]  645.54    scan_out[23]
-621.18    scan_out[16]  646.38    scan_in[5]
+20.58     scan_in[32]   622.02    scan_in[30]   647.22    scan_out[30]
+143.22    scan_out[34]  622.86    scan_in[27]   648.06    scan_in[29]
+144.06    scan_out[41]  623.70    scan_in[17]   648.90    scan_out[27]
+144.90    scan_out[37]  624.54    scan_in[18]   649.74    scan_in[23]
+145.74    scan_in[33]   625.38    scan_in[14]   650.58    scan_out[23]
+146.58    scan_in[34]   626.22    scan_in[10]   651.42    scan_in[7]
+147.42    scan_in[40]   627.06    scan_out[6]   652.26    scan_out[1]
+148.26    scan_in[39]   627.90    scan_out[3]   653.10    scan_in[12]
+149.10    scan_in[35]   628.74    scan_out[29]  653.94    scan_out[16]
+149.94    scan_out[32]  629.58    scan_out[25]  654.78    scan_out[14]
+150.78    scan_in[37]   630.42    scan_out[21]  655.62    scan_out[42]
+151.62    scan_out[33]  631.26    scan_out[18]  656.46    scan_in[15]
+152.46    scan_in[41]   632.10    scan_out[15]  657.30    scan_in[9]
+153.30    scan_in[38]   632.94    scan_out[12]  658.14    scan_in[20]
+155.82    scan_in[36]   633.78    scan_out[0]   658.98    scan_out[7]
+157.50    scan_out[38]  634.62    test_mode     659.82    scan_out[19]
+158.34    scan_out[36]  635.46    scan_in[6]    660.66    scan_out[11]
+165.06    scan_out[40]  636.30    scan_in[3]    661.50    scan_out[13]
+165.90    scan_out[39]  637.14    scan_in[2]    662.34    scan_out[31]
+265.86    scan_in[42]   637.98    scan_out[5]   663.18    scan_in[11]
+333.90    scan_out[35]  638.82    scan_in[24]   664.02    scan_out[20]
+614.46    scan_en       639.66    scan_in[21]   664.86    scan_in[4]
+615.30    scan_in[0]    640.50    scan_in[19]   665.70    scan_in[1]
+616.14    scan_in[31]   641.34    scan_in[16]   666.54    scan_in[28]
+616.98    scan_out[8]   642.18    scan_in[13]   667.38    scan_out[26]
+617.82    scan_out[10]  643.02    scan_out[17]  668.22    scan_out[9]
+618.66    scan_in[22]   643.86    scan_in[26]   669.06    scan_in[8]
+619.50    scan_out[4]   644.70    scan_out[2]   669.90    scan_out[24]
+620.34    scan_out[28]  645.54    scan_in[25]
+621.18    scan_out[22]  646.38    scan_in[5]
 ========  ============  ========  ============  ========  ============

@@ -227,3 +227,34 @@ but it runs as an own test in CI and is not part of either sign-off
 configuration. The hold of the lane sums while the tile idles is inferred
 from the interface document, which states only that the tile idles with
 its lanes gated.
+
+Release 1.1
+===========
+
+The two-unit feeder changed the netlist, so the sign-off drew a new set of
+mutants. The function run of commit 238a774 (``signoff run --only
+coverage,mutants``) passed both bars, and the release 1.1 run drew the
+same set. The following table gives the survivors of that draw.
+
+=========  ====================================================  ==================================
+Mutant     Change                                                Outcome
+=========  ====================================================  ==================================
+4 (all)    u_tile0.g_group[1].shadow_base bit 5 stuck at 0       Caught by the directed tile run
+                                                                 ``tile_4``. At the top it cannot
+                                                                 be seen: it lies in sub-frame 0,
+                                                                 whose base phase is 64 psi with
+                                                                 its low six bits zero.
+7 (all)    u_reduction.total_q inverted in the sign test of      As mutant 7 of release 1.0,
+           abs_q                                                 shown equivalent at the ports by
+                                                                 ``tests/mutants/equivalence.sh``.
+95 (ctl)   u_feeder.boundary bit 1 inverted                      Not analysed in this release.
+97 (ctl)   u_tile2.busy stuck at 1                               Caught by the directed tile run
+                                                                 ``tile_busy``.
+101 (ctl)  u_feeder.configuration_pending stuck at 0 in the      As mutant 101 of release 1.0.
+           start condition
+=========  ====================================================  ==================================
+
+No survivor lies in the new feeder logic (the units' round select, the
+base-phase registers and the turn adder). The tile bench's first plan sent
+base phases whose low six bits were all zero, so it could not show mutant
+4; one base now has bit 5 set, as the base of an offset sub-frame has.

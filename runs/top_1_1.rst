@@ -16,7 +16,10 @@ release 1.0. The following table gives the runs. Slack is in ns, setup at
 slow and hold at fast, from the flow's own extraction after the ECO unless
 the stage says otherwise. The snapshot columns give the worst of the 67
 s_axis inputs and s_axis_tready, with the platform's cell Liberty (0.1.3)
-and the kit's (0.1.4).
+and the kit's (0.1.4), by the stage's own SDC. Sign-off reads the
+constraints afresh, which can pick another reference register for the port
+budgets: for run f1eco it gives +0.312 / +0.262 ns setup and +0.205 /
++0.168 ns hold on the same inputs.
 
 =======  ==================================  ==========  ===========  ===============  ===============
 Run      Change                              Stage       Cells        Snapshot setup   Snapshot hold
