@@ -314,8 +314,7 @@ Step       Work
 2 to 11    D Kd, one bit of the Doppler bin per cycle
 12         offset increment set to D Kd + Ka0, offset cleared
 2 + 13r    load of round r (r = 0 to 3) into both units
-3 + 13r    12 iterations of round r
-to 14 + 13r
+3 + 13r    12 iterations of round r, to step 14 + 13r
 15 + 13r   base phases of sub-frames 2r and 2r + 1 written
 16 + 13r   offset of sub-frame 2r subtracted (none for sub-frame 0)
 17 + 13r   offset of sub-frame 2r + 1 subtracted
@@ -327,9 +326,9 @@ A detection therefore occupies the feeder for 57 cycles, against 86 for
 a detection in the tiles at L = 12, so the feeder is never the
 bottleneck. Over a feeder with one unit per sub-frame, which took 22
 cycles, it adds 35 cycles to the latency of every detection and so to a
-frame's fill, but nothing to the rate (section 4.7). One unit alone would need at least 4 + 8 x 13 =
-108 cycles and could not keep the rate, so two is the fewest units that
-can.
+frame's fill, but nothing to the rate (section 4.7). One unit alone would
+need at least 4 + 8 x 13 = 108 cycles and could not keep the rate, so two
+is the fewest units that can.
 
 The feeder runs either a detection or the configuration sequence, never
 both. A configuration waits until the feeder is idle and the detection

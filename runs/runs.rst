@@ -42,6 +42,14 @@ Run   Level           Commit   Stage       WNS     TNS     Hold     Overflow  DR
                                                                                                (d1eco6)
 20    resolver_tile   577daa9  release     0.000   0.000   +0.033   0         0      255,493   release_1_0.rst
 21    bulldog_var     577daa9  release     0.000   0.000   +0.052   0         0      457,485   release_1_0.rst
+22    bulldog_var     238a774  global      0.000   0.000   +0.082   0         n/a    n/a       top_1_1.rst (t1)
+                               route
+23    bulldog_var     3ea4609  ECO         0.000   0.000   +0.040   0         0      374,225   top_1_1.rst (t2eco)
+24    bulldog_var     3ea4609  ECO         n/a     n/a     n/a      n/a       n/a    n/a       top_1_1.rst (t2eco2)
+25    bulldog_var     3ea4609  ECO         0.000   0.000   +0.081   0         0      374,318   top_1_1.rst (t2eco3)
+26    bulldog_var     520d7a7  ECO         0.000   0.000   +0.076   0         0      374,804   top_1_1.rst (f1eco)
+27    resolver_tile   520d7a7  release     0.000   0.000   +0.033   0         0      255,493   release_1_1.rst
+28    bulldog_var     520d7a7  release     0.000   0.000   +0.076   0         0      374,804   release_1_1.rst
 ====  ==============  =======  ==========  ======  ======  =======  ========  =====  ========  ================================
 
 Run 6's hold figure is with ideal clocks before any hold repair. Run 7 is
@@ -61,3 +69,9 @@ overflow rule and the displacement report, equal to run 11. Runs 18 and 19
 are the ECO stage with the kit's Liberty as two more corners: run 18 the
 ECO's own figures, run 19 the top's sign-off after the antenna diodes, with
 worst setup +0.105 ns. Runs 20 and 21 are release 1.0 (``release_1_0.rst``).
+Runs 22 to 28 are the top of release 1.1 with the two-unit feeder
+(``top_1_1.rst``). Runs 23 and 24 ran the scripts of commit 3ea4609 with
+the ECO's earlier hold margins (0.05 ns, and 0.1 ns on every path), which
+that commit replaced by the snapshot inputs' margin. Run 24 stopped in the ECO's detailed route (DRT-0352),
+and runs 27 and 28 are the release 1.1 candidate run, whose own strict
+antenna check failed on the top (``release_1_1.rst``).
