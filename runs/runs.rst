@@ -50,6 +50,8 @@ Run   Level           Commit   Stage       WNS     TNS     Hold     Overflow  DR
 26    bulldog_var     520d7a7  ECO         0.000   0.000   +0.076   0         0      374,804   top_1_1.rst (f1eco)
 27    resolver_tile   520d7a7  release     0.000   0.000   +0.033   0         0      255,493   release_1_1.rst
 28    bulldog_var     520d7a7  release     0.000   0.000   +0.076   0         0      374,804   release_1_1.rst
+29    bulldog_var     9923ae6  ECO         -1.114  -3.316  +0.048   0         0      n/a       top_1_1.rst (f1eco4)
+30    bulldog_var     9923ae6  ECO         0.000   0.000   +0.076   0         0      375,076   top_1_1.rst (f1eco5)
 ====  ==============  =======  ==========  ======  ======  =======  ========  =====  ========  ================================
 
 Run 6's hold figure is with ideal clocks before any hold repair. Run 7 is
@@ -74,4 +76,10 @@ Runs 22 to 28 are the top of release 1.1 with the two-unit feeder
 the ECO's earlier hold margins (0.05 ns, and 0.1 ns on every path), which
 that commit replaced by the snapshot inputs' margin. Run 24 stopped in the ECO's detailed route (DRT-0352),
 and runs 27 and 28 are the release 1.1 candidate run, whose own strict
-antenna check failed on the top (``release_1_1.rst``).
+antenna check failed on the top (``release_1_1.rst``). Runs 29 and 30 are
+the ECO of the routed run f1 with the SRAM antenna rule of the next
+commit, run on the scripts of commit 9923ae6 with that change in the
+working tree. Run 29 also sized the snapshot input buffers, which the
+commit leaves out (``top_1_1.rst``), and its figures are the ECO's own
+reports over all four corners. Run 30's are sign-off's
+(``signoff run --only``).

@@ -19,7 +19,8 @@ s_axis inputs and s_axis_tready, with the platform's cell Liberty (0.1.3)
 and the kit's (0.1.4), by the stage's own SDC. Sign-off reads the
 constraints afresh, which can pick another reference register for the port
 budgets: for run f1eco it gives +0.312 / +0.262 ns setup and +0.205 /
-+0.168 ns hold on the same inputs.
++0.168 ns hold on the same inputs, and for run f1eco5 +0.742 / +0.692 ns
+and +0.207 / +0.174 ns.
 
 =======  ==================================  ==========  ===========  ===============  ===============
 Run      Change                              Stage       Cells        Snapshot setup   Snapshot hold
@@ -41,6 +42,10 @@ f1eco    pins in bit order and register      ECO         21,745       +0.330 / +
          placement, ECO as t2eco3
 f1eco2   as f1eco, snapshot inputs held 40   ECO         21,745       +0.336 / +0.277  +0.202 / +0.164
          ps further instead of 80
+f1eco4   as f1eco5, and the 67 snapshot     ECO         n/a          -1.057 / n/a     n/a
+         input buffers sized to buf_4
+f1eco5   as f1eco, with a diode at every    ECO         21,795       +0.759 / +0.700  +0.215 / +0.176
+         SRAM input of high own antenna
 =======  ==================================  ==========  ===========  ===============  ===============
 
 Cells
@@ -119,12 +124,78 @@ Liberty::
     input64/X (sg13g2_buf_1), 122 fF     0.641   8.771
     u_ingest/pin_data[6] setup, kit Liberty      +0.271 slack (MET)
 
-The delay cell comes from the flow's hold repair before routing, where the
-register's clock arrives 0.27 ns before the mean that the input budget
-counts from, and the input buffer still drives 122 fF. Run f1eco2 showed
-that the ECO's own snapshot margin does not set it. A smaller delay cell,
-or a register clocked nearer the mean arrival, would give the 30 ps that
-are missing, and was not tried in this release.
+On the routed input of the ECO (run f1) this input had no delay cell, and
+its buffer stood 19 um from the register with 40 um of wire from the pin.
+The ECO's hold repair put the delay cell in front of the buffer, and the
+legalization that made room for it in the crowded gap beside D moved the
+buffer 80 um north, to (460.8, 109.6). The buffer's net was routed again
+round SRAM s0, 1,038 um against 19 um before, so that the buf_1 drove
+122 fF. The register's clock arrives 0.27 ns before the mean that the
+input budget counts from, which is why hold repair reaches these inputs at
+all. Run f1eco2 showed that the ECO's own snapshot margin does not set it
+(the same cell and route at 40 ps).
+
+A third attempt (run f1eco4) sized all 67 snapshot input buffers to
+sg13g2_buf_4 in the ECO, which read +0.823 / +0.765 ns on run f1eco's
+routes in OpenSTA with the cells swapped in place. Routed, it missed by
+far. The wider buffers did not fit where the narrow ones stood, so
+legalization moved them by 33 um at the median and 110 um at most, and 40
+nets of the snapshot inputs were routed round an SRAM, at 1.04 to 1.25 mm
+each::
+
+    s_axis_tdata[55] (in), 1,092 um of wire      7.734
+    hold6686/X (sg13g2_dlygate4sd3_1), 276 fF    1.966   9.700
+    input54/X (sg13g2_buf_4)                     0.701  10.401
+    u_ingest/pin_data[55] setup                        -1.057 slack (VIOLATED)
+
+The cause common to runs f1eco and f1eco4 is the gaps beside D, which
+hold the 67 pin registers, their buffers and delay cells, the ingest's
+logic and, since the ECO, a diode at every pin. Any cell that the ECO adds
+or widens there moves its neighbours and sends their new routes round an
+SRAM. A fix has to leave room in the gaps before routing (for example
+keeping the pin registers' delay cells out of the ECO, or lower placement
+density in the gaps), which needs a new run of the whole top and was not
+made in this release. The goal of +0.30 ns with the kit's Liberty stays
+missed at +0.262 ns by sign-off's reading of run f1eco.
+
+Strict antenna at the SRAM inputs
+=================================
+
+The release 1.1 candidate run failed the strict antenna check on the top
+at 201.94 of 200, at Metal3 on the two gates behind A_ADDR[7] of the
+descriptor SRAM D. The net (net4525) joins A_ADDR[7] of SRAMs s0, s1 and
+D, and its Metal3 from D's pin runs 140 um west before any diffusion
+joins it. OpenROAD reads that pin at a cumulative 138.87, because it
+leaves out the SRAM's own metal, which the SRAM's LEF gives as
+ANTENNAMAXAREACAR 62.72 on that pin. Their sum, 201.59, is the deck's
+figure within 0.4. The ECO's rule had looked only at OpenROAD's figure
+against 150, and on the routed input of the ECO that net was further
+below, since the ECO routed it again after moving a buffer on it.
+
+The ECO now reads each macro pin's own ratio from the LEFs and adds it to
+OpenROAD's, placing a diode above 170 on the sum. Because the ECO routes
+nets again after it reads them, every SRAM input whose own ratio exceeds
+30 (A_ADDR[0], [1] and [4] to [7]) gets a diode whatever its route, unless
+a tie cell drives it. Run f1eco5 placed 90 diodes at gates (43 in run
+f1eco) and 69 at input ports::
+
+    [INFO FLW-9205] ECO placed 90 diodes beside gates near the antenna limit
+    ANTENNA PASS bulldog_var: no violation, largest metal ratio 193.34 of 200
+      reached at Metal3 on the gate at 397.365 1159.500
+
+The largest ratio lies inside u_tile0 and is the tile's own (193.34 in
+the tile's check). Run f1eco4, with the same rule, also passed (193.62, on
+a gate of the top above D).
+
+Run f1eco5 ends at 21,795 cells, 125.05 mW, setup +0.321 ns and hold
++0.076 ns by sign-off's reading, and its snapshot inputs give +0.742 /
++0.692 ns setup and +0.207 / +0.174 ns hold (platform / kit Liberty).
+The snapshot goal is met there, but not by a fix of its cause. Its 90
+diodes moved other cells, and the ECO's router now sent one port net
+(s_axis_tdata[2], 1,037 um) round SRAM s0 instead of the buffer's net of
+s_axis_tdata[6]. A port net is driven by the chip's buffer, so the detour
+costs less there. The margin therefore rests on where the router detours
+in the gaps beside D, as the section above says.
 
 Not checked
 ===========

@@ -44,12 +44,36 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 
 # Gates near the antenna limit
 # OpenROAD's antenna figures and the kit's deck differ by a few points on
-# a standard-cell gate, and by about 10 on an SRAM input, whose abstract
-# leaves out the SRAM's own metal on the pin (one read 191 here and 201 in
-# the deck, limit 200, with its diode joined only on Metal5). Each gate
-# whose cumulative ratio without a diode exceeds 180 on some layer of the
-# routed input, or 150 for an SRAM input, gets a diode beside it. The new
-# cells' nets are routed again with the rest of the ECO.
+# a standard-cell gate. On an SRAM input OpenROAD leaves out the SRAM's own
+# metal on the pin, which its LEF gives as ANTENNAMAXAREACAR (3.6 to 70 on
+# the signal inputs): the descriptor SRAM's A_ADDR[7] read 138.9 here and
+# 201.9 in the strict deck (limit 200), where 138.9 plus the LEF's 62.7 is
+# 201.6. Each gate whose cumulative ratio without a diode exceeds 180 on
+# some layer of the routed input gets a diode beside it; an SRAM input gets
+# one above 150, or above 170 once its own ratio from the LEF is added. The
+# new cells' nets are routed again with the rest of the ECO.
+set macro_ratios [dict create]
+foreach lef $::env(ADDITIONAL_LEFS) {
+  set handle [open $lef]
+  set macro ""
+  set lef_pin ""
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*MACRO\s+(\S+)} $line -> macro]} {
+      continue
+    }
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> lef_pin]} {
+      continue
+    }
+    if {[regexp {^\s*ANTENNAMAXAREACAR\s+(\S+)} $line -> ratio] && $lef_pin ne ""} {
+      set key $macro/$lef_pin
+      if {![dict exists $macro_ratios $key] || [dict get $macro_ratios $key] < $ratio} {
+        dict set macro_ratios $key $ratio
+      }
+    }
+  }
+  close $handle
+}
+utl::info FLW 9209 "ECO read the own antenna ratio of [dict size $macro_ratios] macro pins from their LEFs"
 set ratio_report $::env(REPORTS_DIR)/eco_antenna_ratios.rpt
 check_antennas -verbose -report_file $ratio_report
 set near_pins [dict create]
@@ -67,13 +91,49 @@ while {[gets $handle line] >= 0} {
   }
   if {[regexp {^Required ratio:\s+(\S+)\s+\((.*)\)} $line -> required kind]} {
     set bound [expr {[string match RM_IHPSG13_* $master] ? 150.0 : 180.0}]
-    if {$kind eq "Cumulative area" && $cumulative ne "" && $required == 200.0 && $cumulative > $bound} {
+    set own 0.0
+    if {[dict exists $macro_ratios $master/[file tail $pin]]} {
+      set own [dict get $macro_ratios $master/[file tail $pin]]
+    }
+    if {$kind eq "Cumulative area" && $cumulative ne "" && $required == 200.0
+        && ($cumulative > $bound || ($own > 0.0 && $cumulative + $own > 170.0))} {
       dict set near_pins $pin 1
     }
     set cumulative ""
   }
 }
 close $handle
+
+# The ECO routes again every net whose cells it moves, so a route read here
+# is not the one that the deck reads: the A_ADDR[7] net above stayed under
+# these bounds on the routed input and reached 201.9 once run f1eco had
+# routed it again. An SRAM input whose own ratio
+# exceeds 30 (A_ADDR[0], [1] and [4] to [7], 30.5 to 70.2) therefore gets a
+# diode whatever its route, unless a tie cell drives it, whose drain
+# protects it already.
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match RM_IHPSG13_* $master]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set key $master/[[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || ![dict exists $macro_ratios $key]
+        || [dict get $macro_ratios $key] <= 30.0} {
+      continue
+    }
+    set tied 0
+    foreach other [$net getITerms] {
+      if {[string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {!$tied} {
+      dict set near_pins [$inst getName]/[[$iterm getMTerm] getName] 1
+    }
+  }
+}
 
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set diode_count 0
