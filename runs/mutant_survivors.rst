@@ -247,7 +247,10 @@ Mutant     Change                                                Outcome
 7 (all)    u_reduction.total_q inverted in the sign test of      As mutant 7 of release 1.0,
            abs_q                                                 shown equivalent at the ports by
                                                                  ``tests/mutants/equivalence.sh``.
-95 (ctl)   u_feeder.boundary bit 1 inverted                      Not analysed in this release.
+95 (ctl)   u_feeder.boundary bit 1 inverted                      Caught by the directed top run
+                                                                 ``top_95_boundary``: results
+                                                                 after some idle gaps come one or
+                                                                 two cycles late.
 97 (ctl)   u_tile2.busy stuck at 1                               Caught by the directed tile run
                                                                  ``tile_busy``.
 101 (ctl)  u_feeder.configuration_pending stuck at 0 in the      As mutant 101 of release 1.0.
@@ -258,3 +261,68 @@ No survivor lies in the new feeder logic (the units' round select, the
 base-phase registers and the turn adder). The tile bench's first plan sent
 base phases whose low six bits were all zero, so it could not show mutant
 4; one base now has bit 5 set, as the base of an offset sub-frame has.
+
+Mutant 95 is mutant 93 of release 1.0 in the new feeder. It inverts bit 1
+of the boundary count at the register output (Yosys's ``$aldff``, pin Q),
+and the sign-off's ``mutated.v`` takes the idle hold from that output as
+well. While idle the count therefore reads 2, 3 and 0 in turn, so a tile
+start or a configuration start that waits for a count of 0 can come up to
+two clk_core cycles late. After a start the count first reads 0 exactly 85
+cycles later, as in the RTL, so nothing starts early.
+``tests/mutants/top_95_boundary.patch`` plants the change in a copy of the
+RTL as ``top_93.patch`` did. The project bench built on the patched copy
+and the sign-off's mutant bench of the release run
+(``mutants/bench0/obj/bench`` with ``+signoff_mutant=95``, run read-only)
+printed the same output with ``+verbose``, which gives every beat and word
+with its time, in all twelve runs. The bench on the clean RTL printed
+other times in all twelve. The ports thus see the mutant in the times of
+s_axis_tready and of the result words, never in a word's value. The
+workload frame stays at 22,114 cycles, since it is counted from the first
+detection header, which moves too.
+
+With the tiles idle the last detection boundary has passed, so the
+Bulldog-VAR specification (sections 4.3 and 4.7) gives no reason for a
+detection's latency to depend on how long the block was idle before it.
+The directed testbench ``tests/mutants/idle_latency_tb.sv`` checks that at
+the top ports without fixing the latency itself, so a change of the
+schedule does not break it. clk_fab runs at the clk_core period with a
+fixed phase, so that the crossing adds the same time to every word. After
+the configuration packet of segment 0 of the reset_core case, the
+segment's eight detections are sent one at a time, detection d after
+120 + d idle cycles. Each word must match its expected word bit-exact, and
+all eight must follow their last beat by the same time.
+``tests/mutants/top_run.sh`` builds the testbench on the clean RTL and on
+the patched copy, and printed the following::
+
+    unmodified RTL                                                         passes
+        idle gap 120 cycles: result 1224.911 ns after the last beat
+        ...
+        idle gap 127 cycles: result 1224.911 ns after the last beat
+    1.1 draw 95: bit 1 of u_feeder.boundary inverted                       caught
+        mismatch: detection 1 after 121 idle cycles: result 1224.911 ns after its last beat, detection 0: 1239.951 ns
+        mismatch: detection 3 after 123 idle cycles: result 1232.431 ns after its last beat, detection 0: 1239.951 ns
+        mismatch: detection 4 after 124 idle cycles: result 1224.911 ns after its last beat, detection 0: 1239.951 ns
+    top mutant runs: 1 caught, 0 not caught
+    top mutant runs: PASS
+
+The following table gives the time from the last beat to the word for each
+gap of that run.
+
+========  =============  =============
+Gap       Clean RTL      Mutant 95
+========  =============  =============
+120       1,224.911 ns   1,239.951 ns
+121       1,224.911 ns   1,224.911 ns
+122       1,224.911 ns   1,239.951 ns
+123       1,224.911 ns   1,232.431 ns
+124       1,224.911 ns   1,224.911 ns
+125       1,224.911 ns   1,239.951 ns
+126       1,224.911 ns   1,232.431 ns
+127       1,224.911 ns   1,224.911 ns
+========  =============  =============
+
+The script took 25 s on three cores (two builds and two runs) and runs in
+CI. The testbench checks the latency of detections only. The late
+configuration start that the mutant also causes is not checked on its own,
+and no formal proof was run. The testbench is not part of the sign-off
+configuration, so the sign-off's draw still lists mutant 95 as a survivor.
