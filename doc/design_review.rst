@@ -113,11 +113,16 @@ DR-16  Section 7 gates the tiles' shadow       low       None. The tile is uncha
        registers while section 5.2 makes                 port registers are ungated and the  sign-off (port skew).
        every tile input a port register.                 gated shadow registers sit behind
                                                          them.
-DR-17  The bench is held at release 1.0, so    medium    Open. Function is judged by the     Coverage and mutants of the
-       no stored case was written for the                stored cases, which pass on the     top's sign-off. A core reset in
-       new feeder, and core resets do not                new feeder; the sign-off's          each feeder step is not run; see
-       fall in every one of its 57 steps.                coverage and mutant checks include  the release 1.1 run record.
-                                                         its logic.
+DR-17  The bench is held at release 1.0, so    medium    Closed by a test outside the        ``tests/feeder_reset`` in CI: a
+       no stored case was written for the                frozen bench, which stays at        core reset in each cycle of the
+       new feeder, and core resets do not                release 1.0 with its stored cases.  first detection's fill (its steps
+       fall in every one of its 57 steps.                The test drives the top's ports     0 to 57 included), in steps 0 to
+                                                         and reuses the stored reset_core    56 of later detections and in the
+                                                         case.                               wait for the boundary, each
+                                                                                             followed by a whole segment
+                                                                                             checked bit-exact (201 passes), as
+                                                                                             the run record Core resets in the
+                                                                                             feeder steps gives.
 DR-18  If the in-flight count fell a cycle     low       None. The in-flight count falls on  ``test=malformed`` with
        before the stored count rose, the                 the FIFO write, the same edge on    m_axis_tready low, and the
        feeder would see a spurious credit.               which the write pointer, and so     reset runs (DR-2).
