@@ -50,7 +50,9 @@ step current_density_rejects bash tests/current_density/run.sh
 step antenna_strict_rejects bash tests/antenna_strict/run.sh
 step gds_final_rejects bash tests/gds_final/run.sh
 step mutant_runs bash tests/mutants/run.sh
+step mutant_top_runs bash tests/mutants/top_run.sh
 step mutant_equivalence bash tests/mutants/equivalence.sh
+step feeder_reset bash tests/feeder_reset/run.sh
 
 # ============================================================================
 # Tile through global placement
