@@ -321,30 +321,32 @@ constraints (early arrivals at 0.95, late at 1.05), in ns.
 Sinks                      Pins   slow             typ              fast
                                   early to late    early to late    early to late
 =========================  =====  ===============  ===============  ===============
-clk_core, top registers    2,635  2.124 to 2.800   1.351 to 1.776   0.924 to 1.216
-clk_core, tile registers   6,952  2.111 to 2.632   1.361 to 1.705   0.938 to 1.184
-clk_core, SRAM clock pins  9      2.127 to 2.758   1.373 to 1.731   0.960 to 1.180
-clk_fab, registers         81     0.894 to 1.019   0.584 to 0.676   0.406 to 0.479
-clk_core, mean arrival            2.448            1.556            1.064
-clk_fab, mean arrival             0.959            0.632            0.445
+clk_core, top registers    2,635  2.130 to 2.809   1.358 to 1.785   0.932 to 1.225
+clk_core, tile registers   6,952  2.121 to 2.641   1.370 to 1.714   0.947 to 1.193
+clk_core, SRAM clock pins  9      2.135 to 2.754   1.382 to 1.727   0.968 to 1.175
+clk_fab, registers         81     0.894 to 1.019   0.583 to 0.676   0.405 to 0.479
+clk_core, mean arrival            2.456            1.564            1.072
+clk_fab, mean arrival             0.958            0.631            0.444
 =========================  =====  ===============  ===============  ===============
 
-The arrivals were measured in OpenSTA sessions, one corner each, on the
-final netlists of run f1eco and of the routed tile of release 1.0, read
-flat with the sign-off parasitics of both levels and the cell Liberty that
-sign-off reads. The mean arrivals are the figures of the sign-off timing
-of run f1eco. Each
-is the mean, over the top's registers, of the midpoint between early and
-late, which is how the constraints pick the reference register of every
-port budget. The tree is the same in mode shift, since the clock gates are
-then open.
+The arrivals were measured in OpenSTA sessions, one corner each, on
+netlists written from the final databases of run f1eco4 and of the routed
+tile, read flat with the cell Liberty that sign-off reads. The top takes
+the flow's extraction of run f1eco4 (capacitance times 1.12 at slow and
+0.88 at fast) and each tile its sign-off parasitics. On run f1eco the same
+method gives the figures that its sign-off parasitics gave, to the
+picosecond. The mean arrivals are those that the constraints compute in
+the sessions of section 6.2. Each is the mean, over the top's registers,
+of the midpoint between early and late, which is how the constraints pick
+the reference register of every port budget. The tree is the same in mode
+shift, since the clock gates are then open.
 
-Timed by the tile's Liberty view instead of flat, the tile registers of
-run f1eco read 2.082 to 2.457 ns at slow. The clock reaches the tiles'
-clock pins at 0.971 to 1.103 ns, and the view adds its clock tree path,
-a scalar of 1.111 to 1.355 ns at slow that does not follow the slew at
-the tile's clock pin. The flat figures above are the ones to balance
-against.
+Timed by the tile's Liberty view instead of flat, in the sessions of
+section 6.2, the tile registers of run f1eco4 read 2.090 to 2.467 ns at
+slow. The clock reaches the tiles' clock pins at 0.978 to 1.112 ns, and
+the view adds its clock tree path, a scalar of 1.111 to 1.355 ns at slow
+that does not follow the slew at the tile's clock pin. The flat figures
+above are the ones to balance against.
 
 6 Port timing
 =============
@@ -382,39 +384,44 @@ specification (Bulldog-VAR velocity-acceleration fold resolver, section
 6.2 Measured slack
 ------------------
 
-The following table gives the worst port-path slack of run f1eco in mode
+The following table gives the worst port-path slack of run f1eco4 in mode
 func, timed as sign-off times it, by the tile's views, with the flow's
 extraction of that run (capacitance times 1.12 at slow and 0.88 at fast)
-and the cell Liberty that sign-off reads. Setup is at slow and hold at
-fast, where each is worst.
+and the cell Liberty that sign-off reads. Each corner has a session of its
+own, with the project's constraints read afresh. Setup is at slow and
+hold at fast, where each is worst.
 
 ============================  =============  ===========  =======================================
 Ports                         Setup (slow)   Hold (fast)  Worst setup path
 ============================  =============  ===========  =======================================
-s_axis inputs                 +0.312 ns      +0.205 ns    s_axis_tdata[6] to its pin register
-s_axis_tready                 +1.019 ns      +0.453 ns    from its register
-m_axis_tready                 +2.011 ns      +0.294 ns    to the m_axis register
-m_axis outputs                +2.839 ns      +0.292 ns    from the m_axis register
-rst_core_n                    +3.321 ns      +0.092 ns    recovery and removal at the core
+s_axis inputs                 -1.074 ns      +0.225 ns    s_axis_tdata[55] to its pin register
+s_axis_tready                 -0.188 ns      +0.757 ns    from its register
+m_axis_tready                 +2.031 ns      +0.293 ns    to the m_axis register
+m_axis outputs                +2.836 ns      +0.292 ns    from the m_axis register
+rst_core_n                    +3.282 ns      +0.113 ns    recovery and removal at the core
                                                           reset synchronizer
-rst_fab_n                     +5.138 ns      +0.356 ns    recovery and removal at the fab
+rst_fab_n                     +5.138 ns      +0.353 ns    recovery and removal at the fab
                                                           reset synchronizer
-scan_in                       +1.473 ns      +0.115 ns    scan_in[27] to u_tile3
-scan_out                      +1.092 ns      +0.232 ns    u_tile1 to scan_out[8]
+scan_in                       +1.472 ns      +0.132 ns    scan_in[27] to u_tile3
+scan_out                      +1.114 ns      +0.233 ns    u_tile1 to scan_out[8]
 ============================  =============  ===========  =======================================
 
 The ECO of release 1.1 puts a diode beside each input pin and repairs
 setup to 0.1 ns. For its hold repair alone it lowers the minimum input
 delay of the snapshot inputs by 80 ps, because routing takes up to 50 ps
 from those paths, and it restores the delay afterwards. The hold slack
-above is therefore against the constraints' own minimum of 0.0 ns. The
-worst setup path of run f1eco is the s_axis row's, at +0.312 ns, and its
+above is therefore against the constraints' own minimum of 0.0 ns.
+
+Run f1eco4 misses setup on the snapshot stream. Its worst setup path of
+all is the s_axis row's, at -1.074 ns, where the hold delay cell in front
+of the input buffer of s_axis_tdata[55] drives 276 fF. The output buffer
+of s_axis_tready drives 291 fF, which leaves that port at -0.188 ns. The
 worst hold path ends on a FIFO word register
-(``u_fifo/g_word[2].word_data[36]``) at +0.076 ns. The sign-off timing of
-run f1eco, with its own extraction, gives the same worst slacks. With the
-kit's cell Liberty (revision 0.1.4, section 10) instead, the s_axis inputs
-give +0.262 ns setup and +0.168 ns hold, and s_axis_tready gives
-+1.013 ns setup and +0.453 ns hold.
+(``u_fifo/g_word[2].word_data[36]``) at +0.076 ns. With the kit's cell
+Liberty (revision 0.1.4, section 10) instead, the s_axis inputs give
+-1.130 ns setup and +0.187 ns hold, and s_axis_tready gives -0.187 ns
+setup and +0.757 ns hold. These figures come from the flow's extraction,
+and no sign-off timing of run f1eco4 was read for them.
 
 In mode shift the worst port setup slack is +28.1 ns (rst_core_n through
 the test-mode bypass to the m_axis register) and the hold slacks equal
@@ -464,8 +471,8 @@ reset pin.
 
 The block has 43 scan chains on the ports scan_in[k] and scan_out[k],
 each within one clock domain, so no lockup latch is needed. The following
-table gives them, as traced and flushed by the scan shift check of the
-release run (Release run of make signoff, section Own checks).
+table gives them, as traced through buffers and inverters from each
+scan_in port in the netlists of run f1eco4 and the routed tile.
 
 ==========  ==============  ==========  ==========================================
 Chains k    Domain          Length      Contents
@@ -474,23 +481,25 @@ Chains k    Domain          Length      Contents
 8 to 15     clk_core        217 or 218  u_tile1 chains 0 to 7
 16 to 23    clk_core        217 or 218  u_tile2 chains 0 to 7
 24 to 31    clk_core        217 or 218  u_tile3 chains 0 to 7
-32 to 41    clk_core        285 or 286  the top's clk_core registers
+32 to 41    clk_core        263 or 264  the top's clk_core registers
 42          clk_fab         81          the top's clk_fab registers
 ==========  ==============  ==========  ==========================================
 
-The chains hold 9,892 scan cells. The longest has 286, and a load takes
-286 shift cycles. Shift runs at 25 MHz on both clock ports, with scan_en
+The chains hold 9,668 scan cells. The longest has 264, and a load takes
+264 shift cycles. Shift runs at 25 MHz on both clock ports, with scan_en
 and test_mode at 1, and rst_core_n and rst_fab_n held high, since test mode
 passes them straight to every reset pin. In mode func scan_en and test_mode
 must be 0. scan_en also drives the test enable of every clock gate.
 
 Neither sign-off mode times a change of scan_en or test_mode. Measured on
-run s4eco2 flat with the routed tiles, scan_en reaches every scan enable
-pin within 9.17 ns of its port at slow (5.94 ns to the tiles' flops) and
-3.38 ns at fast, and test_mode reaches every reset pin within 9.20 ns at
-slow and 3.66 ns at fast. A change of either must come at least that
-long, plus the chip's own delay to the port, before the next active clock
-edge.
+run f1eco4 flat with the routed tiles, from the port with the driving cell
+and derates of the constraints, scan_en reaches every scan enable pin of
+the scan cells and clock gates within 8.63 ns at slow (5.88 ns to the
+tiles' flops) and 3.20 ns at fast. test_mode reaches every reset pin that
+it switches within 6.29 ns at slow and 2.43 ns at fast. These are 9,408
+of the 9,668 reset pins, and the other 260 are tied off. A change of
+either must come at least that long, plus the chip's own delay to the
+port, before the next active clock edge.
 
 9 Hand-off views
 ================
@@ -574,15 +583,16 @@ SRAM fast corner                    The kit gives the SRAM's fast Liberty at -55
 Antennas at the tile edge           The tile's abstract carries no antenna values, and the
                                     top's antenna check leaves the tiles' inputs out. The
                                     top places a diode beside every tile pin, and a stricter
-                                    form of the kit's antenna deck passes on the merged GDS
-                                    (worst ratio 195.07 of 200, tile 193.34).
+                                    form of the kit's antenna deck is run on the merged GDS.
+                                    Its worst ratio is given in the release record (Release
+                                    1.1 run, section Verdicts).
 Antennas at the block edge          Each input port except clk_core and clk_fab has a
                                     diode beside its pin. The chip's wiring to the clock
                                     ports counts against the gate of the first clock
                                     buffer, which has none.
 Tile clock view                     The tile's view gives a scalar clock tree path. By
                                     the view, the latest tile register clock arrives
-                                    0.13 ns earlier than flat at slow (section 5.2). The
+                                    0.17 ns earlier than flat at slow (section 5.2). The
                                     flat timing check covers the difference.
 Scan controls                       A change of scan_en or test_mode is not timed, and
                                     capture is not simulated (section 8).

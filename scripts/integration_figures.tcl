@@ -902,6 +902,24 @@ proc worst_path {check arguments} {
   return [path_text [lindex $ends 0]]
 }
 
+# Largest load on the worst path, from the report's Cap column
+proc largest_load {check arguments} {
+  sta::redirect_string_begin
+  report_checks {*}$arguments -path_delay $check -fields {cap} -digits 3
+  set report [sta::redirect_string_end]
+  set largest ""
+  foreach line [split $report \n] {
+    if {![regexp {^\s+(\d+\.\d+)\s+-?\d+\.\d+\s+-?\d+\.\d+\s+[\^v]\s+(\S+)} $line -> load pin_name]} continue
+    if {$largest eq "" || $load > [lindex $largest 0]} {
+      set largest [list $load $pin_name]
+    }
+  }
+  if {$largest eq ""} {
+    error "no load in the $check report [join $arguments]"
+  }
+  return [format "%.0f fF at %s" [expr {[lindex $largest 0] * 1000.0}] [lindex $largest 1]]
+}
+
 if {$name eq "ports"} {
   set liberty_files [list [cell_liberty $corner $revision] $tile_views/resolver_tile_$corner.lib [sram_liberty $corner]]
   require [concat $liberty_files [list $top_database [top_parasitics $corner] $constraints]]
@@ -947,6 +965,12 @@ if {$name eq "ports"} {
     }
     if {$revision eq "platform"} {
       figure 6.2 "every path $check_name, $session" [worst_path $check {}]
+    }
+    if {$revision eq "platform" && $mode eq "func" && $check eq "max"} {
+      foreach {group ports} [lrange $groups 0 3] {
+        lassign $ports flag pattern
+        figure 6.2 "$group setup path, largest load, $session" [largest_load max [list $flag [get_ports $pattern]]]
+      }
     }
   }
 
