@@ -321,18 +321,18 @@ constraints (early arrivals at 0.95, late at 1.05), in ns.
 Sinks                      Pins   slow             typ              fast
                                   early to late    early to late    early to late
 =========================  =====  ===============  ===============  ===============
-clk_core, top registers    2,635  2.130 to 2.809   1.358 to 1.785   0.932 to 1.225
-clk_core, tile registers   6,952  2.121 to 2.641   1.370 to 1.714   0.947 to 1.193
-clk_core, SRAM clock pins  9      2.135 to 2.754   1.382 to 1.727   0.968 to 1.175
+clk_core, top registers    2,635  2.121 to 2.798   1.349 to 1.775   0.923 to 1.215
+clk_core, tile registers   6,952  2.110 to 2.630   1.361 to 1.704   0.938 to 1.183
+clk_core, SRAM clock pins  9      2.122 to 2.757   1.370 to 1.732   0.957 to 1.181
 clk_fab, registers         81     0.894 to 1.019   0.583 to 0.676   0.405 to 0.479
-clk_core, mean arrival            2.456            1.564            1.072
+clk_core, mean arrival            2.447            1.555            1.064
 clk_fab, mean arrival             0.958            0.631            0.444
 =========================  =====  ===============  ===============  ===============
 
 The arrivals were measured in OpenSTA sessions, one corner each, on
-netlists written from the final databases of run f1eco4 and of the routed
+netlists written from the final databases of run f1eco5 and of the routed
 tile, read flat with the cell Liberty that sign-off reads. The top takes
-the flow's extraction of run f1eco4 (capacitance times 1.12 at slow and
+the flow's extraction of run f1eco5 (capacitance times 1.12 at slow and
 0.88 at fast) and each tile its sign-off parasitics. On run f1eco the same
 method gives the figures that its sign-off parasitics gave, to the
 picosecond. The mean arrivals are those that the constraints compute in
@@ -342,8 +342,8 @@ the reference register of every port budget. The tree is the same in mode
 shift, since the clock gates are then open.
 
 Timed by the tile's Liberty view instead of flat, in the sessions of
-section 6.2, the tile registers of run f1eco4 read 2.090 to 2.467 ns at
-slow. The clock reaches the tiles' clock pins at 0.978 to 1.112 ns, and
+section 6.2, the tile registers of run f1eco5 read 2.081 to 2.456 ns at
+slow. The clock reaches the tiles' clock pins at 0.970 to 1.101 ns, and
 the view adds its clock tree path, a scalar of 1.111 to 1.355 ns at slow
 that does not follow the slew at the tile's clock pin. The flat figures
 above are the ones to balance against.
