@@ -384,7 +384,7 @@ specification (Bulldog-VAR velocity-acceleration fold resolver, section
 6.2 Measured slack
 ------------------
 
-The following table gives the worst port-path slack of run f1eco4 in mode
+The following table gives the worst port-path slack of run f1eco5 in mode
 func, timed as sign-off times it, by the tile's views, with the flow's
 extraction of that run (capacitance times 1.12 at slow and 0.88 at fast)
 and the cell Liberty that sign-off reads. Each corner has a session of its
@@ -394,16 +394,16 @@ hold at fast, where each is worst.
 ============================  =============  ===========  =======================================
 Ports                         Setup (slow)   Hold (fast)  Worst setup path
 ============================  =============  ===========  =======================================
-s_axis inputs                 -1.074 ns      +0.225 ns    s_axis_tdata[55] to its pin register
-s_axis_tready                 -0.188 ns      +0.757 ns    from its register
-m_axis_tready                 +2.031 ns      +0.293 ns    to the m_axis register
+s_axis inputs                 +0.742 ns      +0.207 ns    s_axis_tdata[2] to its pin register
+s_axis_tready                 +1.019 ns      +0.453 ns    from its register
+m_axis_tready                 +2.035 ns      +0.293 ns    to the m_axis register
 m_axis outputs                +2.836 ns      +0.292 ns    from the m_axis register
-rst_core_n                    +3.282 ns      +0.113 ns    recovery and removal at the core
+rst_core_n                    +3.320 ns      +0.093 ns    recovery and removal at the core
                                                           reset synchronizer
 rst_fab_n                     +5.138 ns      +0.353 ns    recovery and removal at the fab
                                                           reset synchronizer
-scan_in                       +1.472 ns      +0.132 ns    scan_in[27] to u_tile3
-scan_out                      +1.114 ns      +0.233 ns    u_tile1 to scan_out[8]
+scan_in                       +1.474 ns      +0.089 ns    scan_in[27] to u_tile3
+scan_out                      +1.095 ns      +0.233 ns    u_tile1 to scan_out[8]
 ============================  =============  ===========  =======================================
 
 The ECO of release 1.1 puts a diode beside each input pin and repairs
@@ -412,22 +412,23 @@ delay of the snapshot inputs by 80 ps, because routing takes up to 50 ps
 from those paths, and it restores the delay afterwards. The hold slack
 above is therefore against the constraints' own minimum of 0.0 ns.
 
-Run f1eco4 misses setup on the snapshot stream. Its worst setup path of
-all is the s_axis row's, at -1.074 ns, where the hold delay cell in front
-of the input buffer of s_axis_tdata[55] drives 276 fF. The output buffer
-of s_axis_tready drives 291 fF, which leaves that port at -0.188 ns. The
-worst hold path ends on a FIFO word register
-(``u_fifo/g_word[2].word_data[36]``) at +0.076 ns. With the kit's cell
+The worst setup path of run f1eco5 lies inside the block, at +0.321 ns
+from a feeder register to the ingest's write gate, and the worst hold path
+ends on a FIFO word register (``u_fifo/g_word[2].word_data[36]``) at
++0.076 ns. Of the ports, the s_axis inputs have the least setup margin.
+Their worst path starts at s_axis_tdata[2], whose net inside the block
+runs round SRAM s0 and loads the port with 114 fF. With the kit's cell
 Liberty (revision 0.1.4, section 10) instead, the s_axis inputs give
--1.130 ns setup and +0.187 ns hold, and s_axis_tready gives -0.187 ns
-setup and +0.757 ns hold. These figures come from the flow's extraction,
-and no sign-off timing of run f1eco4 was read for them.
++0.692 ns setup and +0.174 ns hold, and s_axis_tready gives +1.013 ns
+setup and +0.448 ns hold. Sign-off's reading of run f1eco5, with its own
+extraction and the constraints read afresh, gives the same worst setup
+and hold slack of the block, and the same slack on the s_axis inputs and
+s_axis_tready with both revisions.
 
-In mode shift the worst port setup slack is +28.1 ns (rst_core_n through
+In mode shift the worst port setup slack is +28.2 ns (rst_core_n through
 the test-mode bypass to the m_axis register) and the hold slacks equal
-those of mode func. No path
-starts at scan_en or test_mode in either mode, since each mode holds both
-constant.
+those of mode func. No path starts at scan_en or test_mode in either mode,
+since each mode holds both constant.
 
 7 Resets
 ========
@@ -472,7 +473,7 @@ reset pin.
 The block has 43 scan chains on the ports scan_in[k] and scan_out[k],
 each within one clock domain, so no lockup latch is needed. The following
 table gives them, as traced through buffers and inverters from each
-scan_in port in the netlists of run f1eco4 and the routed tile.
+scan_in port in the netlists of run f1eco5 and the routed tile.
 
 ==========  ==============  ==========  ==========================================
 Chains k    Domain          Length      Contents
@@ -492,7 +493,7 @@ passes them straight to every reset pin. In mode func scan_en and test_mode
 must be 0. scan_en also drives the test enable of every clock gate.
 
 Neither sign-off mode times a change of scan_en or test_mode. Measured on
-run f1eco4 flat with the routed tiles, from the port with the driving cell
+run f1eco5 flat with the routed tiles, from the port with the driving cell
 and derates of the constraints, scan_en reaches every scan enable pin of
 the scan cells and clock gates within 8.63 ns at slow (5.88 ns to the
 tiles' flops) and 3.20 ns at fast. test_mode reaches every reset pin that
