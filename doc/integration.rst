@@ -584,9 +584,9 @@ SRAM fast corner                    The kit gives the SRAM's fast Liberty at -55
 Antennas at the tile edge           The tile's abstract carries no antenna values, and the
                                     top's antenna check leaves the tiles' inputs out. The
                                     top places a diode beside every tile pin, and a stricter
-                                    form of the kit's antenna deck is run on the merged GDS.
-                                    Its worst ratio is given in the release record (Release
-                                    1.1 run, section Verdicts).
+                                    form of the kit's antenna deck passes on the merged GDS
+                                    of run f1eco5. Its largest ratio, 193.34 of 200, lies
+                                    inside u_tile0 and is the tile's own.
 Antennas at the block edge          Each input port except clk_core and clk_fab has a
                                     diode beside its pin. The chip's wiring to the clock
                                     ports counts against the gate of the first clock
