@@ -15,13 +15,17 @@ It holds four ``resolver_tile`` hard blocks and nine
 RM_IHPSG13_1P_256x32_c2_bm_bist SRAMs, and the chip places it by its LEF
 abstract and times it by its Liberty views.
 
-Unless a figure says otherwise, positions, pins and clock insertion were
-measured on the final database of run f1eco, the top of release 1.1. Run
-f1eco is the flow of commit 520d7a7, which the release run rebuilds. Its
+Unless a figure says otherwise, positions, pins, clock insertion and port
+slack were measured on the final database of run f1eco5, the top of
+release 1.1. Run f1eco5 is the ECO stage on the routed top of run f1, and
+it also places a diode at every SRAM input of high own antenna ratio. Its
 die, core and macros stand as sections 1.1 and 1.2 give them, and
-Appendix A is generated from its database. Clock insertion
-was measured with the sign-off parasitics of run f1eco, and port slack
-with the flow's own extraction of that run (sections 5.2 and 6.2).
+Appendix A is generated from its database. The release run of release 1.1
+rebuilds run f1eco5. Clock insertion and port slack were measured with the
+flow's own extraction of run f1eco5, not with a sign-off extraction
+(sections 5.2 and 6.2). ``scripts/integration_figures.tcl`` prints these
+figures from the run's results, except the power and static drop of
+section 4, which come from sign-off runs.
 
 1.1 Die and orientation
 -----------------------
@@ -35,7 +39,8 @@ Item                Value
 Die                 1,386.72 x 2,313.36 um (3,207,983 um2)
 Origin              (0, 0) at the lower-left corner, R0
 Core                (18.24, 18.90) to (1,368.48, 2,294.46)
-Supply ring         1.74 to 13.74 um inside each die edge
+Supply ring         1.74 to 13.74 um inside the west and east edges,
+                    2.40 to 14.40 um inside the south and north edges
 Tile                502.56 x 793.80 um, core (10.08, 11.34) to
                     (492.48, 782.46)
 SRAM                416.64 x 118.78 um
@@ -185,7 +190,7 @@ Inside the block each macro carries a hard placement blockage, and no
 instance halo is set in the database. The blockage reaches 10 um beyond
 a tile and 5 um beyond an SRAM, clipped to the core. A strip narrower than
 30 um between a macro and the core edge is blocked whole. The following
-table gives the result, measured from the 13 blockages of run s4eco2.
+table gives the result, measured from the 13 blockages of run f1eco5.
 
 ================================  ==========================================
 Place                             Rows left for cells
@@ -218,7 +223,7 @@ The block has one supply, VDD at 1.2 V nominal (1.08 V slow, 1.32 V fast),
 and its ground VSS. The SRAMs' VDD! and VDDARRAY! are joined to VDD, and
 VSS! to VSS, inside the block. The block's supply pins are the whole of its
 TopMetal1 and TopMetal2 grid. The following table gives them as measured
-on run s4eco2.
+on run f1eco5.
 
 ==========  =========  ================================  =============================
 Net         Layer      Shapes                            Position (lower edge, um)
@@ -228,8 +233,12 @@ VSS         TopMetal2  45 straps, 4.0 um, full width     y = 29.50 + 50.4 k
 VDD         TopMetal1  27 straps, 3.0 um, full height    x = 54.54 + 50.4 k
 VSS         TopMetal1  27 straps, 3.0 um, full height    x = 29.34 + 50.4 k
 VSS         TopMetal1  1 segment, 3.0 x 122.2 um         x = 446.84, beside D
-VDD         both       ring, 5.0 um                      1.74 um inside the die edge
-VSS         both       ring, 5.0 um                      8.74 um inside the die edge
+VDD         both       ring, 5.0 um                      1.74 um inside the west and
+                                                         east edges, 2.40 um inside the
+                                                         south and north edges
+VSS         both       ring, 5.0 um                      8.74 um inside the west and
+                                                         east edges, 9.40 um inside the
+                                                         south and north edges
 ==========  =========  ================================  =============================
 
 A TopMetal2 strap runs from x = 1.74 to 1,384.98 um, and a TopMetal1 strap
@@ -312,30 +321,32 @@ constraints (early arrivals at 0.95, late at 1.05), in ns.
 Sinks                      Pins   slow             typ              fast
                                   early to late    early to late    early to late
 =========================  =====  ===============  ===============  ===============
-clk_core, top registers    2,635  2.124 to 2.800   1.351 to 1.776   0.924 to 1.216
-clk_core, tile registers   6,952  2.111 to 2.632   1.361 to 1.705   0.938 to 1.184
-clk_core, SRAM clock pins  9      2.127 to 2.758   1.373 to 1.731   0.960 to 1.180
-clk_fab, registers         81     0.894 to 1.019   0.584 to 0.676   0.406 to 0.479
-clk_core, mean arrival            2.448            1.556            1.064
-clk_fab, mean arrival             0.959            0.632            0.445
+clk_core, top registers    2,635  2.121 to 2.798   1.349 to 1.775   0.923 to 1.215
+clk_core, tile registers   6,952  2.110 to 2.630   1.361 to 1.704   0.938 to 1.183
+clk_core, SRAM clock pins  9      2.122 to 2.757   1.370 to 1.732   0.957 to 1.181
+clk_fab, registers         81     0.894 to 1.019   0.583 to 0.676   0.405 to 0.479
+clk_core, mean arrival            2.447            1.555            1.064
+clk_fab, mean arrival             0.958            0.631            0.444
 =========================  =====  ===============  ===============  ===============
 
-The arrivals were measured in OpenSTA sessions, one corner each, on the
-final netlists of run f1eco and of the routed tile of release 1.0, read
-flat with the sign-off parasitics of both levels and the cell Liberty that
-sign-off reads. The mean arrivals are the figures of the sign-off timing
-of run f1eco. Each
-is the mean, over the top's registers, of the midpoint between early and
-late, which is how the constraints pick the reference register of every
-port budget. The tree is the same in mode shift, since the clock gates are
-then open.
+The arrivals were measured in OpenSTA sessions, one corner each, on
+netlists written from the final databases of run f1eco5 and of the routed
+tile, read flat with the cell Liberty that sign-off reads. The top takes
+the flow's extraction of run f1eco5 (capacitance times 1.12 at slow and
+0.88 at fast) and each tile its sign-off parasitics. On run f1eco the same
+method gives the figures that its sign-off parasitics gave, to the
+picosecond. The mean arrivals are those that the constraints compute in
+the sessions of section 6.2. Each is the mean, over the top's registers,
+of the midpoint between early and late, which is how the constraints pick
+the reference register of every port budget. The tree is the same in mode
+shift, since the clock gates are then open.
 
-Timed by the tile's Liberty view instead of flat, the tile registers of
-run f1eco read 2.082 to 2.457 ns at slow. The clock reaches the tiles'
-clock pins at 0.971 to 1.103 ns, and the view adds its clock tree path,
-a scalar of 1.111 to 1.355 ns at slow that does not follow the slew at
-the tile's clock pin. The flat figures above are the ones to balance
-against.
+Timed by the tile's Liberty view instead of flat, in the sessions of
+section 6.2, the tile registers of run f1eco5 read 2.081 to 2.456 ns at
+slow. The clock reaches the tiles' clock pins at 0.970 to 1.101 ns, and
+the view adds its clock tree path, a scalar of 1.111 to 1.355 ns at slow
+that does not follow the slew at the tile's clock pin. The flat figures
+above are the ones to balance against.
 
 6 Port timing
 =============
@@ -373,45 +384,51 @@ specification (Bulldog-VAR velocity-acceleration fold resolver, section
 6.2 Measured slack
 ------------------
 
-The following table gives the worst port-path slack of run f1eco in mode
+The following table gives the worst port-path slack of run f1eco5 in mode
 func, timed as sign-off times it, by the tile's views, with the flow's
 extraction of that run (capacitance times 1.12 at slow and 0.88 at fast)
-and the cell Liberty that sign-off reads. Setup is at slow and hold at
-fast, where each is worst.
+and the cell Liberty that sign-off reads. Each corner has a session of its
+own, with the project's constraints read afresh. Setup is at slow and
+hold at fast, where each is worst.
 
 ============================  =============  ===========  =======================================
 Ports                         Setup (slow)   Hold (fast)  Worst setup path
 ============================  =============  ===========  =======================================
-s_axis inputs                 +0.312 ns      +0.205 ns    s_axis_tdata[6] to its pin register
+s_axis inputs                 +0.742 ns      +0.207 ns    s_axis_tdata[2] to its pin register
 s_axis_tready                 +1.019 ns      +0.453 ns    from its register
-m_axis_tready                 +2.011 ns      +0.294 ns    to the m_axis register
-m_axis outputs                +2.839 ns      +0.292 ns    from the m_axis register
-rst_core_n                    +3.321 ns      +0.092 ns    recovery and removal at the core
+m_axis_tready                 +2.035 ns      +0.293 ns    to the m_axis register
+m_axis outputs                +2.836 ns      +0.292 ns    from the m_axis register
+rst_core_n                    +3.320 ns      +0.093 ns    recovery and removal at the core
                                                           reset synchronizer
-rst_fab_n                     +5.138 ns      +0.356 ns    recovery and removal at the fab
+rst_fab_n                     +5.138 ns      +0.353 ns    recovery and removal at the fab
                                                           reset synchronizer
-scan_in                       +1.473 ns      +0.115 ns    scan_in[27] to u_tile3
-scan_out                      +1.092 ns      +0.232 ns    u_tile1 to scan_out[8]
+scan_in                       +1.474 ns      +0.089 ns    scan_in[27] to u_tile3
+scan_out                      +1.095 ns      +0.233 ns    u_tile1 to scan_out[8]
 ============================  =============  ===========  =======================================
 
 The ECO of release 1.1 puts a diode beside each input pin and repairs
 setup to 0.1 ns. For its hold repair alone it lowers the minimum input
 delay of the snapshot inputs by 80 ps, because routing takes up to 50 ps
 from those paths, and it restores the delay afterwards. The hold slack
-above is therefore against the constraints' own minimum of 0.0 ns. The
-worst setup path of run f1eco is the s_axis row's, at +0.312 ns, and its
-worst hold path ends on a FIFO word register
-(``u_fifo/g_word[2].word_data[36]``) at +0.076 ns. The sign-off timing of
-run f1eco, with its own extraction, gives the same worst slacks. With the
-kit's cell Liberty (revision 0.1.4, section 10) instead, the s_axis inputs
-give +0.262 ns setup and +0.168 ns hold, and s_axis_tready gives
-+1.013 ns setup and +0.453 ns hold.
+above is therefore against the constraints' own minimum of 0.0 ns.
 
-In mode shift the worst port setup slack is +28.1 ns (rst_core_n through
+The worst setup path of run f1eco5 lies inside the block, at +0.321 ns
+from a feeder register to the ingest's write gate, and the worst hold path
+ends on a FIFO word register (``u_fifo/g_word[2].word_data[36]``) at
++0.076 ns. Of the ports, the s_axis inputs have the least setup margin.
+Their worst path starts at s_axis_tdata[2], whose net inside the block
+runs round SRAM s0 and loads the port with 114 fF. With the kit's cell
+Liberty (revision 0.1.4, section 10) instead, the s_axis inputs give
++0.692 ns setup and +0.174 ns hold, and s_axis_tready gives +1.013 ns
+setup and +0.448 ns hold. Sign-off's reading of run f1eco5, with its own
+extraction and the constraints read afresh, gives the same worst setup
+and hold slack of the block, and the same slack on the s_axis inputs and
+s_axis_tready with both revisions.
+
+In mode shift the worst port setup slack is +28.2 ns (rst_core_n through
 the test-mode bypass to the m_axis register) and the hold slacks equal
-those of mode func. No path
-starts at scan_en or test_mode in either mode, since each mode holds both
-constant.
+those of mode func. No path starts at scan_en or test_mode in either mode,
+since each mode holds both constant.
 
 7 Resets
 ========
@@ -455,8 +472,8 @@ reset pin.
 
 The block has 43 scan chains on the ports scan_in[k] and scan_out[k],
 each within one clock domain, so no lockup latch is needed. The following
-table gives them, as traced and flushed by the scan shift check of the
-release run (Release run of make signoff, section Own checks).
+table gives them, as traced through buffers and inverters from each
+scan_in port in the netlists of run f1eco5 and the routed tile.
 
 ==========  ==============  ==========  ==========================================
 Chains k    Domain          Length      Contents
@@ -465,23 +482,25 @@ Chains k    Domain          Length      Contents
 8 to 15     clk_core        217 or 218  u_tile1 chains 0 to 7
 16 to 23    clk_core        217 or 218  u_tile2 chains 0 to 7
 24 to 31    clk_core        217 or 218  u_tile3 chains 0 to 7
-32 to 41    clk_core        285 or 286  the top's clk_core registers
+32 to 41    clk_core        263 or 264  the top's clk_core registers
 42          clk_fab         81          the top's clk_fab registers
 ==========  ==============  ==========  ==========================================
 
-The chains hold 9,892 scan cells. The longest has 286, and a load takes
-286 shift cycles. Shift runs at 25 MHz on both clock ports, with scan_en
+The chains hold 9,668 scan cells. The longest has 264, and a load takes
+264 shift cycles. Shift runs at 25 MHz on both clock ports, with scan_en
 and test_mode at 1, and rst_core_n and rst_fab_n held high, since test mode
 passes them straight to every reset pin. In mode func scan_en and test_mode
 must be 0. scan_en also drives the test enable of every clock gate.
 
 Neither sign-off mode times a change of scan_en or test_mode. Measured on
-run s4eco2 flat with the routed tiles, scan_en reaches every scan enable
-pin within 9.17 ns of its port at slow (5.94 ns to the tiles' flops) and
-3.38 ns at fast, and test_mode reaches every reset pin within 9.20 ns at
-slow and 3.66 ns at fast. A change of either must come at least that
-long, plus the chip's own delay to the port, before the next active clock
-edge.
+run f1eco5 flat with the routed tiles, from the port with the driving cell
+and derates of the constraints, scan_en reaches every scan enable pin of
+the scan cells and clock gates within 8.63 ns at slow (5.88 ns to the
+tiles' flops) and 3.20 ns at fast. test_mode reaches every reset pin that
+it switches within 6.29 ns at slow and 2.43 ns at fast. These are 9,408
+of the 9,668 reset pins, and the other 260 are tied off. A change of
+either must come at least that long, plus the chip's own delay to the
+port, before the next active clock edge.
 
 9 Hand-off views
 ================
@@ -566,14 +585,15 @@ Antennas at the tile edge           The tile's abstract carries no antenna value
                                     top's antenna check leaves the tiles' inputs out. The
                                     top places a diode beside every tile pin, and a stricter
                                     form of the kit's antenna deck passes on the merged GDS
-                                    (worst ratio 195.07 of 200, tile 193.34).
+                                    of run f1eco5. Its largest ratio, 193.34 of 200, lies
+                                    inside u_tile0 and is the tile's own.
 Antennas at the block edge          Each input port except clk_core and clk_fab has a
                                     diode beside its pin. The chip's wiring to the clock
                                     ports counts against the gate of the first clock
                                     buffer, which has none.
 Tile clock view                     The tile's view gives a scalar clock tree path. By
                                     the view, the latest tile register clock arrives
-                                    0.13 ns earlier than flat at slow (section 5.2). The
+                                    0.17 ns earlier than flat at slow (section 5.2). The
                                     flat timing check covers the difference.
 Scan controls                       A change of scan_en or test_mode is not timed, and
                                     capture is not simulated (section 8).
@@ -594,7 +614,7 @@ Liberty revision                    Sign-off reads revision 0.1.3. Revision 0.1.
 Appendix A Pin positions
 ========================
 
-The following tables give every signal pin of run f1eco in order along
+The following tables give every signal pin of run f1eco5 in order along
 its edge, by the position of its centre in um from the die origin (x on
 the south and north edges, y on the west edge). They are generated by
 ``scripts/pin_map.py`` from the run's placed database.
