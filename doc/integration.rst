@@ -251,10 +251,9 @@ Inside the block, TopMetal1 drops onto each tile's supply pins, which are
 Metal5 straps of 2.0 um every 10 um over each SRAM, which join the SRAM's
 Metal4 supply pins.
 
-The release 1.0 run gives 126.19 mW at the typical corner for the bench's
-workload run, with each tile counted at the 23.27 mW of its own run
-(Release 1.0, section Verdicts). That is about 105 mA at
-1.2 V.
+The release 1.1 run gives 125.05 mW at the typical corner for the bench's
+workload run, with each tile counted at the 23.24 mW of its own run
+(Release 1.1 run, section Verdicts). That is about 104 mA at 1.2 V.
 
 4.2 Static drop
 ---------------
@@ -271,17 +270,16 @@ Level                  Fed at                           VDD           VSS       
 =====================  ===============================  ============  ============  ======
 resolver_tile          17 Metal5 pins per net           0.098%        0.099%        1.5%
                                                         (1.17 mV)     (1.19 mV)
-bulldog_var            47 TopMetal2 pins per net        0.136%        0.146%        1.5%
-                                                        (1.64 mV)     (1.75 mV)
-Block, both levels                                      0.234%        0.244%        3%
+bulldog_var            47 TopMetal2 pins per net        0.140%        0.145%        1.5%
+                                                        (1.68 mV)     (1.75 mV)
+Block, both levels                                      0.238%        0.244%        3%
 =====================  ===============================  ============  ============  ======
 
-The tile's figures come from its sign-off run on the routed tile of run 7
-(commit e12fd6d) in the working build, and the top's from the sign-off run
-of run s4eco. The top's worst drops lie in u_tile3 (VSS) and u_tile1
-(VDD), at the tiles' pins. The release 1.0 run gives the same worst rail at
-each level (0.099% and 0.146%). The top's figure holds every TopMetal2 pin
-shape at the supply. A chip that feeds the straps only at their ends adds
+The figures come from the sign-off runs of both levels in the release 1.1
+run. The top's worst VSS drop lies in u_tile3, at the tile's pins, and its
+worst VDD drop at a hold cell in the gap east of the descriptor SRAM
+(943.4, 90.4 um). The top's figure holds every TopMetal2 pin shape at the
+supply. A chip that feeds the straps only at their ends adds
 the drop along them to its own budget.
 
 5 Clocks
@@ -556,19 +554,20 @@ slack of every path, in modes func and shift.
 ==============================  ========  ==================  =====================
 Netlist and parasitics          Revision  Setup, slow         Hold, fast
 ==============================  ========  ==================  =====================
-resolver_tile, release 1.0      0.1.3     +0.713 ns           +0.033 ns
-resolver_tile, release 1.0      0.1.4     +0.628 ns           +0.005 ns
-bulldog_var, release 1.0        0.1.3     +0.113 ns           +0.052 ns
-bulldog_var, release 1.0        0.1.4     +0.052 ns           +0.009 ns
+resolver_tile, release 1.1      0.1.3     +0.713 ns           +0.033 ns
+resolver_tile, release 1.1      0.1.4     +0.628 ns           +0.005 ns
+bulldog_var, release 1.1        0.1.3     +0.321 ns           +0.071 ns
+bulldog_var, release 1.1        0.1.4     +0.151 ns           +0.043 ns
 ==============================  ========  ==================  =====================
 
-These are the flat timing sessions of the release 1.0 run (Release 1.0,
-section Own checks), with the tiles' contents. Tile to spine, the top
-gives +1.898 and +0.233 ns with 0.1.3, and +1.760 and +0.195 ns with
-0.1.4. Before the ECO stage timed the kit's revision, the
-top missed at 0.1.4 by -0.230 ns of setup on three gated feeder registers
-and -0.031 ns of hold on ten endpoints (Kit Liberty revision, antennas and
-repair displacement, section 1).
+These are the flat timing sessions of the release 1.1 run (Release 1.1
+run, section Verdicts), with the tiles' contents. Tile to spine, the top
+gives +2.057 and +0.248 ns with 0.1.3, and +1.920 and +0.210 ns with
+0.1.4. The worst setup path with 0.1.4 ends on the ingest's write clock
+gate (u_ingest/u_write_gate). Before the ECO stage timed the kit's
+revision, the top of release 1.0 missed at 0.1.4 by -0.230 ns of setup on
+three gated feeder registers and -0.031 ns of hold on ten endpoints (Kit
+Liberty revision, antennas and repair displacement, section 1).
 
 11 Known limitations
 ====================

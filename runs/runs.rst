@@ -52,6 +52,8 @@ Run   Level           Commit   Stage       WNS     TNS     Hold     Overflow  DR
 28    bulldog_var     520d7a7  release     0.000   0.000   +0.076   0         0      374,804   release_1_1.rst
 29    bulldog_var     9923ae6  ECO         -1.114  -3.316  +0.048   0         0      n/a       top_1_1.rst (f1eco4)
 30    bulldog_var     9923ae6  ECO         0.000   0.000   +0.076   0         0      375,076   top_1_1.rst (f1eco5)
+31    resolver_tile   923056b  release     0.000   0.000   +0.033   0         0      255,493   release_1_1.rst
+32    bulldog_var     923056b  release     0.000   0.000   +0.076   0         0      375,076   release_1_1.rst
 ====  ==============  =======  ==========  ======  ======  =======  ========  =====  ========  ================================
 
 Run 6's hold figure is with ideal clocks before any hold repair. Run 7 is
@@ -82,4 +84,5 @@ commit, run on the scripts of commit 9923ae6 with that change in the
 working tree. Run 29 also sized the snapshot input buffers, which the
 commit leaves out (``top_1_1.rst``), and its figures are the ECO's own
 reports over all four corners. Run 30's are sign-off's
-(``signoff run --only``).
+(``signoff run --only``). Runs 31 and 32 are the release 1.1 run, which
+rebuilt run f1eco5 exactly and passed every own step.

@@ -42,9 +42,9 @@ f1eco    pins in bit order and register      ECO         21,745       +0.330 / +
          placement, ECO as t2eco3
 f1eco2   as f1eco, snapshot inputs held 40   ECO         21,745       +0.336 / +0.277  +0.202 / +0.164
          ps further instead of 80
-f1eco4   as f1eco5, and the 67 snapshot     ECO         n/a          -1.057 / n/a     n/a
+f1eco4   as f1eco5, and the 67 snapshot      ECO         n/a          -1.057 / n/a     n/a
          input buffers sized to buf_4
-f1eco5   as f1eco, with a diode at every    ECO         21,795       +0.759 / +0.700  +0.215 / +0.176
+f1eco5   as f1eco, with a diode at every     ECO         21,795       +0.759 / +0.700  +0.215 / +0.176
          SRAM input of high own antenna
 =======  ==================================  ==========  ===========  ===============  ===============
 
@@ -115,8 +115,9 @@ register placement, ended with a snapshot input at -0.276 ns::
 
 Run p4eco, the register placement with release 1.0's ECO, stopped in the
 ECO's detailed route with DRT-0352, as t2eco2 did. Run f1eco, the register
-placement with the ECO above, routed cleanly and is the flow of release
-1.1. Its worst snapshot input misses the 0.30 ns goal with the kit's
+placement with the ECO above, routed cleanly, and its flow (run f1) is
+that of release 1.1, whose ECO is run f1eco5's (below). Its worst snapshot
+input misses the 0.30 ns goal with the kit's
 Liberty::
 
     s_axis_tdata[6] (in)                         7.522
@@ -196,6 +197,9 @@ diodes moved other cells, and the ECO's router now sent one port net
 s_axis_tdata[6]. A port net is driven by the chip's buffer, so the detour
 costs less there. The margin therefore rests on where the router detours
 in the gaps beside D, as the section above says.
+
+The release 1.1 run (``make release`` of commit 923056b) rebuilt run
+f1eco5 exactly, with the same netlist and the same GDS hash.
 
 Not checked
 ===========
