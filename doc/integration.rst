@@ -20,8 +20,8 @@ slack were measured on the final database of run f1eco5, the top of
 release 1.1. Run f1eco5 is the ECO stage on the routed top of run f1, and
 it also places a diode at every SRAM input of high own antenna ratio. Its
 die, core and macros stand as sections 1.1 and 1.2 give them, and
-Appendix A is generated from its database. The release run of release 1.1
-rebuilds run f1eco5. Clock insertion and port slack were measured with the
+Appendix A is generated from its database. The release 1.1 run rebuilt
+run f1eco5 exactly, with the same netlist and the same GDS hash. Clock insertion and port slack were measured with the
 flow's own extraction of run f1eco5, not with a sign-off extraction
 (sections 5.2 and 6.2). ``scripts/integration_figures.tcl`` prints these
 figures from the run's results, except the power and static drop of
