@@ -157,10 +157,12 @@ test_mode        west   y = 634.62
 ===============  =====  ================
 
 Every s_axis pin register, and the register that drives s_axis_tready,
-stands in the rows of the gap above its pin, in the order of the pins and
-108 um or less from it (run p4). The wire from each snapshot pin to its
-register is therefore short, and the input budget inside the block goes
-to the input buffer and the hold delay that the flow adds.
+stands in the rows of the gap above its pin, in the order of the pins. In
+run f1eco5 each of these 68 registers stands 112.6 um or less from the
+centre of its pin (57.5 um at the median, measured along x and y). The
+input budget inside the block goes to the input buffer and the hold delay
+that the flow adds, and to the wire where the router takes a net in the
+crowded gap round an SRAM (section 6.2).
 
 2.2 Tile pins
 -------------
