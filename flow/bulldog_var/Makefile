@@ -290,3 +290,4 @@ early:
 
 clean:
 	$(ORFS) clean_all
+include $(CURDIR)/eco1.mk

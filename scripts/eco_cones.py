@@ -1,0 +1,597 @@
+#!/usr/bin/env python3
+# ============================================================================
+# eco_cones.py
+# Functional ECO plan from two synthesized netlists
+# ============================================================================
+
+import argparse
+import math
+import random
+import re
+import sys
+from collections import defaultdict
+
+CLOCK_PINS = {"CLK", "GATE"}
+SCAN_DATA_PIN = "SCD"
+SCAN_ENABLE_PIN = "SCE"
+MAX_FANOUT = 8
+MAX_CHAIN = 400
+BUFFER_MASTER = re.compile(r"^sg13g2_(buf|dlygate)")
+TIE_MASTER = re.compile(r"^sg13g2_tie(hi|lo)$")
+TEMPORARY_NET = re.compile(r"(^|/)_\d+_$|\$")
+
+
+class Netlist:
+    """A flat netlist as the dump of eco_dump.tcl gives it."""
+
+    def __init__(self, path):
+        self.master = {}
+        self.sequential = {}
+        self.location = {}
+        self.pins = defaultdict(dict)
+        self.direction = {}
+        self.driver = {}
+        self.loads = defaultdict(list)
+        self.supply = set()
+        self.ports = {}
+        with open(path) as handle:
+            for number, line in enumerate(handle, 1):
+                fields = line.rstrip("\n").split("\t")
+                kind = fields[0]
+                if kind == "inst" and len(fields) == 6:
+                    name = fields[1]
+                    self.master[name] = fields[2]
+                    self.sequential[name] = fields[3] == "1"
+                    self.location[name] = (int(fields[4]), int(fields[5]))
+                elif kind == "pin" and len(fields) == 6:
+                    inst, pin, direction, net, sigtype = fields[1:]
+                    if sigtype in ("POWER", "GROUND"):
+                        self.supply.add(net)
+                        continue
+                    self.pins[inst][pin] = net
+                    self.direction[(inst, pin)] = direction
+                    if direction == "out":
+                        self.driver[net] = (inst, pin)
+                    else:
+                        self.loads[net].append((inst, pin))
+                elif kind == "port" and len(fields) == 4:
+                    name, io_type, net = fields[1:]
+                    self.ports[name] = (io_type, net)
+                    if net:
+                        if io_type == "INPUT":
+                            self.driver[net] = ("port", name)
+                        else:
+                            self.loads[net].append(("port", name))
+                else:
+                    sys.exit(f"eco_cones: {path}:{number}: unreadable line")
+
+    def is_stop(self, inst):
+        """Registers, clock gates, macros and ports end a cone."""
+        if inst == "port":
+            return True
+        master = self.master[inst]
+        return self.sequential[inst] or not master.startswith("sg13g2_")
+
+    def inputs(self, inst):
+        return [pin for pin in self.pins[inst] if self.direction[(inst, pin)] == "in"]
+
+    def outputs(self, inst):
+        return [pin for pin in self.pins[inst] if self.direction[(inst, pin)] == "out"]
+
+    def leaf_of(self, net):
+        """What starts a cone at this net: a register pin, a port or a constant."""
+        driver = self.driver.get(net)
+        if driver is None:
+            return ("undriven", net)
+        inst, pin = driver
+        if inst == "port":
+            return ("port", pin)
+        if TIE_MASTER.match(self.master[inst]):
+            return ("constant", self.master[inst])
+        return ("cell", inst, pin)
+
+    def cone_leaves(self, net, memo):
+        """Leaves of the combinational cone that drives a net."""
+        if net in memo:
+            return memo[net]
+        memo[net] = frozenset()
+        driver = self.driver.get(net)
+        if driver is None or driver[0] == "port" or self.is_stop(driver[0]) \
+                or TIE_MASTER.match(self.master[driver[0]]):
+            result = frozenset([self.leaf_of(net)])
+        else:
+            leaves = set()
+            for pin in self.inputs(driver[0]):
+                leaves |= self.cone_leaves(self.pins[driver[0]][pin], memo)
+            result = frozenset(leaves)
+        memo[net] = result
+        return result
+
+    def signature(self, inst, memo):
+        """The leaves behind each data pin of a register."""
+        return {pin: self.cone_leaves(self.pins[inst][pin], memo)
+                for pin in self.inputs(inst) if pin not in CLOCK_PINS}
+
+
+def distance(first, second):
+    return math.hypot(first[0] - second[0], first[1] - second[1])
+
+
+def cell_functions(liberty):
+    """Output functions of the kit's combinational cells, as Python expressions."""
+    functions = defaultdict(dict)
+    cell = pin = None
+    for line in open(liberty):
+        match = re.match(r"\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)", line)
+        if match:
+            cell = match.group(1)
+            continue
+        match = re.match(r"\s*pin\s*\(\s*\"?([\w]+)\"?\s*\)", line)
+        if match:
+            pin = match.group(1)
+            continue
+        match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+        if match and cell and pin:
+            text = match.group(1).strip()
+            if re.search(r"[^\w\s!*+^()]", text):
+                continue
+            expression = text.replace("!", "~").replace("*", "&").replace("+", "|")
+            functions[cell][pin] = compile(expression, cell, "eval")
+    return functions
+
+
+def signatures(netlist, functions, stimulus, mask):
+    """Bit-parallel values of every net under random leaf values."""
+    value = {}
+    order = []
+    state = {}
+
+    def visit(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in value:
+                stack.pop()
+                continue
+            driver = netlist.driver.get(current)
+            if driver is None:
+                value[current] = stimulus(("undriven", current))
+                stack.pop()
+                continue
+            inst, pin = driver
+            if inst == "port":
+                value[current] = stimulus(("port", pin))
+                stack.pop()
+                continue
+            master = netlist.master[inst]
+            if netlist.is_stop(inst) or pin not in functions.get(master, {}):
+                value[current] = stimulus(("cell", inst, pin))
+                stack.pop()
+                continue
+            inputs = [netlist.pins[inst][name] for name in netlist.inputs(inst)]
+            missing = [other for other in inputs if other not in value]
+            if missing:
+                if state.get(current) == "open":
+                    sys.exit(f"eco_cones: combinational loop at {current}")
+                state[current] = "open"
+                stack.extend(missing)
+                continue
+            scope = {name: value[netlist.pins[inst][name]] for name in netlist.inputs(inst)}
+            value[current] = eval(functions[master][pin], {}, scope) & mask
+            stack.pop()
+
+    for net in list(netlist.driver):
+        visit(net)
+    return value
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Plan a functional ECO from two netlists.")
+    parser.add_argument("--frozen", required=True, help="dump of the synthesized netlist of the routed design")
+    parser.add_argument("--patched", required=True, help="dump of the patched RTL's synthesized netlist")
+    parser.add_argument("--routed", required=True, help="dump of the routed database")
+    parser.add_argument("--scan-map", required=True, help="plain:scan master pairs")
+    parser.add_argument("--liberty", required=True, help="the cells' Liberty, for their functions")
+    parser.add_argument("--plan", required=True, help="plan for eco1_edit.tcl")
+    parser.add_argument("--report", required=True)
+    arguments = parser.parse_args()
+
+    frozen = Netlist(arguments.frozen)
+    patched = Netlist(arguments.patched)
+    routed = Netlist(arguments.routed)
+    scan_map = dict(pair.split(":") for pair in arguments.scan_map.split())
+    report = open(arguments.report, "w")
+
+    # ========================================================================
+    # Changed and added registers
+    # ========================================================================
+
+    frozen_memo = {}
+    patched_memo = {}
+    frozen_registers = {name for name in frozen.master if frozen.sequential[name]}
+    patched_registers = {name for name in patched.master if patched.sequential[name]}
+    added = sorted(patched_registers - frozen_registers)
+    removed = sorted(frozen_registers - patched_registers)
+    changed = []
+    for name in sorted(patched_registers & frozen_registers):
+        if patched.master[name] != frozen.master[name]:
+            sys.exit(f"eco_cones: register {name} changed its cell")
+        if patched.signature(name, patched_memo) != frozen.signature(name, frozen_memo):
+            changed.append(name)
+    changed_ports = []
+    for port, (io_type, net) in sorted(patched.ports.items()):
+        if io_type != "OUTPUT":
+            continue
+        frozen_net = frozen.ports[port][1]
+        if patched.cone_leaves(net, patched_memo) != frozen.cone_leaves(frozen_net, frozen_memo):
+            changed_ports.append(port)
+    if removed:
+        sys.exit(f"eco_cones: registers removed by the patch: {removed}")
+    for name in added + changed:
+        if name not in routed.master and name in changed:
+            sys.exit(f"eco_cones: changed register {name} is not in the routed database")
+        if name in routed.master and name in added:
+            sys.exit(f"eco_cones: added register {name} already exists in the routed database")
+    print(f"added registers  {len(added)}", file=report)
+    for name in added:
+        print(f"  {name}  {patched.master[name]}", file=report)
+    print(f"changed registers  {len(changed)}", file=report)
+    for name in changed:
+        print(f"  {name}", file=report)
+    print(f"changed output ports  {len(changed_ports)}  {' '.join(changed_ports)}", file=report)
+    for port in changed_ports:
+        driver = patched.driver.get(patched.ports[port][1])
+        if driver is None or driver[0] == "port" or not patched.sequential.get(driver[0], False):
+            sys.exit(f"eco_cones: output {port} is not driven by a register in the patched netlist")
+        if driver[0] in added:
+            sys.exit(f"eco_cones: output {port} is driven by the added register {driver[0]}")
+        if driver[0] not in changed:
+            sys.exit(f"eco_cones: output {port} changed but its register {driver[0]} did not")
+
+    # ========================================================================
+    # Cones to copy
+    # ========================================================================
+
+    # A cone stops at a register, clock gate, macro or port, and at a named
+    # net of the RTL whose leaves are the same in both netlists and hold no
+    # added register: that net exists in the routed database already.
+    targets = added + changed
+    added_leaves = {("cell", name, pin) for name in added for pin in patched.outputs(name)}
+
+    def reusable(net):
+        if TEMPORARY_NET.search(net) or net not in frozen.driver:
+            return False
+        leaves = patched.cone_leaves(net, patched_memo)
+        if leaves & added_leaves:
+            return False
+        return leaves == frozen.cone_leaves(net, frozen_memo)
+
+    # Nets of the routed design that the patched logic needs again are found
+    # by simulation: each net of both netlists gets its value under the same
+    # random values on registers, ports and macro outputs, and a patched net
+    # whose values equal a frozen net's, where that net is still in the
+    # routed database, is taken from there instead of being copied. Equal
+    # values are no proof; the sign-off's equivalence check gives it.
+    width = 2048
+    generator = random.Random(1)
+    mask = (1 << width) - 1
+    leaf_values = {}
+
+    def stimulus(key):
+        if key not in leaf_values:
+            leaf_values[key] = generator.getrandbits(width)
+        return leaf_values[key]
+
+    functions = cell_functions(arguments.liberty)
+    frozen_values = signatures(frozen, functions, stimulus, mask)
+    patched_values = signatures(patched, functions, stimulus, mask)
+    known = {}
+    for net, bits in frozen_values.items():
+        driver = frozen.driver.get(net)
+        if driver is None or driver[0] == "port" or bits in (0, mask):
+            continue
+        inst, pin = driver
+        if inst in routed.master and routed.master[inst] == frozen.master[inst] \
+                and routed.pins[inst].get(pin) is not None:
+            known.setdefault(bits, (inst, pin))
+    matched = {}
+    inverted = {}
+
+    copied = []
+    copied_set = set()
+    leaf_nets = set()
+    pending = []
+    for name in targets:
+        for pin in patched.inputs(name):
+            if pin not in CLOCK_PINS:
+                pending.append(patched.pins[name][pin])
+    seen_nets = set()
+    while pending:
+        net = pending.pop()
+        if net in seen_nets:
+            continue
+        seen_nets.add(net)
+        driver = patched.driver.get(net)
+        if driver is None:
+            sys.exit(f"eco_cones: net {net} of a cone has no driver")
+        inst = driver[0]
+        if inst in added:
+            continue
+        if inst == "port" or patched.is_stop(inst) or reusable(net):
+            leaf_nets.add(net)
+            continue
+        if patched_values.get(net) in known:
+            matched[net] = known[patched_values[net]]
+            leaf_nets.add(net)
+            continue
+        if patched_values.get(net, 0) ^ mask in known:
+            inverted[net] = known[patched_values[net] ^ mask]
+            continue
+        if inst not in copied_set:
+            copied_set.add(inst)
+            copied.append(inst)
+            for pin in patched.inputs(inst):
+                pending.append(patched.pins[inst][pin])
+
+    # ========================================================================
+    # Leaves in the routed database
+    # ========================================================================
+
+    def routed_root(net):
+        """The routed net that starts the patched netlist's leaf net."""
+        if net in matched:
+            inst, pin = matched[net]
+            return routed.pins[inst][pin]
+        driver = patched.driver[net]
+        if driver[0] == "port":
+            return routed.ports[driver[1]][1]
+        inst, pin = driver
+        if patched.is_stop(inst):
+            if inst in routed.master and pin in routed.pins[inst]:
+                return routed.pins[inst][pin]
+        elif net in routed.driver:
+            return net
+        sys.exit(f"eco_cones: leaf net {net} (driver {inst}/{pin}) not found in the routed database")
+
+    def tree_nets(root):
+        """The root net and every net behind buffers on it."""
+        result = [root]
+        index = 0
+        while index < len(result):
+            net = result[index]
+            index += 1
+            for inst, pin in routed.loads.get(net, []):
+                if inst != "port" and BUFFER_MASTER.match(routed.master[inst]) \
+                        and not routed.master[inst].startswith("sg13g2_dlygate"):
+                    for output in routed.outputs(inst):
+                        result.append(routed.pins[inst][output])
+        return result
+
+    def net_place(net):
+        driver = routed.driver.get(net)
+        if driver is None or driver[0] == "port":
+            loads = [routed.location[inst] for inst, _ in routed.loads.get(net, []) if inst != "port"]
+            if not loads:
+                return (0, 0)
+            return (sum(x for x, _ in loads) // len(loads), sum(y for _, y in loads) // len(loads))
+        return routed.location[driver[0]]
+
+    def fanout(net):
+        return len(routed.loads.get(net, []))
+
+    def nearest_net(candidates, place):
+        open_nets = [net for net in candidates if fanout(net) < MAX_FANOUT]
+        pool = open_nets if open_nets else candidates
+        return min(pool, key=lambda net: (distance(net_place(net), place), fanout(net)))
+
+    # Places: each copied cell and added register sits at the mean of what
+    # it connects to, found by a few rounds of averaging.
+    place = {}
+    for inst in copied + added:
+        points = []
+        for pin in patched.inputs(inst):
+            net = patched.pins[inst][pin]
+            if net in leaf_nets and pin not in CLOCK_PINS:
+                points.append(net_place(routed_root(net)))
+            elif net in inverted:
+                inst_name, inst_pin = inverted[net]
+                points.append(net_place(routed.pins[inst_name][inst_pin]))
+        place[inst] = points
+    for inst in changed:
+        place[inst] = [routed.location[inst]]
+    position = {}
+    for inst, points in place.items():
+        if points:
+            position[inst] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+    for _ in range(20):
+        for inst in copied + added:
+            points = list(place[inst])
+            for pin, net in patched.pins[inst].items():
+                if pin in CLOCK_PINS:
+                    continue
+                neighbours = [patched.driver.get(net, ("", ""))[0]] + [load for load, _ in patched.loads.get(net, [])]
+                for other in neighbours:
+                    if other != inst and other in position:
+                        points.append(position[other])
+            if points:
+                position[inst] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+    for inst in copied + added:
+        if inst not in position:
+            sys.exit(f"eco_cones: no place found for {inst}")
+
+    # ========================================================================
+    # Plan
+    # ========================================================================
+
+    plan = open(arguments.plan, "w")
+    new_name = {}
+    for inst in copied:
+        head, _, tail = inst.rpartition("/")
+        name = f"{head}/eco1{tail}" if head else f"eco1{tail}"
+        if name in routed.master:
+            sys.exit(f"eco_cones: name {name} exists already")
+        new_name[inst] = name
+    for inst in added:
+        new_name[inst] = inst
+
+    net_name = {}
+    counter = 0
+
+    def plan_net(net, inst):
+        """The routed net that a pin of a new or changed cell joins."""
+        nonlocal counter
+        if net in leaf_nets:
+            return nearest_net(tree_nets(routed_root(net)), position.get(inst, routed.location.get(inst, (0, 0))))
+        if net not in net_name:
+            net_name[net] = f"eco1_net_{counter}"
+            counter += 1
+            print(f"net\t{net_name[net]}", file=plan)
+        return net_name[net]
+
+    # New cells; the plan gives the plain flops' scan twins.
+    for inst in copied + added:
+        master = patched.master[inst]
+        if inst in added:
+            if master not in scan_map:
+                sys.exit(f"eco_cones: no scan twin for {master} ({inst})")
+            master = scan_map[master]
+        x, y = position[inst]
+        print(f"cell\t{new_name[inst]}\t{master}\t{int(x)}\t{int(y)}", file=plan)
+
+    # A patched net that is the complement of a routed one comes from an
+    # inverter on that net.
+    for index, (net, (inst_name, inst_pin)) in enumerate(sorted(inverted.items())):
+        root = routed.pins[inst_name][inst_pin]
+        head = inst_name.rpartition("/")[0]
+        name = f"{head}/eco1_inverter_{index}" if head else f"eco1_inverter_{index}"
+        x, y = net_place(root)
+        print(f"cell\t{name}\tsg13g2_inv_1\t{int(x)}\t{int(y)}", file=plan)
+        print(f"connect\t{name}\tA\t{nearest_net(tree_nets(root), (x, y))}", file=plan)
+        print(f"connect\t{name}\tY\t{plan_net(net, name)}", file=plan)
+
+    # Clock pins of added registers join the leaf of the same clock that
+    # serves the nearest register of that clock, so every added flop hangs
+    # from the built tree.
+    def clock_net(inst):
+        net = patched.pins[inst]["CLK"]
+        siblings = [load for load, pin in patched.loads.get(net, [])
+                    if pin == "CLK" and load in routed.master and load not in added]
+        if not siblings:
+            sys.exit(f"eco_cones: no register of the routed database shares the clock of {inst}")
+        candidates = sorted({routed.pins[other]["CLK"] for other in siblings})
+        return nearest_net(candidates, position[inst])
+
+    for inst in copied + added:
+        for pin, net in sorted(patched.pins[inst].items()):
+            if inst in added and pin == "CLK":
+                target = clock_net(inst)
+            elif pin in CLOCK_PINS:
+                sys.exit(f"eco_cones: copied cell {inst} has a clock pin")
+            else:
+                target = plan_net(net, inst)
+            print(f"connect\t{new_name[inst]}\t{pin}\t{target}", file=plan)
+
+    # Changed registers keep their cell, clock and reset; their data pins
+    # join the new cones.
+    for inst in changed:
+        for pin in patched.inputs(inst):
+            if pin in CLOCK_PINS:
+                continue
+            net = patched.pins[inst][pin]
+            if patched.cone_leaves(net, patched_memo) == frozen.cone_leaves(frozen.pins[inst][pin], frozen_memo):
+                continue
+            print(f"reconnect\t{inst}\t{pin}\t{plan_net(net, inst)}", file=plan)
+
+    # Added registers take scan_en from the nearest branch of its tree.
+    scan_enable_nets = tree_nets(routed.ports["scan_en"][1])
+    for inst in added:
+        print(f"connect\t{inst}\t{SCAN_ENABLE_PIN}\t{nearest_net(scan_enable_nets, position[inst])}", file=plan)
+
+    # ========================================================================
+    # Scan
+    # ========================================================================
+
+    # Chains in the routed database, followed through the scan-data pins
+    scan_next = {}
+    scan_previous = {}
+    for inst, pins in routed.pins.items():
+        if SCAN_DATA_PIN in pins:
+            net = pins[SCAN_DATA_PIN]
+            driver = routed.driver.get(net)
+            if driver and driver[0] != "port":
+                scan_next[driver[0]] = inst
+                scan_previous[inst] = driver[0]
+    chain_of = {}
+    chain_length = {}
+    for head in [inst for inst in routed.pins if SCAN_DATA_PIN in routed.pins[inst] and inst not in scan_previous]:
+        length = 0
+        inst = head
+        members = []
+        while inst is not None:
+            members.append(inst)
+            length += 1
+            inst = scan_next.get(inst)
+        for member in members:
+            chain_of[member] = head
+        chain_length[head] = length
+
+    def clock_root(net, netlist):
+        for _ in range(64):
+            driver = netlist.driver.get(net)
+            if driver is None:
+                return None
+            if driver[0] == "port":
+                return driver[1]
+            inst = driver[0]
+            inputs = netlist.inputs(inst)
+            if "CLK" in netlist.pins[inst]:
+                net = netlist.pins[inst]["CLK"]
+            elif len(inputs) == 1:
+                net = netlist.pins[inst][inputs[0]]
+            else:
+                return None
+        return None
+
+    for inst in added:
+        domain = clock_root(patched.pins[inst]["CLK"], patched)
+        choices = []
+        for other, head in chain_of.items():
+            if other not in routed.pins or "CLK" not in routed.pins[other]:
+                continue
+            if chain_length[head] >= MAX_CHAIN:
+                continue
+            if scan_next.get(other) is None:
+                continue
+            if clock_root(routed.pins[other]["CLK"], routed) != domain:
+                continue
+            choices.append((distance(routed.location[other], position[inst]), other))
+        if not choices:
+            sys.exit(f"eco_cones: no scan chain of clock {domain} has room for {inst}")
+        _, previous = min(choices)
+        following = scan_next[previous]
+        print(f"scan\t{inst}\t{previous}\t{following}", file=plan)
+        print(f"  {inst} joins the chain of {chain_of[previous]} ({domain}) after {previous}", file=report)
+        scan_next[previous] = inst
+        scan_next[inst] = following
+        scan_previous[following] = inst
+        chain_of[inst] = chain_of[previous]
+        chain_length[chain_of[previous]] += 1
+        routed.pins[inst] = {"CLK": None}
+        routed.location[inst] = tuple(int(value) for value in position[inst])
+
+    print(f"copied cells  {len(copied)}", file=report)
+    print(f"inverters on routed nets  {len(inverted)}", file=report)
+    masters = defaultdict(int)
+    for inst in copied:
+        masters[patched.master[inst]] += 1
+    for master, count in sorted(masters.items()):
+        print(f"  {master:<24} {count}", file=report)
+    print(f"leaf nets  {len(leaf_nets)}, of them {len(matched)} found by simulation", file=report)
+    print(f"new nets  {len(net_name)}", file=report)
+    print(f"longest chain after the ECO  {max(chain_length.values())}", file=report)
+    plan.close()
+    report.close()
+
+
+if __name__ == "__main__":
+    main()
