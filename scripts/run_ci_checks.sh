@@ -73,6 +73,14 @@ step top_synth make --no-print-directory -C flow/bulldog_var ci_synth
 step top_early signoff run signoff/bulldog_var.toml --early "$TOP_SYNTH" \
   -D tile_views=build/bulldog_var/ci_tile_views --out build/signoff/ci_bulldog_var.early
 
+# ============================================================================
+# Tie-flag ECO sources
+# ============================================================================
+
+step eco1_sources bash scripts/eco_sources.sh
+step eco1_function signoff run signoff/bulldog_var_eco1.toml --only lock,design,bench \
+  --out build/signoff/ci_eco1_function -j 8
+
 echo "CI steps that failed:${failures:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

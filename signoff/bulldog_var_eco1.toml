@@ -7,8 +7,17 @@ include  = "signoff/bulldog_var.limits.toml"
 design   = "build/eco1/src/design.json"
 patience = 4
 
+# The ECO top is its own variant; release 1.1's routed top stays in the
+# variant eco, from which the ECO starts.
 [vars]
 tile_views = "build/bulldog_var/tile_views"
+results    = "build/bulldog_var/results/ihp-sg13g2/bulldog_var"
+final      = "eco1"
+
+[files]
+synth = "$results/eco1_synth/1_2_yosys.v"
+odb   = "$results/$final/6_final.odb"
+gds   = "$results/$final/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -26,3 +35,47 @@ name = "resolver_tile"
 lef  = "$tile_views/resolver_tile.lef"
 gds  = "build/resolver_tile/results/ihp-sg13g2/resolver_tile/base/6_final.gds"
 lib  = { slow = "$tile_views/resolver_tile_slow.lib", typical = "$tile_views/resolver_tile_typ.lib", fast = "$tile_views/resolver_tile_fast.lib" }
+
+# ============================================================================
+# Goals of release 1.2
+# ============================================================================
+
+# Release 1.1's goals stand, and the ECO adds at most the bound that the
+# specification derives from the plan's count.
+[[goal]]
+figure = "placed_cells"
+max    = 22500
+
+[[goal]]
+figure = "power_mw"
+max    = 126.19
+
+# ============================================================================
+# Clock-domain crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fifo.read_binary[2]", "u_fifo.read_pointer", "u_fifo.write_binary[2]", "u_fifo.write_pointer"]
+reason = "FIFO pointers cross in Gray code, each bit through two flops"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset.stage2", "u_fab_reset.stage2", "u_fifo.u_core_hold.q", "u_fifo.u_fab_hold.q"]
+reason = "each reset's assertion reaches the other domain's hold through two flops, and the two holds make the FIFO clear, released by each side's reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_fifo.g_word[*].word_data"]
+to     = ["u_fifo.m_axis_tdata", "u_fifo.m_axis_tlast"]
+reason = "FIFO words, bit 60 with the rest, are held while the synchronized write pointer shows them, and the m_axis register loads only then"
+
+# ============================================================================
+# Inserted test logic
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched by location after synthesis, and the ECO's added flops join those chains"
