@@ -23,6 +23,10 @@ module feeder_reset_tb;
   localparam int  PASS_TIMEOUT    = 4000;
   localparam int  SETTLE_CYCLES   = 80;
   localparam int  ERROR_LIMIT     = 20;
+  localparam int  WAIT_BEFORE     = 96;
+  localparam int  WAIT_AFTER      = 124;
+  localparam int  CREDIT_RETURN   = 16;
+  localparam int  LATE_READY      = 640;
 
   // ==========================================================================
   // Device
@@ -209,6 +213,24 @@ module feeder_reset_tb;
     end
   end
 
+  // A word offered when the core reset arrives must stay offered, unchanged,
+  // until m_axis_tready rises.
+  logic        offer_check;
+  logic [64:0] offer_value;
+  int          offer_changes;
+
+  always @(posedge clk_fab) begin
+    if (offer_check && rst_fab_n === 1'b1
+        && (m_axis_tvalid !== 1'b1 || {m_axis_tlast, m_axis_tdata} !== offer_value)) begin
+      offer_changes++;
+    end
+  end
+
+  task automatic set_ready(input logic value);
+    @(negedge clk_fab);
+    m_axis_tready = value;
+  endtask
+
   // ==========================================================================
   // Feeder steps seen at the store and tile ports
   // ==========================================================================
@@ -229,6 +251,35 @@ module feeder_reset_tb;
     end
     if (dut.u_tile0.ctl_cmd === CMD_START) begin
       starts++;
+    end
+  end
+
+  // Credit wait
+  logic credit_wait;
+  int   wait_cycle;
+  int   ready_cycles;
+  int   starved_cycles;
+
+  // The feeder waits for a credit when only the credit keeps it from
+  // starting a detection.
+  assign credit_wait = dut.u_feeder.mode == 2'd0 && !dut.u_feeder.configuration_pending
+                       && !dut.configuration_apply && dut.u_feeder.not_empty && !dut.credit_available;
+
+  // With m_axis_tready high the FIFO drains within a few cycles, so the
+  // feeder must not wait for a credit once CREDIT_RETURN cycles have passed.
+  always @(negedge clk_core) begin
+    if (credit_wait === 1'b1) begin
+      if (wait_cycle < MAX_STEP) wait_cycle++;
+    end else begin
+      wait_cycle = -1;
+    end
+    if (m_axis_tready !== 1'b1) begin
+      ready_cycles = 0;
+    end else if (ready_cycles < CREDIT_RETURN) begin
+      ready_cycles++;
+    end
+    if (credit_wait === 1'b1 && ready_cycles >= CREDIT_RETURN) begin
+      starved_cycles++;
     end
   end
 
@@ -379,6 +430,197 @@ module feeder_reset_tb;
   endtask
 
   // ==========================================================================
+  // Passes with m_axis_tready low
+  // ==========================================================================
+
+  // With m_axis_tready low the first word waits in the m_axis register and
+  // the feeder stops once the FIFO's four credits are taken. Each segment is
+  // run once without a reset to find the cycle, counted from its first beat,
+  // in which the feeder starts to wait, and the read count at that point.
+  int wait_offset [MAX_SEGMENTS];
+  int wait_reads  [MAX_SEGMENTS];
+
+  task automatic find_credit_wait(input int segment);
+    int waited;
+
+    pass_reset();
+    set_ready(1'b0);
+    drive_position = beat_first[segment];
+    drive_end      = beat_end[segment];
+    waited = 0;
+    while (beats_taken == 0 && waited < PASS_TIMEOUT) begin
+      @(negedge clk_core);
+      waited++;
+    end
+
+    waited = 0;
+    forever begin
+      #(RESET_PHASE_NS);
+      if (wait_cycle == 0 || waited >= PASS_TIMEOUT) break;
+      @(negedge clk_core);
+      waited++;
+    end
+    if (wait_cycle != 0) begin
+      $display("BENCH FAIL: segment %0d never waits for a credit with m_axis_tready low", segment);
+      $finish;
+    end
+    wait_offset[segment] = waited;
+    wait_reads[segment]  = reads;
+
+    // Drop the words left over before the next pass
+    pass_reset();
+    set_ready(1'b1);
+    repeat (SETTLE_CYCLES) @(negedge clk_core);
+  endtask
+
+  int earlier_resets;
+  int last_step [MAX_STEP + 1];
+  int boundary_resets;
+  int wait_step [MAX_STEP + 1];
+  int full_resets;
+  int write_resets;
+  int offered_resets;
+
+  function automatic string note_credit_place(input int segment);
+    string text;
+
+    if (wait_cycle >= 0) begin
+      wait_step[wait_cycle]++;
+      text = $sformatf("in cycle %0d of the credit wait", wait_cycle);
+    end else if (reads == wait_reads[segment] && steps_since_read < FEEDER_STEPS) begin
+      last_step[steps_since_read]++;
+      text = $sformatf("in step %0d of detection %0d, the last before the credit wait", steps_since_read, reads);
+    end else if (reads == wait_reads[segment]) begin
+      boundary_resets++;
+      text = $sformatf("waiting for the boundary after detection %0d", reads);
+    end else begin
+      earlier_resets++;
+      text = $sformatf("%0d cycles after read %0d", steps_since_read, reads);
+    end
+
+    // The result written at the next edge is lost to the reset
+    if (dut.u_fifo.write_enable === 1'b1) begin
+      write_resets++;
+      text = {text, ", result write"};
+    end
+    if (dut.u_fifo.stored == FIFO_DEPTH) begin
+      full_resets++;
+      text = {text, ", FIFO full"};
+    end
+    if (m_axis_tvalid === 1'b1) begin
+      offered_resets++;
+    end else begin
+      text = {text, ", no word offered"};
+    end
+    return text;
+  endfunction
+
+  // Segment first runs with m_axis_tready low, and a core reset cuts it
+  // offset cycles from the feeder's credit wait. m_axis_tready rises ready
+  // cycles after the release, while segment second runs. Only the word
+  // offered at the reset survives from first, since the FIFO is cleared.
+  task automatic run_credit_pass(input int first, input int second, input int offset, input real length,
+                                 input int ready);
+    int    errors_before;
+    int    second_words;
+    int    cut_words;
+    int    survivors;
+    int    waited;
+    bit    offered;
+    string place;
+    string pass_name;
+
+    errors_before = errors;
+    pass_reset();
+    set_ready(1'b0);
+    starved_cycles = 0;
+    drive_position = beat_first[first];
+    drive_end      = beat_end[first];
+    waited = 0;
+    while (beats_taken == 0 && waited < PASS_TIMEOUT) begin
+      @(negedge clk_core);
+      waited++;
+    end
+
+    repeat (wait_offset[first] + offset) @(negedge clk_core);
+    #(RESET_PHASE_NS);
+    place     = note_credit_place(first);
+    pass_name = $sformatf("pass %0d (reset %0d cycles from the credit wait, %s, m_axis_tready %0d cycles after)",
+                          passes, offset, place, ready);
+    offered       = m_axis_tvalid === 1'b1;
+    offer_value   = {m_axis_tlast, m_axis_tdata};
+    offer_changes = 0;
+    offer_check   = offered;
+    core_reset(length);
+
+    fork
+      begin
+        repeat (ready) @(negedge clk_core);
+        @(negedge clk_fab);
+        offer_check   = 1'b0;
+        m_axis_tready = 1'b1;
+      end
+    join_none
+
+    @(negedge clk_core);
+    drive_position = beat_first[second];
+    drive_end      = beat_end[second];
+    second_words   = result_end[second] - result_first[second];
+
+    waited = 0;
+    while (waited < PASS_TIMEOUT + ready
+           && !(drive_position == drive_end && words - leading_words(first) >= second_words)) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    repeat (SETTLE_CYCLES) @(negedge clk_core);
+
+    // Word offered at the reset
+    if (offer_changes != 0) begin
+      fail($sformatf("%s: the offered word changed or was withdrawn in %0d clk_fab cycles before m_axis_tready rose",
+                     pass_name, offer_changes));
+    end
+    cut_words = leading_words(first);
+    survivors = offered ? 1 : 0;
+    if (cut_words > 1 || cut_words < survivors) begin
+      fail($sformatf("%s: %0d words of segment %0d arrived after the reset, expected %0d", pass_name, cut_words,
+                     first, survivors));
+    end
+    if (offered && cut_words > 0 && word_value[0] !== offer_value) begin
+      fail($sformatf("%s: first word %016h last %0b, offered at the reset %016h last %0b", pass_name,
+                     word_value[0][63:0], word_value[0][64], offer_value[63:0], offer_value[64]));
+    end
+
+    // Words after the reset
+    if (drive_position != drive_end) begin
+      fail($sformatf("%s: %0d of the %0d beats of segment %0d taken", pass_name,
+                     drive_position - beat_first[second], beat_end[second] - beat_first[second], second));
+    end
+    if (words - cut_words != second_words) begin
+      fail($sformatf("%s: %0d words after the %0d of segment %0d, expected the %0d of segment %0d",
+                     pass_name, words - cut_words, cut_words, first, second_words, second));
+    end
+    for (int i = 0; i < second_words && cut_words + i < words && cut_words + i < MAX_WORDS; i++) begin
+      logic [64:0] expected;
+      expected = expected_word(second, i);
+      if (word_value[cut_words + i] !== expected) begin
+        fail($sformatf("%s: segment %0d word %0d is %016h last %0b, expected %016h last %0b", pass_name, second, i,
+                       word_value[cut_words + i][63:0], word_value[cut_words + i][64], expected[63:0], expected[64]));
+      end
+      words_checked++;
+    end
+
+    // Credits after the reset
+    if (starved_cycles != 0) begin
+      fail($sformatf("%s: the feeder waited %0d cycles for a credit with m_axis_tready high", pass_name,
+                     starved_cycles));
+    end
+
+    passes++;
+    if (errors != errors_before) failed_passes++;
+  endtask
+
+  // ==========================================================================
   // Sweep
   // ==========================================================================
 
@@ -398,6 +640,73 @@ module feeder_reset_tb;
     return text;
   endfunction
 
+  // The resets run from WAIT_BEFORE cycles ahead of the credit wait, through
+  // the last detection's steps and its boundary, to WAIT_AFTER cycles into the
+  // wait, past the result write that fills the FIFO. m_axis_tready rises at
+  // the release, at four points of the FIFO's release from its clear, or late
+  // enough for the next segment to fill the FIFO and wait for a credit itself.
+  task automatic credit_sweep(input int pass_limit, input int last_offset);
+    int    ready_delays [6];
+    int    ready_passes [6];
+    int    ready;
+    int    waiting;
+    bit    stopped;
+    string missing;
+
+    ready_delays = '{0, 2, 4, 6, 8, LATE_READY};
+    ready_passes = '{0, 0, 0, 0, 0, 0};
+    for (int segment = 0; segment < segment_count; segment++) begin
+      find_credit_wait(segment);
+      $display("- segment %0d: credit wait %0d cycles after the first beat, after read %0d", segment,
+               wait_offset[segment], wait_reads[segment]);
+    end
+
+    stopped = 1'b0;
+    for (int offset = -WAIT_BEFORE; offset <= last_offset; offset++) begin
+      ready = (offset + WAIT_BEFORE) % 6;
+      ready_passes[ready]++;
+      run_credit_pass(passes % segment_count, (passes + 1) % segment_count, offset,
+                      MIN_RESET_NS + CORE_PERIOD_NS * (passes % 8) / 8.0, ready_delays[ready]);
+      if (failed_passes >= pass_limit) begin
+        stopped = 1'b1;
+        break;
+      end
+    end
+
+    // Where the resets fell
+    waiting = 0;
+    for (int cycle = 0; cycle <= MAX_STEP; cycle++) waiting += wait_step[cycle];
+    $display("resets: %0d in earlier detections, %0d in the steps of the last detection before the credit wait, %0d waiting for its boundary, %0d waiting for a credit",
+             earlier_resets, last_step.sum(), boundary_resets, waiting);
+    $display("resets: %0d with a word offered, %0d with the FIFO full, %0d in the cycle of a result write",
+             offered_resets, full_resets, write_resets);
+    $display("last detection before the credit wait, resets in steps 0 to %0d:%s", FEEDER_STEPS - 1,
+             step_counts(last_step, FEEDER_STEPS - 1));
+    $display("credit wait, resets in cycles 0 to %0d:%s", WAIT_AFTER, step_counts(wait_step, WAIT_AFTER));
+    $display("m_axis_tready rising %0d, %0d, %0d, %0d, %0d and %0d cycles after the release: %0d, %0d, %0d, %0d, %0d and %0d passes",
+             ready_delays[0], ready_delays[1], ready_delays[2], ready_delays[3], ready_delays[4], ready_delays[5],
+             ready_passes[0], ready_passes[1], ready_passes[2], ready_passes[3], ready_passes[4], ready_passes[5]);
+    if (stopped) begin
+      $display("sweep stopped after %0d failed passes, so the places were not checked", failed_passes);
+    end else begin
+      missing = missing_steps(last_step, FEEDER_STEPS - 1);
+      if (missing != "") fail($sformatf("no reset in the last detection's steps%s", missing));
+      missing = missing_steps(wait_step, WAIT_AFTER);
+      if (missing != "") fail($sformatf("no reset in the credit wait's cycles%s", missing));
+      if (boundary_resets == 0) fail("no reset while the last detection waits for the boundary");
+      if (full_resets == 0) fail("no reset with the FIFO full");
+      if (write_resets == 0) fail("no reset in the cycle of a result write");
+      if (offered_resets != passes) fail($sformatf("%0d of %0d resets found no word offered", passes - offered_resets, passes));
+    end
+    $display("passes: %0d, %0d failed; words checked after the resets: %0d", passes, failed_passes, words_checked);
+
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d mismatches", errors);
+    end
+  endtask
+
   initial begin
     int    last_offset;
     int    pass_limit;
@@ -405,6 +714,7 @@ module feeder_reset_tb;
     int    first_steps;
     int    later_steps;
     int    waiting;
+    bit    tready_low;
     bit    stopped;
     string case_name;
     string missing;
@@ -425,7 +735,19 @@ module feeder_reset_tb;
     for (int step = 0; step <= MAX_STEP; step++) begin
       fill_step[step]  = 0;
       later_step[step] = 0;
+      last_step[step]  = 0;
     end
+    wait_cycle      = -1;
+    ready_cycles    = 0;
+    starved_cycles  = 0;
+    offer_check     = 1'b0;
+    offer_changes   = 0;
+    earlier_resets  = 0;
+    boundary_resets = 0;
+    full_resets     = 0;
+    write_resets    = 0;
+    offered_resets  = 0;
+    for (int cycle = 0; cycle <= MAX_STEP; cycle++) wait_step[cycle] = 0;
     rst_core_n    = 1'b0;
     rst_fab_n     = 1'b0;
     m_axis_tready = 1'b1;
@@ -434,12 +756,19 @@ module feeder_reset_tb;
     if (!$value$plusargs("last_offset=%d", last_offset)) last_offset = 200;
     if (!$value$plusargs("pass_limit=%d", pass_limit)) pass_limit = 5;
     if (!$value$plusargs("corrupt_row=%d", corrupt_row)) corrupt_row = -1;
+    tready_low = $test$plusargs("tready_low");
     load_case(case_name, corrupt_row);
 
     #(61.3);
     rst_fab_n = 1'b1;
     #(22.6);
     rst_core_n = 1'b1;
+
+    if (tready_low) begin
+      if (!$value$plusargs("wait_after=%d", last_offset)) last_offset = WAIT_AFTER;
+      credit_sweep(pass_limit, last_offset);
+      $finish;
+    end
 
     // The reset length steps through one clk_core period, so that its
     // release falls at eight phases of the clock in turn.

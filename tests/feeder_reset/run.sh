@@ -30,7 +30,7 @@ done
 for file in "$sram_models/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
             "$sram_models/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$root/tests/scan/sg13g2_slgcp_1.v" \
             "$root/tests/cases/reset_core/beats.hex" "$root/tests/cases/reset_core/results.hex" \
-            "$here/feeder_reset_tb.sv" "$here/mode_kept.patch"; do
+            "$here/feeder_reset_tb.sv" "$here/mode_kept.patch" "$here/extra_credit.patch"; do
   [ -f "$file" ] || fail "missing file $file"
 done
 
@@ -92,19 +92,37 @@ show() {
 }
 
 # ============================================================================
-# Clean RTL, then two bad inputs
+# Clean RTL, with m_axis_tready high and low
 # ============================================================================
 
 broken=0
 
 build clean - || fail "the clean RTL does not build, see $work/clean/build.log"
-verdict=$(run clean "$work/clean.log")
+
+# The two sweeps run side by side, one thread each
+run clean "$work/clean.log" > "$work/clean.verdict" &
+run clean "$work/clean_tready_low.log" +tready_low > "$work/clean_tready_low.verdict"
+wait
+
+verdict=$(cat "$work/clean.verdict")
 echo "clean RTL: $verdict"
 grep -E '^(resets:|first detection,|later detections,|passes:)' "$work/clean.log" | sed 's/^/    /'
 if [ "$verdict" != "pass" ]; then
   show "$work/clean.log" 12
   broken=$((broken + 1))
 fi
+
+verdict=$(cat "$work/clean_tready_low.verdict")
+echo "clean RTL, m_axis_tready low: $verdict"
+grep -E '^(resets:|last detection |credit wait,|m_axis_tready |passes:)' "$work/clean_tready_low.log" | sed 's/^/    /'
+if [ "$verdict" != "pass" ]; then
+  show "$work/clean_tready_low.log" 12
+  broken=$((broken + 1))
+fi
+
+# ============================================================================
+# Bad inputs
+# ============================================================================
 
 # Bit 0 of the sixth expected word of segment 2 changed
 verdict=$(run clean "$work/corrupt.log" +corrupt_row=21)
@@ -120,8 +138,27 @@ if build mode_kept mode_kept.patch; then
   grep -m 1 '^mismatch: ' "$work/mode_kept.log" | sed 's/^/    /'
   show "$work/mode_kept.log" 2
   [ "$verdict" = "fail" ] || broken=$((broken + 1))
+
+  verdict=$(run mode_kept "$work/mode_kept_tready_low.log" +tready_low)
+  echo "feeder mode kept through a core reset, m_axis_tready low: $verdict (must fail)"
+  grep -m 1 '^mismatch: ' "$work/mode_kept_tready_low.log" | sed 's/^/    /'
+  show "$work/mode_kept_tready_low.log" 2
+  [ "$verdict" = "fail" ] || broken=$((broken + 1))
 else
   echo "feeder mode kept through a core reset: patch or build failed, see $work/mode_kept"
+  broken=$((broken + 2))
+fi
+
+# One credit more than the FIFO holds. With m_axis_tready high the FIFO never
+# fills, so only the sweep with m_axis_tready low can find it.
+if build extra_credit extra_credit.patch; then
+  verdict=$(run extra_credit "$work/extra_credit_tready_low.log" +tready_low)
+  echo "one credit too many, m_axis_tready low: $verdict (must fail)"
+  grep -m 1 '^mismatch: ' "$work/extra_credit_tready_low.log" | sed 's/^/    /'
+  show "$work/extra_credit_tready_low.log" 2
+  [ "$verdict" = "fail" ] || broken=$((broken + 1))
+else
+  echo "one credit too many: patch or build failed, see $work/extra_credit"
   broken=$((broken + 1))
 fi
 
