@@ -161,10 +161,21 @@ Bits        Field
 [41:32]     range bin
 [51:42]     Doppler bin
 [59:52]     saturated flags, bit 52 + s for sub-frame s
-[61:60]     0
+[60]        tie flag
+[61]        0
 [62]        first word of a frame
 [63]        0 (result)
 ==========  =================================================
+
+The tie flag is set when M(h) is also reached by at least one other
+hypothesis of the same detection (section 2.5 of the specification), so
+the reported hypothesis is not unique. The reported h and M(h) are
+unchanged, because the lower h wins a tie. A receiver can hold the fold of
+such a detection as unresolved, although the flag does not show whether
+the tied hypotheses differ in fold (h = 5 and h = 6 both lie in fold 0).
+When every magnitude is 0, as when no snapshot is valid, h is 0 and the
+flag is 1. Releases 1.0 and 1.1 always send bit 60 as 0, and a receiver
+written for release 1.1 reads it as reserved.
 
 3.2 Report word
 ---------------

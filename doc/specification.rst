@@ -16,7 +16,8 @@ snapshot from each of eight identical sub-frames and a descriptor with its
 range and Doppler bins. The block converts each snapshot to a phase, scores
 1,024 hypotheses (16 fold numbers by 64 acceleration steps) by the coherent
 sum of eight unit phasors, and reports the hypothesis with the largest
-magnitude.
+magnitude. A flag in the result marks a detection whose largest magnitude
+is reached by more than one hypothesis.
 
 The block is built on IHP SG13G2 with the kit's standard cells and nine
 RM_IHPSG13_1P_256x32_c2_bm_bist SRAM macros. It runs at 133 MHz on clk_core
@@ -35,8 +36,9 @@ is 86 cycles at L = 12 (64 at L = 16).
 2 Function
 ==========
 
-The reference model (``model/bulldog_model.py``) defines every value in this
-section bit for bit. All phases are unsigned fractions of a turn held in 16
+The reference model defines every value in this section bit for bit, and
+its patched copy of release 1.2 (section 10) also defines the tie flag of
+section 2.5. All phases are unsigned fractions of a turn held in 16
 bits, and all phase arithmetic wraps modulo 2^16.
 
 2.1 Snapshot phase
@@ -114,6 +116,12 @@ The magnitude is::
 
 which lies in 0 to 1,524 and is held in 11 bits. The result is the h with
 the largest M(h). On equal magnitudes the lower h wins.
+
+The tie flag T is 1 when the reported M(h) is also reached by at least one
+other hypothesis h' of the same detection, and 0 otherwise. It does not
+change h or M(h). When every magnitude is 0 (for example when no snapshot
+is valid) h is 0 and T is 1. The flag is bit 60 of the result word, and
+releases 1.0 and 1.1 sent that bit as 0.
 
 2.6 Configuration and frames
 ----------------------------
@@ -244,7 +252,7 @@ Feeder               top              reads a detection from all nine SRAMs
 Tile (x4)            resolver_tile    L lanes by 2 sub-frames: residual
                                       accumulators, phasor table, lane sum
 Center reduction     top              four-tile sum, magnitude, argmax,
-                                      running best, result word
+                                      running best, tie flag, result word
 Output               top              asynchronous FIFO of 4 words, m_axis
                                       register
 ===================  ===============  ========================================
@@ -385,6 +393,7 @@ are duplicated by groups of lanes to keep the fan-out near 8.
 The reduction has six register stages after the tile output registers.
 The running best updates in one cycle, so the latency from a tile output
 register to the running best is six cycles, within the bound of seven.
+The following table gives the stages.
 
 =====  ========================================================
 Stage  Work
@@ -392,14 +401,52 @@ Stage  Work
 R1     west plus east tile sums, for the north and the south pair
 R2     north plus south, 11-bit I and Q per lane
 R3     magnitude per lane
-R4     argmax of L lanes to groups of 4
-R5     argmax of the groups to 1
-R6     running best (compare and update)
+R4     argmax of L lanes to groups of 4, with a flag per group
+R5     argmax of the groups to 1, with the cycle's flag
+R6     running best and its flag (compare and update)
 =====  ========================================================
 
 Lanes whose h exceeds 1,023 in the last cycle of a detection are excluded
-at R3. After the last cycle the running best and the detection's
-descriptor form the result word, which is written into the FIFO.
+at R3, where their magnitude is set to 0.
+
+A valid, a first and a last marker travel with each cycle's data from R1
+to R5. Each stage's clock gate is enabled by the valid marker of the data
+that the stage takes, so R6 and its flag update only on the ceil(1024/L)
+valid candidates of a detection and hold through idle cycles. The running
+best, its flag and the detection's descriptor form the result word, which
+is written into the FIFO at the edge after R6 takes the last candidate. At
+that edge R6 may already take the first candidate of the next detection.
+
+Each argmax is a balanced tree of pairwise compares, in which the upper
+input wins only when its magnitude is strictly greater, so the lower h
+wins a tie. A group is a tree of two levels over 4 lanes. The groups form
+a tree whose leaves are padded to a power of two with magnitude 0 (at
+L = 12, three groups and one padding leaf).
+
+The tie flag of section 2.5 follows the same trees. Every compare also
+gives the equality of its two magnitudes. A node's flag is set when its
+inputs are equal, and is otherwise the flag of the input that wins.
+Lanes and padding leaves have flag 0, and a group enters the group tree
+with its own flag. The running best treats its candidate in the same way.
+A strictly larger candidate is taken together with its flag, an equal one
+sets the flag, and a smaller one leaves it as it is. The first candidate of
+each detection is loaded with its own flag.
+
+This gives exactly the flag of section 2.5. By induction from the leaves,
+a node's flag is 1 when the largest magnitude below it is reached by at
+least two leaves, and 0 otherwise. Equal inputs place that magnitude in
+both subtrees. Unequal inputs place it in the winner's subtree alone, so
+it is reached twice below the node exactly when the winner's flag is set,
+and the node takes that flag. A tie below the maximum therefore sets
+a flag lower in the tree, but a larger input at a later node replaces it
+by its own flag. The running best extends the argument across the cycles
+of a detection. A padding leaf or an excluded lane has magnitude 0, which
+can equal the maximum only when every hypothesis is 0, and the flag is 1
+then in any case.
+
+The flag adds one register beside each group magnitude at R4, one beside
+the cycle best at R5 and one beside the running best at R6. It adds no
+stage, so the latency stays at six cycles.
 
 4.6 Output
 ----------
@@ -408,7 +455,22 @@ The FIFO has 4 words of 64 bits plus the TLAST bit. Its storage is written
 on clk_core and read on clk_fab through a multiplexer. The write and read
 pointers are 3-bit Gray counts, each passed to the other domain through a
 two-flop synchronizer. The m_axis register loads the next word whenever it
-is empty or its word is taken in that cycle.
+is empty or its word is taken in that cycle. Each word is written through
+its own clock gate. The storage has no reset, so that a core reset never
+changes a word that the fab side may be loading.
+
+Bit 60 was always 0 in release 1.1, but the top was synthesized with its
+module hierarchy kept, so synthesis did not carry the constant into the
+FIFO. Each word therefore already has a bit-60 storage flop on its own
+gate, and the m_axis register a bit-60 flop on the fab reset. In release
+1.2 they carry the tie flag.
+
+Paths between clk_core and clk_fab are constrained by clock and not by
+name. Each has a maximum delay of the faster period (7.519 ns) without
+clock latency, and none has a hold check. A FIFO word is held while the
+synchronized write pointer shows it, and the m_axis register loads it only
+then. Both rules cover bit 60 as they cover bits 59:0, so the flag needs
+no change to the constraints.
 
 4.7 Throughput and latency
 --------------------------
@@ -603,12 +665,12 @@ floor(256 x 1024/L) + 300 cycles, so any rounding loss comes out of the
 9 RTL freeze
 ============
 
-The RTL in ``rtl/`` is frozen at the content it has had since commit
-e12fd6d, with LANES = 12. Both levels were taken to GDS and through
-sign-off from it, and the top's sign-off timing closed by floorplan, flow
-and ECO changes alone. From the freeze on, a change to ``rtl/`` needs a reason from
-a report, a review finding or a failing test, which its commit and the run
-records name, and CI holds the bench's line and branch coverage to 90%.
+The RTL in ``rtl/`` was frozen for release 1.0 at commit e12fd6d, with
+LANES = 12. Both levels were taken to GDS and through sign-off from it, and
+the top's sign-off timing closed by floorplan, flow and ECO changes alone.
+From the freeze on, a change to ``rtl/`` needs a reason from a report, a
+review finding or a failing test, which its commit and the run records
+name, and CI holds the bench's line and branch coverage to 90%.
 
 Release 1.1 changes the feeder after the freeze, for the reason that its
 synthesis count gives. Release 1.0 counted 29,351 cells in the top after
@@ -620,3 +682,169 @@ eight served no rate that the block needs. The feeder of section 4.3 has
 two units, the fewest that keep the rate. The tile, the bench and its
 stored cases are unchanged, so function is judged by the bench of release
 1.0.
+
+Release 1.2 adds the tie flag after the hand-off of release 1.1, by the
+ECO of section 10. The freeze point is now release 1.1, commit 923056b,
+on which release 1.2 rests. The RTL in ``rtl/`` keeps that content, and
+the change is carried by patches to a copy of it.
+
+10 Tie-flag ECO
+===============
+
+Release 1.2 adds the tie flag of section 2.5 by an engineering change order
+(ECO) on the routed top of release 1.1. That top, from commit 923056b, was
+signed off and handed off, and chip integration rests on its pins, its
+placement and its clock tree. A new run from RTL would place and route the
+top afresh, so the ECO changes only the logic that the flag needs and keeps
+the rest of the layout as it was handed off.
+
+10.1 Held from release 1.1
+--------------------------
+
+The RTL, the reference model, the testbench, the stored cases, the
+constraints and the flow scripts stay as at commit 923056b, and the tile
+keeps the views of release 1.1. The release 1.2 target of ``make`` first
+rebuilds the routed top of release 1.1 from them and compares the SHA-256
+of its final netlist and of its merged GDS with those recorded for release
+1.1 at its hand-off. It stops on a difference, so the ECO starts only from
+a database equal to the handed-off top.
+
+The following table lists what the ECO holds in the layout, each item
+against that rebuilt database.
+
+=========================  ==============================================
+Item                       Held as
+=========================  ==============================================
+Ports, pins and pin order  as in release 1.1
+Outline                    die and core as in release 1.1
+Placement                  every release 1.1 cell keeps its cell, place
+                           and orientation, except the gates that the
+                           transfer removes
+Clock tree                 its cells in their places, with the added
+                           flops as new sinks on its leaf buffers
+=========================  ==============================================
+
+During repair every release 1.1 cell is fixed and marked dont_touch, so
+none is resized, moved or removed, and repair only adds buffers and delay
+cells. The only cells removed are release 1.1 gates left without a load
+once the changed registers take their new cones.
+
+10.2 Patch
+----------
+
+The change is held as patches in ``eco/``, which ``make`` applies to a copy
+of the sources under ``build/``. The sources of release 1.1 are not edited.
+The patched reference model writes the copy's stored cases. The bench
+compares all 64 bits of every m_axis word with the patched model's
+expected words, so bit 60 is checked in every case. The directed tie cases
+are listed in the case table of the copy's Bench cases, and they run on
+the patched RTL and on the ECO netlist.
+
+10.3 ECO stage
+--------------
+
+The ECO stage starts from the rebuilt database of section 10.1 and takes
+the following steps.
+
+1. Synthesis. The patched RTL is synthesized with the settings of release
+   1.1, module hierarchy kept.
+2. Transfer. The two synthesized netlists are compared register by
+   register. A register found only in the patched netlist is added, and a
+   register whose data pins are reached from a different set of registers
+   and ports is changed. The fan-in cone of each added and changed register
+   is copied into the database back to registers, ports and nets whose
+   cones are the same in both netlists, and each register keeps its name.
+   Gates of release 1.1 that are left without a load are removed.
+3. Placement. New cells are placed in free rows near their cones, with
+   every release 1.1 cell held in place. None is placed in the routing
+   gaps beside the descriptor SRAM (section 6.2), which carry the s_axis
+   pins past it.
+4. Clock, reset and scan. Each added flop takes the clock net and the
+   reset net that the patched netlist gives it. Among the leaf buffers of
+   that clock net it joins the nearest one with fewer than 8 sinks. It is
+   placed as the kit's scan twin of its synthesized cell (sg13g2_sdfrbp or
+   sg13g2_sdfrbpq), stitched into an existing chain of its clock domain,
+   and no chain exceeds 400 flops (section 7).
+5. Route. Incremental global routing and detailed routing connect the new
+   and changed nets.
+6. Repair and finish. Setup and hold repair add buffers and delay cells
+   only (section 10.1). Antenna repair, fill and the merged GDS follow.
+
+The following table gives the registers that the flag adds or changes at
+L = 12. The core and fab resets are those after their synchronizers and
+test_mode multiplexers (section 3.3).
+
+===============================  =========  ================  ==============
+Register                         Change     Clock             Reset
+===============================  =========  ================  ==============
+``group_tie[0]`` to ``[2]``      added      R4 stage gate     core
+``cycle_tie``                    added      R5 stage gate     core
+``best_tie``                     added      R6 stage gate     core
+bit 60 of FIFO word w (0 to 3)   changed    gate of word w    none
+``m_axis_tdata[60]``             unchanged  clk_fab           fab
+===============================  =========  ================  ==============
+
+The FIFO storage bits keep their cells, gates and places, and only their
+data pins move to the new cone of bit 60 of the result word.
+
+10.4 Sign-off
+-------------
+
+The ECO top has its own sign-off configuration. It takes every locked limit
+of the release 1.1 top unchanged, and the targets in the following table.
+
+=============  ==========  ================================================
+Figure         At most     Reason
+=============  ==========  ================================================
+placed_cells   22,500      goal of release 1.1
+power_mw       126.19      goal of release 1.1, at typical under the
+                           workload's activity
+cells_added    bound       section 10.5
+=============  ==========  ================================================
+
+Release 1.1 ended at 21,795 cells and 125.05 mW, which leaves 705 cells
+and 1.14 mW for the ECO.
+
+The frozen check compares the ports, pins, pin order, outline, placement
+and clock tree of the ECO top with the rebuilt database of section 10.1.
+Its exception list names the gates that the transfer removes and the added
+flops as new clock sinks, each with its reason. The equivalence check
+compares the ECO netlist register by register with the patched RTL's
+synthesized netlist, clocks and resets included, and the bench also runs
+on the ECO netlist.
+
+10.5 Added cells
+----------------
+
+The transfer copies each cone back to registers, ports and nets whose
+cones are the same in both netlists. A new synthesis keeps register names
+but not the names of the nets inside the argmax trees, so the cone of a
+flag includes copies of the comparators and winner multiplexers that the
+existing argmax shares. For a group flag these are the two first-level
+comparators, their 11-bit winner multiplexers and the second-level
+comparator. The synthesis delta does not count the copies, so the bound
+starts from the cells that the ECO plan copies and adds an allowance for
+each repair. Removed cells are not netted off, because cells_added counts
+gross additions.
+
+The following table derives the bound. N is the number of nets that the
+edit connects, those that it creates and the existing nets that gain a
+pin, and both counts are given in the ECO plan's report.
+
+==============  ==================================================  ==============
+Term            Derivation                                          Cells
+==============  ==================================================  ==============
+Copied cells    C, the cells that the ECO plan copies                {{COPIED}}
+Added flops     F, the flag flops of section 10.3                   5
+Scan muxes      none, since each added flop is a scan flop          0
+Hold cells      2 on each of 3F + 4 = 19 data and scan-in pins      38
+Setup buffers   1 on each of the N = {{NEW_NETS}} connected nets    N
+Antenna diodes  1 on each connected net                             N
+Bound           C + 43 + 2N                                         {{BOUND}}
+==============  ==================================================  ==============
+
+The hold pins are the D and SCD pins of the 5 added flops, the SCD pin of
+the chain flop that follows each of them, and the D pins of the 4 changed
+storage bits. One buffer and one diode per net are enough because each new
+cell is placed beside the nets it joins, which keeps its routes short, and
+each new load joins a branch with fewer than 8 sinks. Fill is not counted.

@@ -35,12 +35,32 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 set ::env(SETUP_SLACK_MARGIN) 0.0
 set ::env(HOLD_SLACK_MARGIN) 0.0
 
-# Buffers of the routed top stay, and no gate is cloned or has its pins
-# swapped, so that only new cells and sizes change.
+# Every cell of release 1.1 is held as it is, so the repair can only size
+# the ECO's own cells and add buffers and delay cells. The edit's report
+# names the ECO's cells.
+set eco_cells [dict create]
+set handle [open $::env(REPORTS_DIR)/eco1_edit.rpt]
+while {[gets $handle line] >= 0} {
+  if {[regexp {^  (\S+) sg13g2_} $line -> name]} {
+    dict set eco_cells $name 1
+  }
+}
+close $handle
+if {[dict size $eco_cells] == 0} {
+  utl::error FLW 9322 "eco1 repair: no cell of the ECO in eco1_edit.rpt"
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $eco_cells [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 set ::env(SKIP_BUFFER_REMOVAL) 1
 set ::env(SKIP_GATE_CLONING) 1
 set ::env(SKIP_PIN_SWAP) 1
 repair_timing_helper
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
 
 # New cells go into free rows; every other cell is held.
 set held {}
