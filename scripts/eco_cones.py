@@ -376,21 +376,69 @@ def main():
             return (sum(x for x, _ in loads) // len(loads), sum(y for _, y in loads) // len(loads))
         return routed.location[driver[0]]
 
+    # Fanout as the kit limits it: standard-cell loads and ports, counting
+    # the loads that the plan has added so far.
+    added_loads = defaultdict(int)
+    full_branches = []
+
     def fanout(net):
-        return len(routed.loads.get(net, []))
+        loads = [inst for inst, _ in routed.loads.get(net, [])
+                 if inst == "port" or routed.master[inst].startswith("sg13g2_")]
+        return len(loads) + added_loads[net]
+
+    extension = {}
 
     def nearest_net(candidates, place):
         open_nets = [net for net in candidates if fanout(net) < MAX_FANOUT]
-        pool = open_nets if open_nets else candidates
-        return min(pool, key=lambda net: (distance(net_place(net), place), fanout(net)))
+        open_nets += [extension[net] for net in candidates
+                      if net in extension and fanout(extension[net]) < MAX_FANOUT]
+        if open_nets:
+            chosen = min(open_nets, key=lambda net: (distance(net_place(net), place), fanout(net)))
+            added_loads[chosen] += 1
+            return chosen
+
+        # Every branch is full: a new buffer on the nearest one takes over
+        # that branch's load nearest the new one, and drives both.
+        source = min(candidates, key=lambda net: distance(net_place(net), place))
+        loads = [(inst, pin) for inst, pin in routed.loads.get(source, [])
+                 if inst != "port" and routed.master[inst].startswith("sg13g2_") and pin not in CLOCK_PINS]
+        if not loads:
+            sys.exit(f"eco_cones: no load of the full net {source} can move to a buffer")
+        moved_inst, moved_pin = min(loads, key=lambda load: distance(routed.location[load[0]], place))
+        index = len(extension)
+        head = routed.driver[source][0].rpartition("/")[0] if routed.driver.get(source) else ""
+        name = f"{head}/eco1_fanout_buffer_{index}" if head else f"eco1_fanout_buffer_{index}"
+        net = f"eco1_fanout_net_{index}"
+        start = net_place(source)
+        x = (start[0] + place[0]) / 2
+        y = (start[1] + place[1]) / 2
+        print(f"net\t{net}", file=plan)
+        print(f"cell\t{name}\tsg13g2_buf_2\t{int(x)}\t{int(y)}", file=plan)
+        print(f"connect\t{name}\tA\t{source}", file=plan)
+        print(f"connect\t{name}\tX\t{net}", file=plan)
+        print(f"reconnect\t{moved_inst}\t{moved_pin}\t{net}", file=plan)
+        routed.driver[net] = (name, "X")
+        routed.master[name] = "sg13g2_buf_2"
+        routed.location[name] = (int(x), int(y))
+        extension[source] = net
+        full_branches.append(f"{source} ({moved_inst}/{moved_pin} moved)")
+        added_loads[net] += 2
+        return net
 
     # Places: each copied cell and added register sits at the mean of what
     # it connects to, found by a few rounds of averaging.
+    # Resets, enables and other wide nets would pull every cell towards
+    # their far driver, so only nets of at most the fanout limit count.
+    def local(net):
+        return len(patched.loads.get(net, [])) <= MAX_FANOUT
+
     place = {}
     for inst in copied + added:
         points = []
         for pin in patched.inputs(inst):
             net = patched.pins[inst][pin]
+            if not local(net):
+                continue
             if net in leaf_nets and pin not in CLOCK_PINS:
                 points.append(net_place(routed_root(net)))
             elif net in inverted:
@@ -407,7 +455,7 @@ def main():
         for inst in copied + added:
             points = list(place[inst])
             for pin, net in patched.pins[inst].items():
-                if pin in CLOCK_PINS:
+                if pin in CLOCK_PINS or not local(net):
                     continue
                 neighbours = [patched.driver.get(net, ("", ""))[0]] + [load for load, _ in patched.loads.get(net, [])]
                 for other in neighbours:
@@ -415,9 +463,16 @@ def main():
                         points.append(position[other])
             if points:
                 position[inst] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+    # A cell with no local connection, such as a tie cell, sits among the
+    # rest.
+    if not position:
+        sys.exit("eco_cones: no place found for any new cell")
+    centre = (sum(x for x, _ in position.values()) / len(position),
+              sum(y for _, y in position.values()) / len(position))
     for inst in copied + added:
         if inst not in position:
-            sys.exit(f"eco_cones: no place found for {inst}")
+            print(f"  {inst} has no local connection and is placed at the centre", file=report)
+            position[inst] = centre
 
     # ========================================================================
     # Plan
@@ -514,11 +569,23 @@ def main():
     # Chains in the routed database, followed through the scan-data pins
     scan_next = {}
     scan_previous = {}
+    # Hold repair put buffers and delay cells on some chain links, so each
+    # scan-data pin is followed back through them to the flop before it.
+    def scan_source(net):
+        for _ in range(64):
+            driver = routed.driver.get(net)
+            if driver is None or driver[0] == "port":
+                return driver
+            inst = driver[0]
+            if not BUFFER_MASTER.match(routed.master[inst]):
+                return driver
+            net = routed.pins[inst][routed.inputs(inst)[0]]
+        return None
+
     for inst, pins in routed.pins.items():
         if SCAN_DATA_PIN in pins:
-            net = pins[SCAN_DATA_PIN]
-            driver = routed.driver.get(net)
-            if driver and driver[0] != "port":
+            driver = scan_source(pins[SCAN_DATA_PIN])
+            if driver and driver[0] != "port" and SCAN_DATA_PIN in routed.pins[driver[0]]:
                 scan_next[driver[0]] = inst
                 scan_previous[inst] = driver[0]
     chain_of = {}
@@ -588,6 +655,8 @@ def main():
         print(f"  {master:<24} {count}", file=report)
     print(f"leaf nets  {len(leaf_nets)}, of them {len(matched)} found by simulation", file=report)
     print(f"new nets  {len(net_name)}", file=report)
+    print(f"full branches given a buffer  {len(full_branches)}  {', '.join(full_branches)}",
+          file=report)
     print(f"longest chain after the ECO  {max(chain_length.values())}", file=report)
     plan.close()
     report.close()

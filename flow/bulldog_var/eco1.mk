@@ -39,7 +39,7 @@ eco1:
 	rm -rf $(ECO1_RESULTS) $(ECO1_REPORTS)
 	mkdir -p $(ECO1_RESULTS) $(ECO1_REPORTS)
 	cp $(ECO1_START)/6_final.odb $(ECO1_RESULTS)/6_0_eco1_input.odb
-	cp $(ECO1_START)/6_final.sdc $(ECO1_RESULTS)/6_0_eco1_input.sdc
+	cp $(ECO1_START)/6_1_fill.sdc $(ECO1_RESULTS)/6_0_eco1_input.sdc
 	DUMP_ODB=$(ECO1_FROZEN) DUMP_OUT=$(ECO1_RESULTS)/frozen.tsv $(ECO1_DUMP) > $(ECO1_REPORTS)/dump_frozen.log
 	DUMP_ODB=$(ECO1_SYNTH)/1_synth.odb DUMP_OUT=$(ECO1_RESULTS)/patched.tsv $(ECO1_DUMP) \
 	  > $(ECO1_REPORTS)/dump_patched.log

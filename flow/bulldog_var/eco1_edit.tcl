@@ -86,15 +86,15 @@ while {[gets $plan line] >= 0} {
       $iterm connect [eco_net $net_name]
     }
     scan {
+      # The added flop goes between the link's last buffer, if any, and
+      # the flop that followed, so the link's hold repair stays in front.
       lassign $fields - name previous following
-      set previous_net [[eco_iterm [eco_inst $previous] Q] getNet]
-      [eco_iterm [eco_inst $name] SCD] connect $previous_net
       set following_iterm [eco_iterm [eco_inst $following] SCD]
-      if {[[$following_iterm getNet] getName] ne [$previous_net getName]} {
-        utl::error FLW 9305 "eco1: $following does not follow $previous in its chain"
-      }
+      set link_net [$following_iterm getNet]
+      [eco_iterm [eco_inst $name] SCD] connect $link_net
       $following_iterm disconnect
       $following_iterm connect [[eco_iterm [eco_inst $name] Q] getNet]
+      dict set freed_nets [$link_net getName] 1
     }
     default {
       utl::error FLW 9306 "eco1: unreadable plan line: $line"
@@ -243,11 +243,11 @@ global_connect
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco1.rpt
 utl::info FLW 9312 "eco1: [dict size $touched_nets] nets routed again"
 
+# Antennas are repaired after the timing repair, since a diode added here
+# leaves its net's global route behind and the repair's estimate then
+# fails on that net (RSZ-0074).
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco1_drc.rpt -verbose 1]
 detailed_route {*}$route_args
-repair_antennas -ratio_margin 10
-detailed_route {*}$route_args
-check_antennas -report_file $::env(REPORTS_DIR)/eco1_edit_antennas.log
 if {![design_is_routed]} {
   error "eco1_edit.tcl: nets left unrouted"
 }
