@@ -16,6 +16,7 @@ SCAN_DATA_PIN = "SCD"
 SCAN_ENABLE_PIN = "SCE"
 MAX_FANOUT = 8
 MAX_CHAIN = 400
+ISOLATE_DISTANCE = 20000
 BUFFER_MASTER = re.compile(r"^sg13g2_(buf|dlygate)")
 TIE_MASTER = re.compile(r"^sg13g2_tie(hi|lo)$")
 TEMPORARY_NET = re.compile(r"(^|/)_\d+_$|\$")
@@ -397,9 +398,37 @@ def main():
             added_loads[chosen] += 1
             return chosen
 
-        # Every branch is full: a new buffer on the nearest one takes over
-        # that branch's load nearest the new one, and drives both.
+        # Every branch is full. A gate that drives the nearest one is cloned
+        # on its own inputs where they have room, so that the routed loads
+        # keep their driver.
         source = min(candidates, key=lambda net: distance(net_place(net), place))
+        driver = routed.driver.get(source)
+        if driver and driver[0] != "port" and not routed.sequential.get(driver[0], True) \
+                and not BUFFER_MASTER.match(routed.master[driver[0]]) \
+                and all(fanout(routed.pins[driver[0]][pin]) < MAX_FANOUT for pin in routed.inputs(driver[0])):
+            index = len(extension)
+            gate = driver[0]
+            head = gate.rpartition("/")[0]
+            name = f"{head}/eco1_clone_{index}" if head else f"eco1_clone_{index}"
+            net = f"eco1_clone_net_{index}"
+            x, y = routed.location[gate]
+            print(f"net\t{net}", file=plan)
+            print(f"cell\t{name}\t{routed.master[gate]}\t{int(x)}\t{int(y)}", file=plan)
+            for pin in routed.inputs(gate):
+                print(f"connect\t{name}\t{pin}\t{routed.pins[gate][pin]}", file=plan)
+                added_loads[routed.pins[gate][pin]] += 1
+            print(f"connect\t{name}\t{driver[1]}\t{net}", file=plan)
+            routed.driver[net] = (name, driver[1])
+            routed.master[name] = routed.master[gate]
+            routed.location[name] = (int(x), int(y))
+            routed.sequential[name] = False
+            extension[source] = net
+            full_branches.append(f"{source} (driver {gate} cloned)")
+            added_loads[net] += 1
+            return net
+
+        # Otherwise a new buffer on it takes over the load nearest the new
+        # one, and drives both.
         loads = [(inst, pin) for inst, pin in routed.loads.get(source, [])
                  if inst != "port" and routed.master[inst].startswith("sg13g2_") and pin not in CLOCK_PINS]
         if not loads:
@@ -453,6 +482,12 @@ def main():
             position[inst] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
     for _ in range(20):
         for inst in copied + added:
+            # An added flop sits at the end of its data cone, so that its
+            # own output, a full cycle ahead, takes the longer wire.
+            driver = patched.driver.get(patched.pins[inst].get("D", ""), ("", ""))[0]
+            if inst in added and driver in position:
+                position[inst] = position[driver]
+                continue
             points = list(place[inst])
             for pin, net in patched.pins[inst].items():
                 if pin in CLOCK_PINS or not local(net):
@@ -492,11 +527,43 @@ def main():
     net_name = {}
     counter = 0
 
+    # A new load far from the driver of a routed net would slow that net's
+    # own paths, so it joins through one buffer beside the driver instead.
+    isolation = {}
+
+    def isolated(chosen, place):
+        driver = routed.driver.get(chosen)
+        if driver is None or driver[0] == "port" or distance(net_place(chosen), place) <= ISOLATE_DISTANCE:
+            return chosen
+        if chosen in isolation and fanout(isolation[chosen]) < MAX_FANOUT:
+            added_loads[chosen] -= 1
+            added_loads[isolation[chosen]] += 1
+            return isolation[chosen]
+        index = len(isolation_cells)
+        head = driver[0].rpartition("/")[0]
+        name = f"{head}/eco1_isolation_buffer_{index}" if head else f"eco1_isolation_buffer_{index}"
+        net = f"eco1_isolation_net_{index}"
+        x, y = net_place(chosen)
+        print(f"net\t{net}", file=plan)
+        print(f"cell\t{name}\tsg13g2_buf_2\t{int(x)}\t{int(y)}", file=plan)
+        print(f"connect\t{name}\tA\t{chosen}", file=plan)
+        print(f"connect\t{name}\tX\t{net}", file=plan)
+        routed.driver[net] = (name, "X")
+        routed.master[name] = "sg13g2_buf_2"
+        routed.location[name] = (int(x), int(y))
+        isolation[chosen] = net
+        isolation_cells.append(name)
+        added_loads[net] += 1
+        return net
+
+    isolation_cells = []
+
     def plan_net(net, inst):
         """The routed net that a pin of a new or changed cell joins."""
         nonlocal counter
         if net in leaf_nets:
-            return nearest_net(tree_nets(routed_root(net)), position.get(inst, routed.location.get(inst, (0, 0))))
+            place = position.get(inst, routed.location.get(inst, (0, 0)))
+            return isolated(nearest_net(tree_nets(routed_root(net)), place), place)
         if net not in net_name:
             net_name[net] = f"eco1_net_{counter}"
             counter += 1
@@ -648,6 +715,7 @@ def main():
 
     print(f"copied cells  {len(copied)}", file=report)
     print(f"inverters on routed nets  {len(inverted)}", file=report)
+    print(f"buffers isolating routed nets from far loads  {len(isolation_cells)}", file=report)
     masters = defaultdict(int)
     for inst in copied:
         masters[patched.master[inst]] += 1

@@ -37,6 +37,20 @@ gds  = "build/resolver_tile/results/ihp-sg13g2/resolver_tile/base/6_final.gds"
 lib  = { slow = "$tile_views/resolver_tile_slow.lib", typical = "$tile_views/resolver_tile_typ.lib", fast = "$tile_views/resolver_tile_fast.lib" }
 
 # ============================================================================
+# Frozen from release 1.1
+# ============================================================================
+
+# The ECO starts from release 1.1's routed top, which make rebuilds and
+# holds to release 1.1's hashes first. Its five flag flops join the built
+# clock tree at leaf buffers of their stages' gated clocks, so they are new
+# sinks of that tree.
+[frozen]
+start  = "$results/eco/6_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_reduction/group_tie*", "u_reduction/cycle_tie*", "u_reduction/best_tie*"]
+reason = "the tie flag's five added flops are sinks of the stage clocks that the ECO hangs them from"
+
+# ============================================================================
 # Goals of release 1.2
 # ============================================================================
 

@@ -10,11 +10,6 @@ set_propagated_clock [all_clocks]
 
 # eco_extract.tcl wrote the corner parasitics in a session of its own. The
 # kit's corners slow_kit and fast_kit share the wires of slow and fast.
-# Nets that the repair changes are estimated from placement, which the
-# estimate below sets before the extracted wires replace it: estimates
-# from global routes failed on nets whose stored routes predate their last
-# change (RSZ-0074).
-estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   regsub {_kit$} $corner {} wires
   read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco1_edit_$wires.spef
@@ -35,6 +30,7 @@ foreach inst [$block getInsts] {
 # that already meet are left as they are.
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+global_route -start_incremental
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -60,8 +56,9 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 1
   }
 }
-# Setup is repaired by sizing alone: rebuffering reads the stored global
-# routes, which this session has not rebuilt, and crashed on them.
+# Setup is repaired by sizing alone: rebuffering builds its trees from the
+# stored global routes, some of which predate their nets' last change, and
+# failed on them (RSZ-0074).
 set ::env(SETUP_MOVE_SEQUENCE) sizeup
 set ::env(SKIP_BUFFER_REMOVAL) 1
 set ::env(SKIP_GATE_CLONING) 1
@@ -97,19 +94,6 @@ foreach inst [$block getInsts] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
       dict set touched_nets [$net getName] $net
-    }
-  }
-}
-# The incremental global route starts after the repair, so each touched
-# cell's pins are connected again to mark their nets for it.
-global_route -start_incremental
-foreach name $touched_cells {
-  set inst [$block findInst $name]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      $iterm disconnect
-      $iterm connect $net
     }
   }
 }
