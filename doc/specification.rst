@@ -752,9 +752,20 @@ the following steps.
    register. A register found only in the patched netlist is added, and a
    register whose data pins are reached from a different set of registers
    and ports is changed. The fan-in cone of each added and changed register
-   is copied into the database back to registers, ports and nets whose
-   cones are the same in both netlists, and each register keeps its name.
-   Gates of release 1.1 that are left without a load are removed.
+   is copied into the database, and each register keeps its name. A cone
+   stops at registers, ports and macros, and at any net of release 1.1
+   that computes the same function as the patched net. Such nets are found
+   by simulating both netlists with the same random register and port
+   values, a third of them uniform, a third mostly 0 and a third mostly 1,
+   so that equal words, on which the flag rests, occur often. A patched net
+   equal to the complement of a release 1.1 net takes an inverter on it. A
+   new load more than 20 um from the driver of a release 1.1 net joins it
+   through one buffer beside the driver, so that the net's own paths keep
+   their timing, and a branch with 8 sinks already gets a clone of its
+   driving gate. Before the database is touched, the edited netlist is
+   simulated again with new values and must give every data pin of the
+   added and changed registers the value of the patched netlist. Gates of
+   release 1.1 that are left without a load are removed.
 3. Placement. New cells are placed in free rows near their cones, with
    every release 1.1 cell held in place. None is placed in the routing
    gaps beside the descriptor SRAM (section 6.2), which carry the s_axis
@@ -816,35 +827,29 @@ on the ECO netlist.
 10.5 Added cells
 ----------------
 
-The transfer copies each cone back to registers, ports and nets whose
-cones are the same in both netlists. A new synthesis keeps register names
-but not the names of the nets inside the argmax trees, so the cone of a
-flag includes copies of the comparators and winner multiplexers that the
-existing argmax shares. For a group flag these are the two first-level
-comparators, their 11-bit winner multiplexers and the second-level
-comparator. The synthesis delta does not count the copies, so the bound
-starts from the cells that the ECO plan copies and adds an allowance for
-each repair. Removed cells are not netted off, because cells_added counts
-gross additions.
+The transfer copies only the part of each cone that release 1.1 does not
+already compute (section 10.3), so the bound starts from the cells of the
+ECO plan and adds an allowance for each repair. Removed cells are not
+netted off, because cells_added counts gross additions.
 
-The following table derives the bound. N is the number of nets that the
-edit connects, those that it creates and the existing nets that gain a
-pin, and both counts are given in the ECO plan's report.
+The following table derives the bound from the plan's report of the
+release 1.2 run. T is the number of data pins of new cells that join
+release 1.1 nets, each of which can take one isolation buffer or clone,
+and N is the number of new nets.
 
-==============  ==================================================  ==============
+==============  ==================================================  =====
 Term            Derivation                                          Cells
-==============  ==================================================  ==============
-Copied cells    C, the cells that the ECO plan copies                {{COPIED}}
+==============  ==================================================  =====
+Copied cells    C, from the patched netlist                         54
+Inverters       I, on release 1.1 nets whose complement is needed   19
 Added flops     F, the flag flops of section 10.3                   5
-Scan muxes      none, since each added flop is a scan flop          0
+Taps            one isolation buffer or clone on each of T pins     84
 Hold cells      2 on each of 3F + 4 = 19 data and scan-in pins      38
-Setup buffers   1 on each of the N = {{NEW_NETS}} connected nets    N
-Antenna diodes  1 on each connected net                             N
-Bound           C + 43 + 2N                                         {{BOUND}}
-==============  ==================================================  ==============
+Antenna diodes  1 on each of the N new nets                         78
+Bound           C + I + F + T + 38 + N                              278
+==============  ==================================================  =====
 
 The hold pins are the D and SCD pins of the 5 added flops, the SCD pin of
 the chain flop that follows each of them, and the D pins of the 4 changed
-storage bits. One buffer and one diode per net are enough because each new
-cell is placed beside the nets it joins, which keeps its routes short, and
-each new load joins a branch with fewer than 8 sinks. Fill is not counted.
+storage bits. Setup is repaired by sizing the new cells only, which adds
+none. Fill is not counted.

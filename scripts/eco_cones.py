@@ -134,7 +134,8 @@ def cell_functions(liberty):
         match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
         if match and cell and pin:
             text = match.group(1).strip()
-            if re.search(r"[^\w\s!*+^()]", text):
+            if re.search(r"[^\w\s!*+^()]", text) or re.search(r"\bI?Q N?\b|\bIQN?\b|int_", text):
+                functions[cell]["sequential"] = True
                 continue
             expression = text.replace("!", "~").replace("*", "&").replace("+", "|")
             functions[cell][pin] = compile(expression, cell, "eval")
@@ -186,6 +187,37 @@ def signatures(netlist, functions, stimulus, mask):
     return value
 
 
+def edited(path, plan_path, functions):
+    """The routed netlist as the plan leaves it."""
+    netlist = Netlist(path)
+    for line in open(plan_path):
+        fields = line.rstrip("\n").split("\t")
+        if fields[0] == "cell":
+            name, master = fields[1], fields[2]
+            netlist.master[name] = master
+            netlist.sequential[name] = functions.get(master, {}).get("sequential", False) \
+                or not master.startswith("sg13g2_")
+            netlist.location[name] = (int(fields[3]), int(fields[4]))
+        elif fields[0] in ("connect", "reconnect"):
+            inst, pin, net = fields[1:]
+            master = netlist.master[inst]
+            output = pin in functions.get(master, {}) or pin in ("Q", "Q_N", "GCLK")
+            netlist.pins[inst][pin] = net
+            netlist.direction[(inst, pin)] = "out" if output else "in"
+    netlist.driver = {}
+    netlist.loads = defaultdict(list)
+    for inst, pins in netlist.pins.items():
+        for pin, net in pins.items():
+            if netlist.direction[(inst, pin)] == "out":
+                netlist.driver[net] = (inst, pin)
+            else:
+                netlist.loads[net].append((inst, pin))
+    for port, (io_type, net) in netlist.ports.items():
+        if net and io_type == "INPUT":
+            netlist.driver[net] = ("port", port)
+    return netlist
+
+
 def main():
     parser = argparse.ArgumentParser(description="Plan a functional ECO from two netlists.")
     parser.add_argument("--frozen", required=True, help="dump of the synthesized netlist of the routed design")
@@ -195,6 +227,7 @@ def main():
     parser.add_argument("--liberty", required=True, help="the cells' Liberty, for their functions")
     parser.add_argument("--plan", required=True, help="plan for eco1_edit.tcl")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--check", help="check this earlier plan instead of writing one")
     arguments = parser.parse_args()
 
     frozen = Netlist(arguments.frozen)
@@ -273,14 +306,27 @@ def main():
     # whose values equal a frozen net's, where that net is still in the
     # routed database, is taken from there instead of being copied. Equal
     # values are no proof; the sign-off's equivalence check gives it.
-    width = 2048
+    # A third of the patterns are uniform, a third mostly 0 and a third
+    # mostly 1. Uniform values alone almost never make two words equal, so
+    # a compare for greater could not be told from one for greater or
+    # equal, which is exactly the difference that the tie flag rests on.
+    part = 2048
+    width = 3 * part
     generator = random.Random(1)
     mask = (1 << width) - 1
+    part_mask = (1 << part) - 1
     leaf_values = {}
 
     def stimulus(key):
         if key not in leaf_values:
-            leaf_values[key] = generator.getrandbits(width)
+            uniform = generator.getrandbits(part)
+            mostly_zero = generator.getrandbits(part)
+            for _ in range(4):
+                mostly_zero &= generator.getrandbits(part)
+            mostly_one = generator.getrandbits(part)
+            for _ in range(4):
+                mostly_one |= generator.getrandbits(part)
+            leaf_values[key] = uniform | (mostly_zero << part) | (mostly_one << (2 * part))
         return leaf_values[key]
 
     functions = cell_functions(arguments.liberty)
@@ -510,6 +556,41 @@ def main():
             position[inst] = centre
 
     # ========================================================================
+    # Check of the plan
+    # ========================================================================
+
+    # The edited routed netlist and the patched one must give the same
+    # value at every data pin of the added and changed registers, under new
+    # random values of the same kind. This is no proof either, but it
+    # catches a wrong match before the layout is touched.
+    def check_plan(plan_path):
+        generator.seed(2)
+        leaf_values.clear()
+        result = edited(arguments.routed, plan_path, functions)
+        result_values = signatures(result, functions, stimulus, mask)
+        checked_values = signatures(patched, functions, stimulus, mask)
+        mismatches = []
+        for inst in targets:
+            for pin in patched.inputs(inst):
+                if pin in CLOCK_PINS:
+                    continue
+                expected = checked_values[patched.pins[inst][pin]]
+                found = result_values.get(result.pins[inst].get(pin))
+                if found != expected:
+                    mismatches.append(f"{inst}/{pin}")
+        print(f"data pins checked by simulation  {sum(len(patched.inputs(inst)) for inst in targets)}, "
+              f"differing  {len(mismatches)}  {' '.join(mismatches)}", file=report)
+        if mismatches:
+            report.close()
+            sys.exit(f"eco_cones: the plan differs from the patched netlist at {' '.join(mismatches)}")
+
+    if arguments.check:
+        check_plan(arguments.check)
+        report.close()
+        print(f"eco_cones: {arguments.check} agrees with the patched netlist")
+        return
+
+    # ========================================================================
     # Plan
     # ========================================================================
 
@@ -557,11 +638,13 @@ def main():
         return net
 
     isolation_cells = []
+    taps = []
 
     def plan_net(net, inst):
         """The routed net that a pin of a new or changed cell joins."""
         nonlocal counter
         if net in leaf_nets:
+            taps.append(inst)
             place = position.get(inst, routed.location.get(inst, (0, 0)))
             return isolated(nearest_net(tree_nets(routed_root(net)), place), place)
         if net not in net_name:
@@ -589,6 +672,7 @@ def main():
         x, y = net_place(root)
         print(f"cell\t{name}\tsg13g2_inv_1\t{int(x)}\t{int(y)}", file=plan)
         print(f"connect\t{name}\tA\t{nearest_net(tree_nets(root), (x, y))}", file=plan)
+        taps.append(name)
         print(f"connect\t{name}\tY\t{plan_net(net, name)}", file=plan)
 
     # Clock pins of added registers join the leaf of the same clock that
@@ -722,11 +806,14 @@ def main():
     for master, count in sorted(masters.items()):
         print(f"  {master:<24} {count}", file=report)
     print(f"leaf nets  {len(leaf_nets)}, of them {len(matched)} found by simulation", file=report)
+    print(f"data pins of new cells on routed nets  {len(taps)}", file=report)
     print(f"new nets  {len(net_name)}", file=report)
     print(f"full branches given a buffer  {len(full_branches)}  {', '.join(full_branches)}",
           file=report)
     print(f"longest chain after the ECO  {max(chain_length.values())}", file=report)
     plan.close()
+
+    check_plan(arguments.plan)
     report.close()
 
 

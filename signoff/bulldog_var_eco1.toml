@@ -64,6 +64,11 @@ max    = 22500
 figure = "power_mw"
 max    = 126.19
 
+# The specification derives the bound on added cells from the ECO plan.
+[[goal]]
+figure = "cells_added"
+max    = 278
+
 # ============================================================================
 # Clock-domain crossings
 # ============================================================================
@@ -93,3 +98,20 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by location after synthesis, and the ECO's added flops join those chains"
+
+# ============================================================================
+# Committed views
+# ============================================================================
+
+# make release writes them after the ECO stage into the hand-off of 1.2.
+[[rebuilt]]
+committed = "views/release_1_2/bulldog_var.lef"
+built     = "build/handoff_1_2/views/bulldog_var.lef"
+
+[[rebuilt]]
+committed = "views/release_1_2/bulldog_var_*.lib"
+built     = "build/handoff_1_2/views/bulldog_var_*.lib"
+
+[[rebuilt]]
+committed = "views/release_1_2/bulldog_var_*.sdc"
+built     = "build/handoff_1_2/views/bulldog_var_*.sdc"

@@ -20,7 +20,7 @@ ECO1_ORFS      = taskset -c $(CORE_LIST) $(MAKE) --no-print-directory -C $(PROJE
                  --file=$(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/config.mk
 ECO1_DUMP      = taskset -c $(CORE_LIST) openroad -no_init -exit $(PROJECT_ROOT)/scripts/eco_dump.tcl
 
-.PHONY: eco1_sources eco1_synth eco1 eco1_gds
+.PHONY: eco1_sources eco1_synth eco1 eco1_view
 
 eco1_sources:
 	bash $(PROJECT_ROOT)/scripts/eco_sources.sh
@@ -58,3 +58,9 @@ eco1:
 	  RUN_LOG_NAME_STEM=6_0_eco1_after CORNERS="$(ECO1_CORNERS)"
 	$(ECO1_ORFS) FLOW_VARIANT=eco1 do-6_report
 	$(MAKE) --no-print-directory eco_gds ECO_VARIANT=eco1
+
+# Picture of the ECO top with the added cells marked in red
+eco1_view:
+	test -f $(ECO1_RESULTS)/6_final.gds
+	klayout -zz -rd gds=$(ECO1_RESULTS)/6_final.gds -rd cells=$(ECO1_REPORTS)/eco1_edit.rpt \
+	  -rd png=$(PROJECT_ROOT)/runs/bulldog_var_eco1.png -rd width=600 -r $(CURDIR)/save_eco_image.py
