@@ -60,7 +60,7 @@
  def tree_contests(values, winner):
      """(level, node, upper less lower, lower) of each compare on the winner's path.
  
-@@ -289,6 +304,243 @@
+@@ -289,6 +304,261 @@
  
  
  # ############################################################################
@@ -247,21 +247,24 @@
 +    raise RuntimeError(f"no planted detection shows {situation}")
 +
 +
++def fold_pair(lanes, cycle, lane_first, lane_second, cycle_step=0):
++    """First pair of the given lanes in one fold, from the given cycle on."""
++    cycles = -(-bm.HYPOTHESES // lanes)
++    for k in range(cycle, cycles - cycle_step):
++        first = lanes * k + lane_first
++        second = lanes * (k + cycle_step) + lane_second
++        if first // bm.STEPS == second // bm.STEPS:
++            return first, second
++    raise RuntimeError("no pair in one fold")
++
++
 +def pair_places(lanes):
 +    """Hypothesis pairs in one fold: lanes of one group, lanes of two
 +    groups, neighbouring cycles, and the last cycle."""
 +    cycles = -(-bm.HYPOTHESES // lanes)
 +
-+    def within_fold(first, second):
-+        return first // bm.STEPS == second // bm.STEPS
-+
 +    def pick(cycle, lane_first, lane_second, cycle_step=0):
-+        for k in range(cycle, cycles - cycle_step):
-+            first = lanes * k + lane_first
-+            second = lanes * (k + cycle_step) + lane_second
-+            if within_fold(first, second):
-+                return first, second
-+        raise RuntimeError("no pair in one fold")
++        return fold_pair(lanes, cycle, lane_first, lane_second, cycle_step)
 +
 +    last = lanes * (cycles - 1)
 +    return {
@@ -273,6 +276,14 @@
 +        "zero":          (0, GROUP_LANES + 1),
 +        "last_cycle":    (last, bm.HYPOTHESES - 1),
 +        "top":           (bm.HYPOTHESES - 1 - lanes, bm.HYPOTHESES - 1),
++    }
++
++
++def group_pairs(lanes):
++    """Pairs of lanes of group 1 and of group 2, each in a cycle before the last."""
++    return {
++        "group_1": fold_pair(lanes, 60, GROUP_LANES + 1, GROUP_LANES + 2),
++        "group_2": fold_pair(lanes, 70, 2 * GROUP_LANES, 2 * GROUP_LANES + 1),
 +    }
 +
 +
@@ -295,6 +306,13 @@
 +        segment.add(tie_beats(stimulus, planted_situation(stimulus, config, situation, lanes)))
 +    segment.add(tie_beats(stimulus, sparse_tie(stimulus, config)))
 +
++    # Ties inside groups 1 and 2 come last, so that the detections above
++    # keep their draws.
++    for first, second in group_pairs(lanes).values():
++        config, detection = tied_pair(stimulus, first, second)
++        segment.configure(config, stimulus.ties)
++        segment.add(tie_beats(stimulus, detection))
++
 +
 +def tie_beats(stimulus, detection):
 +    return with_ignored_bits(bm.detection_beats(detection), stimulus.ties, 28)
@@ -304,7 +322,7 @@
  # Packet variants
  # ############################################################################
  
-@@ -327,15 +579,43 @@
+@@ -327,15 +597,43 @@
      return [(tdata | ignored, tlast, tuser)] + beats[1:]
  
  
@@ -350,7 +368,7 @@
          self.frames.append(config.frame_count)
  
      def detect(self, detection):
-@@ -347,7 +627,11 @@
+@@ -347,7 +645,11 @@
  
      def words(self):
          if self.expected is None:
@@ -363,7 +381,7 @@
          return self.expected
  
      def detections(self):
-@@ -385,6 +669,7 @@
+@@ -385,6 +687,7 @@
          segment.detect(stimulus.random_detection())
      close_contests(stimulus, segment)
      boundary_detections(stimulus, segment)
@@ -371,7 +389,7 @@
      return [segment]
  
  
-@@ -397,15 +682,22 @@
+@@ -397,15 +700,22 @@
      def planted():
          return with_ignored_bits(bm.detection_beats(stimulus.planted_detection(config)), rng, 28)
  
@@ -394,7 +412,7 @@
      segment.add(planted())
      segment.add([header_beat(bm.TYPE_CONFIGURATION, rng, tlast=True)])
      segment.add(planted())
-@@ -417,10 +709,12 @@
+@@ -417,10 +727,12 @@
      config = choose_config(rng, 3)
      segment.configure(config)
      segment.add(planted())
@@ -407,7 +425,7 @@
      segment.add(planted())
      segment.add([header_beat(UNKNOWN_TYPE, rng, tlast=True)])
      segment.add([header_beat(UNKNOWN_TYPE, rng), filler_beat(rng)])
-@@ -442,11 +736,19 @@
+@@ -442,11 +754,19 @@
      config = choose_config(rng, 256)
      segment.configure(config)
      for index in range(264):
@@ -428,7 +446,7 @@
      rng = stimulus.rng
      segments = []
      for index in range(count):
-@@ -455,14 +757,19 @@
+@@ -455,14 +775,19 @@
              segment.add(packet_tail(rng))
          config = choose_config(rng, rng.randint(*frames), candidates=4)
          segment.configure(config)
@@ -449,7 +467,7 @@
  
  
  def case_reset_fab(stimulus):
-@@ -471,16 +778,18 @@
+@@ -471,16 +796,18 @@
      config = choose_config(rng, 16)
      segment.configure(config)
      for index in range(120):
@@ -470,7 +488,7 @@
  
  
  CASES = {
-@@ -496,6 +805,157 @@
+@@ -496,6 +823,163 @@
  
  
  # ############################################################################
@@ -479,6 +497,8 @@
 +
 +SITUATIONS = (
 +    ("same_group",    "Two lanes of one group tied in one cycle"),
++    ("group_1",       "Two lanes of group 1 alone at the maximum"),
++    ("group_2",       "Two lanes of group 2 alone at the maximum"),
 +    ("across_groups", "Two lanes of different groups tied in one cycle"),
 +    ("across_cycles", "Tie across cycles"),
 +    ("below_max",     "Equal pair below the maximum in the winning cycle"),
@@ -538,6 +558,10 @@
 +            found.add("across_groups")
 +    if len(members) > 1:
 +        found.add("across_cycles")
++    if len(members) == 1:
++        (groups,) = members.values()
++        if groups in ([1, 1], [2, 2]):
++            found.add(f"group_{groups[0]}")
 +    if flag and magnitudes[0] == value:
 +        found.add("zero")
 +    if flag and magnitudes[-1] == value:
@@ -628,7 +652,7 @@
  # Files
  # ############################################################################
  
-@@ -528,13 +988,18 @@
+@@ -528,13 +1012,18 @@
      return "".join(lines)
  
  
@@ -648,7 +672,7 @@
      lines = [f"{key:<18}{value}\n" for key, value in rows]
      for index, segment in enumerate(segments):
          frames = " ".join(str(count) for count in segment.frames)
-@@ -545,7 +1010,7 @@
+@@ -545,7 +1034,7 @@
  
  def build_case(name):
      builder, seed = CASES[name]
@@ -657,7 +681,7 @@
      segments = builder(stimulus)
      return segments, stimulus
  
-@@ -585,7 +1050,8 @@
+@@ -585,7 +1074,8 @@
  66         first beat of a segment                 first word of a segment
  65         s_axis_tuser[0]                         0
  64         s_axis_tlast                            m_axis_tlast
@@ -667,7 +691,7 @@
  =========  ======================================  ===========================
  
  A segment starts after a core reset, with the configuration at its reset
-@@ -594,7 +1060,8 @@
+@@ -594,7 +1084,8 @@
  packet cut by the reset, which the parser discards.
  
  In ``info.txt`` the count ``planted_found`` gives how many planted targets
@@ -677,7 +701,7 @@
  the frame counts N of its configurations in order.
  
  The random case ends with twelve configurations of eight sparse detections
-@@ -605,40 +1072,88 @@
+@@ -605,40 +1096,92 @@
  index boundary in some sub-frame, so that a base phase error of 32 changes
  their result.
  
@@ -710,10 +734,14 @@
 +phases differ by a few counts, and each snapshot places both within one
 +table index. A configuration with Kf an odd multiple of 4096 follows, in
 +which a lane that the last cycle excludes would score exactly the
-+maximum. A last configuration holds a detection with every snapshot
++maximum. The next configuration holds a detection with every snapshot
 +invalid, planted detections in which a tie within a cycle or across
 +cycles is later beaten, or an equal pair loses to the maximum in the
 +winning cycle, and a sparse detection with two hypotheses at the maximum.
++Two last configurations hold a tie of two lanes of group 1 and one of two
++lanes of group 2, built in the same way, with no other hypothesis at the
++maximum. Each of them sets the tie flag through that group's own flag
++alone.
 +
 +The generator finds every situation of the following table in the
 +cases, and stops with an error when one is missing. The flag column gives

@@ -80,6 +80,7 @@ step top_early signoff run signoff/bulldog_var.toml --early "$TOP_SYNTH" \
 step eco1_sources bash scripts/eco_sources.sh
 step eco1_function signoff run signoff/bulldog_var_eco1.toml --only lock,design,bench \
   --out build/signoff/ci_eco1_function -j 8
+step eco1_flag_mutants bash tests/mutants/flag_run.sh
 
 echo "CI steps that failed:${failures:- none}"
 echo "$passed passed, $failed failed"
