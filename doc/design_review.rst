@@ -149,8 +149,10 @@ The review took the bit-60 storage of the FIFO as removed in release 1.1,
 as section 4.6 then said. That storage exists, because the top was
 synthesized with its module hierarchy kept, so R12-1 is worked on the flag
 flops and R12-2 counts five added flops. Rows to be run with the release
-1.2 run stay open until that run is made. The following table gives the
-findings.
+1.2 run stay open until that run is made. Where the table names run e5,
+the ECO run signed off on its own ahead of the release run (run record
+Tie-flag ECO: runs e1 to e5), that run already covers the row. The
+following table gives the findings.
 
 ======  ======================================  ========  ==================================  ==================================
 Row     Failing case                            Severity  Fix                                 Covered by
@@ -159,25 +161,25 @@ R12-1   Step 4 gave an added flop the gated     high      Each added flop takes 
         branch of the registers it stood                  net that the patched netlist gives  the ECO top (clocks and registers
         beside. An R5 flag flop among the R4              it, a flag flop its stage's gate,   against the patched RTL's netlist)
         registers would run on the R4 gate,               and joins the nearest leaf buffer   and the bench on the ECO netlist
-        which does not pulse when R5 takes                of that net with fewer than 8       (``gatesim``). To be run with the
-        cycle 85 before an idle gap, so a tie             sinks (section 10.3). Bit 60 of     release 1.2 run.
-        of h = 1,020 and 1,021 at the maximum             FIFO word w exists in release 1.1
-        would give T = 0.                                 on the gate of word w, like bits
+        which does not pulse when R5 takes                of that net with fewer than 8       (``gatesim``). Run e5 of the ECO
+        cycle 85 before an idle gap, so a tie             sinks (section 10.3). Bit 60 of     passed both (equiv 6 of 6, gatesim
+        of h = 1,020 and 1,021 at the maximum             FIFO word w exists in release 1.1   24 of 24). To be run with the
+        would give T = 0.                                 on the gate of word w, like bits    release 1.2 run.
                                                           59:0, and keeps it.
 R12-2   Section 10.5 left the added flops, the  medium    Section 10.3 lists the registers.   The ECO plan's report of added and
         synthesis delta and the bound as                  Five flag flops are added. The      changed registers, and the
         placeholders, so no run could be                  bit-60 flops of the FIFO words and  cells_added target of the ECO
-        judged against a bound.                           of the m_axis register exist in     sign-off. To be run with the
-                                                          release 1.1, whose top was          release 1.2 run.
-                                                          synthesized with its hierarchy
-                                                          kept, so the four storage bits are
+        judged against a bound.                           of the m_axis register exist in     sign-off. Run e5: 5 added and 4
+                                                          release 1.1, whose top was          changed registers, 124 cells added
+                                                          synthesized with its hierarchy      against the bound of 278. To be
+                                                          kept, so the four storage bits are  run with the release 1.2 run.
                                                           changed, not added.
 R12-3   The transfer copies each flag's cone    medium    Section 10.5 starts the bound from  The cells_added target of the ECO
         back to registers, so it duplicates               the cells that the ECO plan         sign-off, with the plan's counts
-        comparators and winner multiplexers               copies, and section 10.3 defines    filled in. To be run with the
-        that synthesis shares with the                    added and changed registers.        release 1.2 run.
-        existing argmax (estimated at about
-        300 cells). The synthesis delta does
+        comparators and winner multiplexers               copies, and section 10.3 defines    filled in. Run e5: 124 cells added
+        that synthesis shares with the                    added and changed registers.        against the bound of 278 derived
+        existing argmax (estimated at about                                                   from its plan. To be run with the
+        300 cells). The synthesis delta does                                                  release 1.2 run.
         not count them.
 R12-4   The bound doubled the synthesis delta   medium    Section 10.5 derives each term      As R12-3.
         and added a fixed 50 cells, although              from a count. It allows 5 flops,
@@ -186,61 +188,69 @@ R12-4   The bound doubled the synthesis delta   medium    Section 10.5 derives e
         the nets. It left open whether removed            and one buffer and one diode per
         cells are netted off.                             connected net. Removed cells are
                                                           not netted off.
-R12-5   The ECO sign-off had the limits and a   medium    Section 10.4 gives the targets.     The ECO sign-off configuration. To
-        frozen table but no targets of its                Placed cells are at most 22,500     be run with the release 1.2 run.
-        own, so it could pass at any cell                 and power at most 126.19 mW (the
-        count or power.                                   goals of release 1.1), cells added
-                                                          at most the bound, and every
+R12-5   The ECO sign-off had the limits and a   medium    Section 10.4 gives the targets.     The ECO sign-off configuration.
+        frozen table but no targets of its                Placed cells are at most 22,500     Run e5 gave SIGNOFF PASS with
+        own, so it could pass at any cell                 and power at most 126.19 mW (the    21,920 placed cells, 125.22 mW and
+        count or power.                                   goals of release 1.1), cells added  124 cells added. To be run with
+                                                          at most the bound, and every        the release 1.2 run.
                                                           locked limit holds.
 R12-6   The frozen items were held against the  medium    The release 1.2 target rebuilds     The rebuild check of the release
-        database that make rebuilds, so a                 the top of release 1.1, compares    1.2 target. To be run with the
-        rebuild that differed from the                    the SHA-256 of its final netlist    release 1.2 run.
-        handed-off top would pass every frozen            and merged GDS with those recorded
-        item while the layout moved.                      at hand-off, and stops on a
-                                                          difference. The frozen check then
+        database that make rebuilds, so a                 the top of release 1.1, compares    1.2 target. The rebuild of release
+        rebuild that differed from the                    the SHA-256 of its final netlist    1.1 from which run e5 started gave
+        handed-off top would pass every frozen            and merged GDS with those recorded  the hand-off's GDS SHA-256 at both
+        item while the layout moved.                      at hand-off, and stops on a         levels. To be run with the release
+                                                          difference. The frozen check then   1.2 run.
                                                           compares the ECO top with that
                                                           rebuild (section 10.1).
 R12-7   Repair upsizes cells and legalization   medium    Release 1.1 cells are fixed and     The frozen check of the ECO top
-        moves their neighbours, and the frozen            dont_touch during repair, which     against the rebuilt top. To be run
-        placement rule did not say whether                only adds buffers and delay cells.  with the release 1.2 run.
-        such a release 1.1 cell passes.                   Only the dead gates of replaced
-                                                          cones are removed. The frozen
-                                                          exception list names them and the
-                                                          added flops as clock sinks, with
-                                                          the reason.
+        moves their neighbours, and the frozen            dont_touch during repair, which     against the rebuilt top. Run e5: 0
+        placement rule did not say whether                only adds buffers and delay cells.  changes on ports, pins, pin order,
+        such a release 1.1 cell passes.                   Only the dead gates of replaced     outline, placement and clock tree,
+                                                          cones are removed. The frozen       the five flag flops as the only
+                                                          exception list names them and the   listed exceptions, and no cell
+                                                          added flops as clock sinks, with    removed, resized or moved. To be
+                                                          the reason.                         run with the release 1.2 run.
 R12-8   The ECO steps gave no reset for the     medium    The flag flops take the reset that  The ``equiv`` check of the ECO top
         added flops. Had the m_axis bit-60                the patched netlist gives them,     (resets), and the bench runs
         flop been put on the core reset, a                the core reset after its            ``test=reset_core``,
         core reset would clear bit 60 of an               synchronizer and test_mode          ``test=reset_fab`` and
         offered word while m_axis_tvalid stays            multiplexer. The storage bits have  ``test=reset_both`` on RTL and ECO
-        high.                                             no reset, like the rest of their    netlist. To be run with the
-                                                          words, and m_axis_tdata[60] keeps   release 1.2 run.
-                                                          its fab reset of release 1.1.
+        high.                                             no reset, like the rest of their    netlist. Run e5: equiv 6 of 6,
+                                                          words, and m_axis_tdata[60] keeps   bench 16 of 16 and gatesim 24 of
+                                                          its fab reset of release 1.1.       24. To be run with the release 1.2
+                                                                                              run.
 R12-9   The text did not say that R6 updates    medium    Section 4.5 states that the gated   The bench, whose workload has idle
         only on valid candidates, nor at which            clock of R6 is enabled by the       gaps, and
         edge the word is taken. An R6 that                valid marker that travels with R1   ``tests/reduction_latency`` on the
-        compared the held cycle-85 candidate              to R5, and that the word is         patched copy. To be run with the
-        once more in an idle gap would flag a             written at the edge after the last  release 1.2 run.
-        unique maximum at h = 1,023.                      candidate's update.
+        compared the held cycle-85 candidate              to R5, and that the word is         patched copy. Run e5: bench 16 of
+        once more in an idle gap would flag a             written at the edge after the last  16 and gatesim 24 of 24. To be run
+        unique maximum at h = 1,023.                      candidate's update.                 with the release 1.2 run.
 R12-10  The specification did not say how the   medium    Section 4.6 states that crossings   The sign-off ``crossings`` and
-        FIFO data crossing is constrained, so             are constrained by clock (the       timing checks of the ECO top. To
-        the bit-60 path into the m_axis                   faster period without clock         be run with the release 1.2 run.
-        register could seem to need a new                 latency, no hold check) and that
-        exception under frozen constraints.               the crossing rule of the FIFO
+        FIFO data crossing is constrained, so             are constrained by clock (the       timing checks of the ECO top. Run
+        the bit-60 path into the m_axis                   faster period without clock         e5 passed both (setup +0.319 ns,
+        register could seem to need a new                 latency, no hold check) and that    hold +0.053 ns). To be run with
+        exception under frozen constraints.               the crossing rule of the FIFO       the release 1.2 run.
                                                           words covers bit 60 as bits 59:0,
                                                           so the constraints are unchanged.
 R12-11  Nothing said that the bench compares    medium    Section 10.2 states that the bench  The bench on the patched RTL and
         bit 60 or which tie cases are stored,             compares all 64 bits of every word  on the ECO netlist, and the mutant
-        so a random case set could leave alive            with the patched model's expected   runs on the patched RTL. To be run
-        an R6 that ignores an equal candidate.            words. The directed tie cases are   with the release 1.2 run.
-                                                          listed in the table of the copy's
-                                                          Bench cases, whose files the
-                                                          patched model writes.
+        so a random case set could leave alive            with the patched model's expected   runs on the patched RTL. Run e5:
+        an R6 that ignores an equal candidate.            words. The directed tie cases are   bench 16 of 16 and gatesim 24 of
+                                                          listed in the table of the copy's   24, with all 64 bits compared, and
+                                                          Bench cases, whose files the        28 of 30 and 17 of 20 mutants
+                                                          patched model writes.               caught in the sign-off draws.
+                                                                                              Directed flag mutants: 16 of 18
+                                                                                              caught, 2 shown to change no
+                                                                                              output. To be run with the release
+                                                                                              1.2 run.
 R12-12  Read literally, "the leaves have flag   low       Section 4.5 says that lanes and     A directed tie case with two lanes
         0" gave each group flag 0 in the group            padding leaves have flag 0, and     of one group at the maximum
-        tree, so a tie of lanes 0 and 1 of                that a group enters the group tree  (R12-11). To be run with the
-        cycle 7 (h = 84 and 85) at the maximum            with its own flag.                  release 1.2 run.
-        gave T = 0.
+        tree, so a tie of lanes 0 and 1 of                that a group enters the group tree  (R12-11). The directed flag
+        cycle 7 (h = 84 and 85) at the maximum            with its own flag.                  mutants catch each bit of
+        gave T = 0.                                                                           ``group_tie`` stuck at 0, bit 1
+                                                                                              only with the ties of groups 1 and
+                                                                                              2 added after run e5. To be run
+                                                                                              with the release 1.2 run.
 R12-13  Section 9 named e12fd6d as the freeze   low       Section 9 names release 1.1,        Wording only, with no test.
         point, the rule for bit 60 of a report            commit 923056b. The report word's
         word was given twice, and the                     bit 60 is given once, in its table

@@ -88,7 +88,8 @@ The following table gives the times on three cores.
 =============================  ==========  ====================================
 Run                            Wall time   Work
 =============================  ==========  ====================================
-``run.sh``                     42 s        two builds, three runs
+``run.sh``, before the sweep   42 s        two builds, three runs
+with m_axis_tready low
 Clean RTL, 201 passes          11 s        about 2 ms simulated
 Planted fault, 201 passes      21 s        ``+pass_limit=1000``, once by hand
 =============================  ==========  ====================================
@@ -98,6 +99,40 @@ the runs. The tools were Verilator 5.046, the kit's behavioural SRAM model
 with FUNCTIONAL defined and ``tests/scan/sg13g2_slgcp_1.v`` for the clock
 gate. The script runs in CI.
 
+Resets with m_axis_tready low
+=============================
+
+With m_axis_tready high the FIFO never fills, so the feeder never waits
+for a credit. A second sweep (``+tready_low``) holds m_axis_tready low, so
+that the first result word waits in the m_axis register and the feeder
+stops once the FIFO's four credits are taken. Each segment is first run
+without a reset to find the cycle in which the feeder starts to wait.
+
+Each pass then runs a segment with m_axis_tready low and places a core
+reset o cycles from that wait, for o from -96 to +124, which is 221
+resets. They
+fall in the steps of the last detection before the wait, while it waits
+for the boundary, in every cycle of the credit wait and past the result
+write that fills the FIFO. The reset's length steps through eight phases
+of clk_core as in the first sweep. m_axis_tready rises 0, 2, 4, 6 or 8
+cycles after the release, or 640 cycles after it, late enough for the
+next segment to fill the FIFO and wait itself. The word offered at the
+reset must stay offered and unchanged until m_axis_tready rises, it must
+be the only word of the cut segment to arrive, and every word of the next
+segment must follow bit-exact. The feeder must not wait for a credit while
+m_axis_tready is high. The sweep fails unless it places a reset in every
+step of the last detection, in every cycle of the wait, at the boundary,
+with the FIFO full and in the cycle of a result write, and every reset
+must find a word offered.
+
+All 221 resets pass on the RTL of release 1.1. The sweep found no fault,
+so the ECO patch of release 1.2 carries no fix for it. ``run.sh`` now
+runs this sweep on the clean RTL beside the first one, and two planted
+faults must fail it. ``extra_credit.patch`` grants one credit more than
+the FIFO holds, which only this sweep can find, and ``mode_kept.patch``
+is the fault of the first sweep. Both fail it. With the added build and
+runs, ``run.sh`` takes 86 s.
+
 Not checked
 ===========
 
@@ -106,9 +141,10 @@ runs with core resets in traffic (reset_core and reset_both), so the
 fault shows that the sweep reaches every step but is not one that only
 this test finds. No fault was found that the project bench misses and
 this test catches. Every reset falls 1 ns after a falling edge, a fab
-reset never overlaps it, m_axis_tready stays high, so the feeder never
-waits for a credit in a reset pass, and only the reset_core case is used.
-The configuration sequence is reached only as part of the fill, and its
-22 steps are not each required. The test runs on the RTL alone, with zero
-delays, and not on either netlist. It is not part of the sign-off
+reset never overlaps it, and only the reset_core case is used. The first
+sweep keeps m_axis_tready high throughout, and the second releases it at
+six delays only. The configuration sequence is reached only as part of
+the fill, and its 22 steps are not each required. The test runs on the
+RTL of release 1.1 alone, with zero delays, and not on the patched copy of
+release 1.2 or on either netlist. It is not part of the sign-off
 configuration.

@@ -54,6 +54,13 @@ Run   Level           Commit   Stage       WNS     TNS     Hold     Overflow  DR
 30    bulldog_var     9923ae6  ECO         0.000   0.000   +0.076   0         0      375,076   top_1_1.rst (f1eco5)
 31    resolver_tile   923056b  release     0.000   0.000   +0.033   0         0      255,493   release_1_1.rst
 32    bulldog_var     923056b  release     0.000   0.000   +0.076   0         0      375,076   release_1_1.rst
+33    resolver_tile   44b0d74  release     0.000   0.000   +0.033   0         0      255,493   eco_1_2.rst (rebuild)
+34    bulldog_var     44b0d74  release     0.000   0.000   +0.076   0         0      375,076   eco_1_2.rst (rebuild)
+35    bulldog_var     n/a      ECO         -0.223  n/a     -0.020   n/a       0      n/a       eco_1_2.rst (e1)
+36    bulldog_var     n/a      ECO         -0.063  n/a     -0.016   n/a       0      n/a       eco_1_2.rst (e2)
+37    bulldog_var     n/a      ECO         -0.011  n/a     +0.011   n/a       0      n/a       eco_1_2.rst (e3)
+38    bulldog_var     123d7c4  ECO         0.000   0.000   +0.030   n/a       0      n/a       eco_1_2.rst (e4)
+39    bulldog_var     9fc6af0  ECO         0.000   0.000   +0.053   n/a       0      376,395   eco_1_2.rst (e5)
 ====  ==============  =======  ==========  ======  ======  =======  ========  =====  ========  ================================
 
 Run 6's hold figure is with ideal clocks before any hold repair. Run 7 is
@@ -86,3 +93,15 @@ commit leaves out (``top_1_1.rst``), and its figures are the ECO's own
 reports over all four corners. Run 30's are sign-off's
 (``signoff run --only``). Runs 31 and 32 are the release 1.1 run, which
 rebuilt run f1eco5 exactly and passed every own step.
+
+Runs 33 and 34 are the rebuild of release 1.1 from which the tie-flag ECO
+starts, made by the release 1.1 target (then ``make release``) on commit
+44b0d74, whose scripts are those of 923056b. Its top and tile GDS files
+have the SHA-256 of release 1.1, so its figures are those of runs 31 and
+32. Runs 35 to 39 are runs e1 to e5 of the tie-flag ECO (Tie-flag ECO:
+runs e1 to e5). Runs 35 to 37 stopped in the ECO's repair, and their
+figures are the ECO's own after the edit's route, with hold over all four
+corners (the platform's and the kit's Liberty). Runs 38 and 39 give the
+figures of ``signoff run --release`` on the finished layout. Run 38 failed
+sign-off on the equivalence check and on the bench on the final netlist,
+and run 39 gave SIGNOFF PASS for the ECO top.
