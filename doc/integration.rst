@@ -10,22 +10,26 @@ Bulldog-VAR chip integration
 1 Outline
 =========
 
-Bulldog-VAR is delivered as one hard block, ``bulldog_var``, on IHP SG13G2.
-It holds four ``resolver_tile`` hard blocks and nine
+Bulldog-VAR release 1.2 is delivered as one hard block, ``bulldog_var``, on
+IHP SG13G2. It holds four ``resolver_tile`` hard blocks and nine
 RM_IHPSG13_1P_256x32_c2_bm_bist SRAMs, and the chip places it by its LEF
 abstract and times it by its Liberty views.
 
-Unless a figure says otherwise, positions, pins, clock insertion and port
-slack were measured on the final database of run f1eco5, the top of
-release 1.1. Run f1eco5 is the ECO stage on the routed top of run f1, and
-it also places a diode at every SRAM input of high own antenna ratio. Its
-die, core and macros stand as sections 1.1 and 1.2 give them, and
-Appendix A is generated from its database. The release 1.1 run rebuilt
-run f1eco5 exactly, with the same netlist and the same GDS hash. Clock insertion and port slack were measured with the
-flow's own extraction of run f1eco5, not with a sign-off extraction
-(sections 5.2 and 6.2). ``scripts/integration_figures.tcl`` prints these
-figures from the run's results, except the power and static drop of
-section 4, which come from sign-off runs.
+Release 1.2 is the routed top of release 1.1 (run f1eco5) with the
+tie-flag ECO (Bulldog-VAR velocity-acceleration fold resolver, section
+10), and its tile is that of release 1.1. Unless a figure says otherwise,
+positions, pins, clock insertion and port slack were measured on the final
+database of run e5, the ECO run whose layout the release 1.2 run rebuilds.
+Its figures count as those of release 1.2 once the release run's final
+netlist and GDS are found to have the same hashes as run e5's. Run e5 adds
+124 cells to the top of release 1.1 and moves, resizes and removes none.
+Its die, core and macros stand as sections 1.1 and 1.2 give them, and
+Appendix A is generated from its database. Clock insertion and port slack
+were measured with the flow's own extraction of run e5, not with a
+sign-off extraction (sections 5.2 and 6.2).
+``scripts/integration_figures.tcl`` prints these figures from the run's
+results, except the power and static drop of section 4, which come from
+sign-off runs, and the register distances of section 2.1.
 
 1.1 Die and orientation
 -----------------------
@@ -80,6 +84,22 @@ The channel between the two tiles of a column is 18.90 um. The tiles'
 facing edges are at x = 520.80 and x = 865.92 um, and the spine proper
 runs from x = 540.80 to 845.92 um (305.12 um). The gaps beside the
 descriptor SRAM are 49.92 um (west) and 50.40 um (east) wide.
+
+1.3 Changes from release 1.1
+----------------------------
+
+The only change at the ports is bit 60 of the result word. In release 1.2
+m_axis_tdata[60] carries the tie flag, by the rule of the result word
+(Bulldog-VAR interface, section 3.1), where releases 1.0 and 1.1 send it
+as 0. No port is added, removed or moved. The pins, the pin order and the
+outline are those of release 1.1, and the sign-off frozen check of run e5
+found 0 changes on ports, pins, pin order and outline. The port budgets of
+section 6.1 are unchanged. The mean clock arrivals of section 5.2, from
+which those budgets count, are up to 13 ps later than in release 1.1.
+
+Inside the block the ECO adds five flag registers on clk_core, which join
+existing scan chains (section 8) and the clock tree as new sinks. The
+m_axis register of bit 60 keeps its cell and place.
 
 2 Pins
 ======
@@ -158,11 +178,12 @@ test_mode        west   y = 634.62
 
 Every s_axis pin register, and the register that drives s_axis_tready,
 stands in the rows of the gap above its pin, in the order of the pins. In
-run f1eco5 each of these 68 registers stands 112.6 um or less from the
-centre of its pin (57.5 um at the median, measured along x and y). The
-input budget inside the block goes to the input buffer and the hold delay
-that the flow adds, and to the wire where the router takes a net in the
-crowded gap round an SRAM (section 6.2).
+run e5, as in run f1eco5, each of these 68 registers stands 112.6 um or
+less from the centre of its pin (57.5 um at the median, measured from the
+register's origin along x and y). The input budget inside the block goes
+to the input buffer and the hold delay that the flow adds, and to the wire
+where the router takes a net in the crowded gap round an SRAM (section
+6.2).
 
 2.2 Tile pins
 -------------
@@ -192,7 +213,7 @@ Inside the block each macro carries a hard placement blockage, and no
 instance halo is set in the database. The blockage reaches 10 um beyond
 a tile and 5 um beyond an SRAM, clipped to the core. A strip narrower than
 30 um between a macro and the core edge is blocked whole. The following
-table gives the result, measured from the 13 blockages of run f1eco5.
+table gives the result, measured from the 13 blockages of run e5.
 
 ================================  ==========================================
 Place                             Rows left for cells
@@ -225,7 +246,7 @@ The block has one supply, VDD at 1.2 V nominal (1.08 V slow, 1.32 V fast),
 and its ground VSS. The SRAMs' VDD! and VDDARRAY! are joined to VDD, and
 VSS! to VSS, inside the block. The block's supply pins are the whole of its
 TopMetal1 and TopMetal2 grid. The following table gives them as measured
-on run f1eco5.
+on run e5.
 
 ==========  =========  ================================  =============================
 Net         Layer      Shapes                            Position (lower edge, um)
@@ -253,9 +274,10 @@ Inside the block, TopMetal1 drops onto each tile's supply pins, which are
 Metal5 straps of 2.0 um every 10 um over each SRAM, which join the SRAM's
 Metal4 supply pins.
 
-The release 1.1 run gives 125.05 mW at the typical corner for the bench's
-workload run, with each tile counted at the 23.24 mW of its own run
-(Release 1.1 run, section Verdicts). That is about 104 mA at 1.2 V.
+The sign-off of run e5 gives 125.22 mW at the typical corner for the
+bench's workload run, with each tile counted at the 23.24 mW of its own
+run (Tie-flag ECO: runs e1 to e5, section Sign-off of run e5). That is
+about 104 mA at 1.2 V. Release 1.1 gave 125.05 mW.
 
 4.2 Static drop
 ---------------
@@ -277,12 +299,13 @@ bulldog_var            47 TopMetal2 pins per net        0.140%        0.145%    
 Block, both levels                                      0.238%        0.244%        3%
 =====================  ===============================  ============  ============  ======
 
-The figures come from the sign-off runs of both levels in the release 1.1
-run. The top's worst VSS drop lies in u_tile3, at the tile's pins, and its
-worst VDD drop at a hold cell in the gap east of the descriptor SRAM
-(943.4, 90.4 um). The top's figure holds every TopMetal2 pin shape at the
-supply. A chip that feeds the straps only at their ends adds
-the drop along them to its own budget.
+The top's figures come from the sign-off of run e5, and the tile's from
+its sign-off in the release 1.1 run, since the tile is unchanged. They
+equal those of release 1.1. The top's worst VSS drop lies in u_tile3, at
+the tile's pins, and its worst VDD drop at a hold cell in the gap east of
+the descriptor SRAM (943.4, 90.4 um). The top's figure holds every
+TopMetal2 pin shape at the supply. A chip that feeds the straps only at
+their ends adds the drop along them to its own budget.
 
 5 Clocks
 ========
@@ -321,29 +344,30 @@ constraints (early arrivals at 0.95, late at 1.05), in ns.
 Sinks                      Pins   slow             typ              fast
                                   early to late    early to late    early to late
 =========================  =====  ===============  ===============  ===============
-clk_core, top registers    2,635  2.121 to 2.798   1.349 to 1.775   0.923 to 1.215
-clk_core, tile registers   6,952  2.110 to 2.630   1.361 to 1.704   0.938 to 1.183
-clk_core, SRAM clock pins  9      2.122 to 2.757   1.370 to 1.732   0.957 to 1.181
-clk_fab, registers         81     0.894 to 1.019   0.583 to 0.676   0.405 to 0.479
-clk_core, mean arrival            2.447            1.555            1.064
-clk_fab, mean arrival             0.958            0.631            0.444
+clk_core, top registers    2,640  2.125 to 2.803   1.351 to 1.777   0.924 to 1.217
+clk_core, tile registers   6,952  2.116 to 2.636   1.365 to 1.708   0.941 to 1.186
+clk_core, SRAM clock pins  9      2.122 to 2.757   1.370 to 1.731   0.957 to 1.180
+clk_fab, registers         81     0.906 to 1.032   0.593 to 0.687   0.413 to 0.488
+clk_core, mean arrival            2.450            1.557            1.065
+clk_fab, mean arrival             0.971            0.642            0.452
 =========================  =====  ===============  ===============  ===============
 
 The arrivals were measured in OpenSTA sessions, one corner each, on
-netlists written from the final databases of run f1eco5 and of the routed
+netlists written from the final databases of run e5 and of the routed
 tile, read flat with the cell Liberty that sign-off reads. The top takes
-the flow's extraction of run f1eco5 (capacitance times 1.12 at slow and
-0.88 at fast) and each tile its sign-off parasitics. On run f1eco the same
-method gives the figures that its sign-off parasitics gave, to the
-picosecond. The mean arrivals are those that the constraints compute in
-the sessions of section 6.2. Each is the mean, over the top's registers,
-of the midpoint between early and late, which is how the constraints pick
-the reference register of every port budget. The tree is the same in mode
-shift, since the clock gates are then open.
+the flow's extraction of run e5 (capacitance times 1.12 at slow and 0.88
+at fast) and each tile its sign-off parasitics. With the sign-off
+parasitics of run e5 in place of the flow's, the same sessions give every
+figure of sections 5.2, 6.2 and 8 unchanged. The mean arrivals are those
+that the constraints compute in the sessions of section 6.2. Each is the
+mean, over the top's registers, of the midpoint between early and late,
+which is how the constraints pick the reference register of every port
+budget. The tree is the same in mode shift, since the clock gates are then
+open.
 
 Timed by the tile's Liberty view instead of flat, in the sessions of
-section 6.2, the tile registers of run f1eco5 read 2.081 to 2.456 ns at
-slow. The clock reaches the tiles' clock pins at 0.970 to 1.101 ns, and
+section 6.2, the tile registers of run e5 read 2.087 to 2.462 ns at
+slow. The clock reaches the tiles' clock pins at 0.976 to 1.107 ns, and
 the view adds its clock tree path, a scalar of 1.111 to 1.355 ns at slow
 that does not follow the slew at the tile's clock pin. The flat figures
 above are the ones to balance against.
@@ -384,7 +408,7 @@ specification (Bulldog-VAR velocity-acceleration fold resolver, section
 6.2 Measured slack
 ------------------
 
-The following table gives the worst port-path slack of run f1eco5 in mode
+The following table gives the worst port-path slack of run e5 in mode
 func, timed as sign-off times it, by the tile's views, with the flow's
 extraction of that run (capacitance times 1.12 at slow and 0.88 at fast)
 and the cell Liberty that sign-off reads. Each corner has a session of its
@@ -394,36 +418,35 @@ hold at fast, where each is worst.
 ============================  =============  ===========  =======================================
 Ports                         Setup (slow)   Hold (fast)  Worst setup path
 ============================  =============  ===========  =======================================
-s_axis inputs                 +0.742 ns      +0.207 ns    s_axis_tdata[2] to its pin register
-s_axis_tready                 +1.019 ns      +0.453 ns    from its register
-m_axis_tready                 +2.035 ns      +0.293 ns    to the m_axis register
-m_axis outputs                +2.836 ns      +0.292 ns    from the m_axis register
-rst_core_n                    +3.320 ns      +0.093 ns    recovery and removal at the core
+s_axis inputs                 +0.738 ns      +0.209 ns    s_axis_tdata[2] to its pin register
+s_axis_tready                 +1.023 ns      +0.451 ns    from its register
+m_axis_tready                 +2.037 ns      +0.291 ns    to the m_axis register
+m_axis outputs                +2.797 ns      +0.295 ns    from the m_axis register
+rst_core_n                    +3.316 ns      +0.094 ns    recovery and removal at the core
                                                           reset synchronizer
-rst_fab_n                     +5.138 ns      +0.353 ns    recovery and removal at the fab
+rst_fab_n                     +5.136 ns      +0.352 ns    recovery and removal at the fab
                                                           reset synchronizer
-scan_in                       +1.474 ns      +0.089 ns    scan_in[27] to u_tile3
-scan_out                      +1.095 ns      +0.233 ns    u_tile1 to scan_out[8]
+scan_in                       +1.476 ns      +0.090 ns    scan_in[27] to u_tile3
+scan_out                      +1.093 ns      +0.231 ns    u_tile1 to scan_out[8]
 ============================  =============  ===========  =======================================
 
-The ECO of release 1.1 puts a diode beside each input pin and repairs
-setup to 0.1 ns. For its hold repair alone it lowers the minimum input
-delay of the snapshot inputs by 80 ps, because routing takes up to 50 ps
-from those paths, and it restores the delay afterwards. The hold slack
-above is therefore against the constraints' own minimum of 0.0 ns.
+The ECO of release 1.1 (run f1eco5) puts a diode beside each input pin and
+repairs setup to 0.1 ns. For its hold repair alone it lowers the minimum
+input delay of the snapshot inputs by 80 ps, because routing takes up to
+50 ps from those paths, and it restores the delay afterwards. The hold
+slack above is therefore against the constraints' own minimum of 0.0 ns.
 
-The worst setup path of run f1eco5 lies inside the block, at +0.321 ns
-from a feeder register to the ingest's write gate, and the worst hold path
-ends on a FIFO word register (``u_fifo/g_word[2].word_data[36]``) at
-+0.076 ns. Of the ports, the s_axis inputs have the least setup margin.
+The worst setup path of run e5 lies inside the block, at +0.319 ns from
+a feeder register to the ingest's write gate, and the worst hold path ends
+on the scan input of the added flag register ``u_reduction/cycle_tie`` at
++0.053 ns. Of the ports, the s_axis inputs have the least setup margin.
 Their worst path starts at s_axis_tdata[2], whose net inside the block
 runs round SRAM s0 and loads the port with 114 fF. With the kit's cell
 Liberty (revision 0.1.4, section 10) instead, the s_axis inputs give
-+0.692 ns setup and +0.174 ns hold, and s_axis_tready gives +1.013 ns
-setup and +0.448 ns hold. Sign-off's reading of run f1eco5, with its own
-extraction and the constraints read afresh, gives the same worst setup
-and hold slack of the block, and the same slack on the s_axis inputs and
-s_axis_tready with both revisions.
++0.689 ns setup and +0.171 ns hold, and s_axis_tready gives +1.017 ns
+setup and +0.451 ns hold. With sign-off's extraction of run e5 these
+sessions give the same slack, with both revisions, and sign-off's own
+timing gives the same worst setup and hold slack of the block.
 
 In mode shift the worst port setup slack is +28.2 ns (rst_core_n through
 the test-mode bypass to the m_axis register) and the hold slacks equal
@@ -473,7 +496,7 @@ reset pin.
 The block has 43 scan chains on the ports scan_in[k] and scan_out[k],
 each within one clock domain, so no lockup latch is needed. The following
 table gives them, as traced through buffers and inverters from each
-scan_in port in the netlists of run f1eco5 and the routed tile.
+scan_in port in the netlists of run e5 and the routed tile.
 
 ==========  ==============  ==========  ==========================================
 Chains k    Domain          Length      Contents
@@ -482,31 +505,36 @@ Chains k    Domain          Length      Contents
 8 to 15     clk_core        217 or 218  u_tile1 chains 0 to 7
 16 to 23    clk_core        217 or 218  u_tile2 chains 0 to 7
 24 to 31    clk_core        217 or 218  u_tile3 chains 0 to 7
-32 to 41    clk_core        263 or 264  the top's clk_core registers
+32 to 41    clk_core        263 to 266  the top's clk_core registers
 42          clk_fab         81          the top's clk_fab registers
 ==========  ==============  ==========  ==========================================
 
-The chains hold 9,668 scan cells. The longest has 264, and a load takes
-264 shift cycles. Shift runs at 25 MHz on both clock ports, with scan_en
-and test_mode at 1, and rst_core_n and rst_fab_n held high, since test mode
-passes them straight to every reset pin. In mode func scan_en and test_mode
-must be 0. scan_en also drives the test enable of every clock gate.
+The five flag registers of the ECO joined chains 37 to 39, which grew from
+264, 263 and 264 cells in release 1.1 to 265, 266 and 265. The chains hold
+9,673 scan cells. The longest has 266, and a load takes 266 shift cycles.
+Shift runs at 25 MHz on both clock ports, with scan_en and test_mode at 1,
+and rst_core_n and rst_fab_n held high, since test mode passes them
+straight to every reset pin. In mode func scan_en and test_mode must be 0.
+scan_en also drives the test enable of every clock gate.
 
 Neither sign-off mode times a change of scan_en or test_mode. Measured on
-run f1eco5 flat with the routed tiles, from the port with the driving cell
+run e5 flat with the routed tiles, from the port with the driving cell
 and derates of the constraints, scan_en reaches every scan enable pin of
-the scan cells and clock gates within 8.63 ns at slow (5.88 ns to the
-tiles' flops) and 3.20 ns at fast. test_mode reaches every reset pin that
-it switches within 6.29 ns at slow and 2.43 ns at fast. These are 9,408
-of the 9,668 reset pins, and the other 260 are tied off. A change of
+the scan cells and clock gates within 8.618 ns at slow (5.877 ns to the
+tiles' flops) and 3.197 ns at fast. test_mode reaches every reset pin that
+it switches within 6.289 ns at slow and 2.425 ns at fast. These are 9,413
+of the 9,673 reset pins, and the other 260 are tied off. A change of
 either must come at least that long, plus the chip's own delay to the
 port, before the next active clock edge.
 
 9 Hand-off views
 ================
 
-``make handoff`` writes the hand-off folder ``build/handoff``. The following table lists its views with the corner
-and mode each comes from.
+``make release`` writes the hand-off folder of release 1.2,
+``build/handoff_1_2``, with the top's views from the ECO top and the
+tile's as in release 1.1 (``make handoff`` writes that of release 1.1).
+The following table lists its views with the corner and mode each comes
+from.
 
 =======================  =============  ========================================================
 View                     Levels         Corner and mode
@@ -531,7 +559,8 @@ Each Liberty view is written from an SDC without set_driving_cell, whose
 delay the abstract writer would otherwise count into every arc. The
 kit's extraction rules are nominal only, and the max and min RC corners
 take their capacitance times 1.12 and 0.88, as sign-off does.
-The text views among these are also committed in ``views/``.
+The text views among these are also committed, the top's of release 1.2
+in ``views/release_1_2/`` and the tile's in ``views/``.
 
 The stock GDS merge adds the tile's copies of the standard cells and vias
 to the kit's own, which doubles their shapes. ``eco_gds`` (top) and
@@ -556,20 +585,26 @@ slack of every path, in modes func and shift.
 ==============================  ========  ==================  =====================
 Netlist and parasitics          Revision  Setup, slow         Hold, fast
 ==============================  ========  ==================  =====================
-resolver_tile, release 1.1      0.1.3     +0.713 ns           +0.033 ns
-resolver_tile, release 1.1      0.1.4     +0.628 ns           +0.005 ns
-bulldog_var, release 1.1        0.1.3     +0.321 ns           +0.071 ns
-bulldog_var, release 1.1        0.1.4     +0.151 ns           +0.043 ns
+resolver_tile, release 1.2      0.1.3     {{FLAT_1_2}}        {{FLAT_1_2}}
+resolver_tile, release 1.2      0.1.4     {{FLAT_1_2}}        {{FLAT_1_2}}
+bulldog_var, release 1.2        0.1.3     {{FLAT_1_2}}        {{FLAT_1_2}}
+bulldog_var, release 1.2        0.1.4     {{FLAT_1_2}}        {{FLAT_1_2}}
 ==============================  ========  ==================  =====================
 
-These are the flat timing sessions of the release 1.1 run (Release 1.1
-run, section Verdicts), with the tiles' contents. Tile to spine, the top
-gives +2.057 and +0.248 ns with 0.1.3, and +1.920 and +0.210 ns with
-0.1.4. The worst setup path with 0.1.4 ends on the ingest's write clock
-gate (u_ingest/u_write_gate). Before the ECO stage timed the kit's
-revision, the top of release 1.0 missed at 0.1.4 by -0.230 ns of setup on
-three gated feeder registers and -0.031 ns of hold on ten endpoints (Kit
-Liberty revision, antennas and repair displacement, section 1).
+These are the flat timing sessions of the release 1.2 run, with the
+tiles' contents and the top's sign-off parasitics. Tile to spine, the top
+gives {{FLAT_1_2}} ns of setup and hold slack with 0.1.3, and
+{{FLAT_1_2}} ns with 0.1.4. The worst setup path with 0.1.4 ends on
+{{FLAT_1_2}}.
+
+The top of release 1.1 gave +0.151 ns setup and +0.043 ns hold with 0.1.4
+(Release 1.1 run, section Verdicts). The ECO's own extraction of run e5
+gives +0.149 ns setup and +0.018 ns hold over slow, fast, slow_kit and
+fast_kit (Tie-flag ECO: runs e1 to e5, section Run e5). Before the ECO
+stage timed the kit's revision, the top of release 1.0 missed at 0.1.4 by
+-0.230 ns of setup on three gated feeder registers and -0.031 ns of hold
+on ten endpoints (Kit Liberty revision, antennas and repair displacement,
+section 1).
 
 11 Known limitations
 ====================
@@ -608,14 +643,14 @@ Black boxes                         The top's DRC and LVS treat the tiles and th
                                     is the kit's.
 Crossings                           The crossings check is structural. Gray coding and the
                                     data's stability are held by the bench.
-Liberty revision                    Sign-off reads revision 0.1.3. Revision 0.1.4 is met
-                                    in flat timing, with less margin (section 10).
+Liberty revision                    Sign-off reads revision 0.1.3. Revision 0.1.4 is
+                                    timed flat in the release run (section 10).
 ==================================  ========================================================
 
 Appendix A Pin positions
 ========================
 
-The following tables give every signal pin of run f1eco5 in order along
+The following tables give every signal pin of run e5 in order along
 its edge, by the position of its centre in um from the die origin (x on
 the south and north edges, y on the west edge). They are generated by
 ``scripts/pin_map.py`` from the run's placed database.
