@@ -25,8 +25,10 @@ ECO_COPY=build/eco1/src
 # ============================================================================
 
 required tile_flow make --no-print-directory -C flow/resolver_tile finish CORE_LIST="$TILE_CORES"
-step tile_handoff_views make --no-print-directory -C flow/bulldog_var tile_handoff_views \
-  CORE_LIST="$TILE_CORES" HANDOFF_VIEWS="$PWD/$HANDOFF/views"
+# The tile's sign-off compares its committed views with build/handoff, and
+# the hand-off of release 1.2 carries the same views.
+step tile_handoff_views make --no-print-directory -C flow/bulldog_var tile_handoff_views CORE_LIST="$TILE_CORES"
+step tile_views_1_2 sh -c "mkdir -p $HANDOFF/views && cp build/handoff/views/resolver_tile* $HANDOFF/views/"
 required tile_signoff signoff run signoff/resolver_tile.toml -j 8 --release
 tail -1 "$STEP_LOGS/tile_signoff.log"
 
