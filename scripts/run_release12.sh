@@ -119,7 +119,8 @@ step handoff env CORE_LIST="$TOP_CORES" TOP_VARIANT=eco1 TOP_SIGNOFF="$TOP_SIGNO
 # Own checks on bad inputs
 # ============================================================================
 
-step flat_timing_rejects bash tests/flat_timing/run.sh
+step flat_timing_rejects env FLAT_TOP_NETLIST="$PWD/$TOP_SIGNOFF/layout/final.v" \
+  FLAT_TOP_PARASITICS="$PWD/$TOP_SIGNOFF/parasitics" bash tests/flat_timing/run.sh
 step physical_summary_rejects bash tests/physical_summary/run.sh
 step current_density_rejects bash tests/current_density/run.sh
 step antenna_strict_rejects bash tests/antenna_strict/run.sh
