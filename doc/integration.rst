@@ -20,8 +20,9 @@ tie-flag ECO (Bulldog-VAR velocity-acceleration fold resolver, section
 10), and its tile is that of release 1.1. Unless a figure says otherwise,
 positions, pins, clock insertion and port slack were measured on the final
 database of run e5, the ECO run whose layout the release 1.2 run rebuilds.
-Its figures count as those of release 1.2 once the release run's final
-netlist and GDS are found to have the same hashes as run e5's. Run e5 adds
+The release run's final netlist and merged GDS have the same SHA-256 as
+run e5's (273f83d9... for the GDS), so its figures are those of release
+1.2. Run e5 adds
 124 cells to the top of release 1.1 and moves, resizes and removes none.
 Its die, core and macros stand as sections 1.1 and 1.2 give them, and
 Appendix A is generated from its database. Clock insertion and port slack
@@ -585,17 +586,20 @@ slack of every path, in modes func and shift.
 ==============================  ========  ==================  =====================
 Netlist and parasitics          Revision  Setup, slow         Hold, fast
 ==============================  ========  ==================  =====================
-resolver_tile, release 1.2      0.1.3     {{FLAT_1_2}}        {{FLAT_1_2}}
-resolver_tile, release 1.2      0.1.4     {{FLAT_1_2}}        {{FLAT_1_2}}
-bulldog_var, release 1.2        0.1.3     {{FLAT_1_2}}        {{FLAT_1_2}}
-bulldog_var, release 1.2        0.1.4     {{FLAT_1_2}}        {{FLAT_1_2}}
+resolver_tile, release 1.2      0.1.3     +0.713              +0.033
+resolver_tile, release 1.2      0.1.4     +0.628              +0.005
+bulldog_var, release 1.2        0.1.3     +0.319              +0.051
+bulldog_var, release 1.2        0.1.4     +0.149              +0.016
 ==============================  ========  ==================  =====================
 
 These are the flat timing sessions of the release 1.2 run, with the
 tiles' contents and the top's sign-off parasitics. Tile to spine, the top
-gives {{FLAT_1_2}} ns of setup and hold slack with 0.1.3, and
-{{FLAT_1_2}} ns with 0.1.4. The worst setup path with 0.1.4 ends on
-{{FLAT_1_2}}.
+gives +2.056 and +0.248 ns of setup and hold slack with 0.1.3, and
++1.920 and +0.210 ns with 0.1.4. The worst setup path with 0.1.4 is the
+recovery check of an ingest slot register's reset pin, from the core
+reset synchronizer. The top's figures were measured on run e5, whose
+netlist and GDS the release run rebuilt with the same SHA-256, and the
+tile's in the release run.
 
 The top of release 1.1 gave +0.151 ns setup and +0.043 ns hold with 0.1.4
 (Release 1.1 run, section Verdicts). The ECO's own extraction of run e5

@@ -50,10 +50,16 @@ ended with::
 Release 1.2
 ===========
 
-The same check of the top is run on the release 1.2 GDS after the release
-run, since that GDS exists only then.
+The same check then ran on the top's GDS of the release run of commit
+13c4e6e (01:39 to 01:56 UTC on 24 December 2026, in that run's build,
+``--out build/signoff/top_drc_extra``), whose SHA-256 (273f83d9...) equals
+run e5's and that of the release run of commit f0b3b36::
 
-The release run's result: {{TOP_EXTRA_DRC}}
+    PASS  drc          3 of 3 items passed, 1005 s
+
+The deck ran 862 rules and found no marker. The tile inside it is a black
+box there, and its own run above covers it: the release runs rebuild the
+same tile GDS (cd52f907...).
 
 Not checked
 ===========

@@ -61,6 +61,9 @@ Run   Level           Commit   Stage       WNS     TNS     Hold     Overflow  DR
 37    bulldog_var     n/a      ECO         -0.011  n/a     +0.011   n/a       0      n/a       eco_1_2.rst (e3)
 38    bulldog_var     123d7c4  ECO         0.000   0.000   +0.030   n/a       0      n/a       eco_1_2.rst (e4)
 39    bulldog_var     9fc6af0  ECO         0.000   0.000   +0.053   n/a       0      376,395   eco_1_2.rst (e5)
+40    resolver_tile   212ef17  release     0.000   0.000   +0.033   0         0      255,493   release_1_2.rst (stopped)
+41    resolver_tile   13c4e6e  release     0.000   0.000   +0.033   0         0      255,493   release_1_2.rst
+42    bulldog_var     13c4e6e  release     0.000   0.000   +0.053   0         0      376,395   release_1_2.rst
 ====  ==============  =======  ==========  ======  ======  =======  ========  =====  ========  ================================
 
 Run 6's hold figure is with ideal clocks before any hold repair. Run 7 is
@@ -105,3 +108,9 @@ corners (the platform's and the kit's Liberty). Runs 38 and 39 give the
 figures of ``signoff run --release`` on the finished layout. Run 38 failed
 sign-off on the equivalence check and on the bench on the final netlist,
 and run 39 gave SIGNOFF PASS for the ECO top.
+
+Run 40 is a release 1.2 run that stopped at the tile's sign-off, whose
+rebuilt check did not find the tile's views. Runs 41 and 42 are the next
+release 1.2 run, which gave SIGNOFF PASS at both levels and failed one own
+step (the flat-timing rejects test, which read release 1.1's paths,
+``release_1_2.rst``). The top of run 42 has the netlist and GDS of run 39.
