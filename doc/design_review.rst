@@ -148,8 +148,11 @@ that verification needs.
 The review took the bit-60 storage of the FIFO as removed in release 1.1,
 as section 4.6 then said. That storage exists, because the top was
 synthesized with its module hierarchy kept, so R12-1 is worked on the flag
-flops and R12-2 counts five added flops. Rows to be run with the release
-1.2 run stay open until that run is made. Where the table names run e5,
+flops and R12-2 counts five added flops. The rows marked to be run with the
+release 1.2 run were run in it: the release run of commit 13c4e6e passed
+its rebuild check of release 1.1 and gave SIGNOFF PASS for the tile and
+the ECO top, with the frozen, equivalence, crossings, timing, bench and
+gatesim checks passing (Release 1.2 run, section Verdicts). Where the table names run e5,
 the ECO run signed off on its own ahead of the release run (run record
 Tie-flag ECO: runs e1 to e5), that run already covers the row. The
 following table gives the findings.
