@@ -149,8 +149,8 @@ The review took the bit-60 storage of the FIFO as removed in release 1.1,
 as section 4.6 then said. That storage exists, because the top was
 synthesized with its module hierarchy kept, so R12-1 is worked on the flag
 flops and R12-2 counts five added flops. The rows marked to be run with the
-release 1.2 run were run in it: the release run of commit 13c4e6e passed
-its rebuild check of release 1.1 and gave SIGNOFF PASS for the tile and
+release 1.2 run were run in it: the release runs of commits 13c4e6e and
+f0b3b36 passed its rebuild check of release 1.1 and gave SIGNOFF PASS for the tile and
 the ECO top, with the frozen, equivalence, crossings, timing, bench and
 gatesim checks passing (Release 1.2 run, section Verdicts). Where the table names run e5,
 the ECO run signed off on its own ahead of the release run (run record

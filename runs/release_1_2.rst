@@ -1,6 +1,6 @@
 .. ===========================================================================
 .. release_1_2.rst
-.. Release 1.2 run: make release of commit 13c4e6e
+.. Release 1.2 run: make release of commit f0b3b36
 .. ===========================================================================
 
 ===========================
@@ -10,8 +10,8 @@ Release 1.2 run
 Run
 ===
 
-``make release`` ran in a fresh clone of commit 13c4e6e, with an empty
-build folder, from 00:40 to 01:55 UTC on 24 December 2026. The tile used
+``make release`` ran in a fresh clone of commit f0b3b36, with an empty
+build folder, from 01:59 to 03:18 UTC on 24 December 2026. The tile used
 cores 0 to 7 and the top cores 7 to 14, eight threads each, and every
 stage was built in that run. No step was rerun by hand.
 
@@ -39,11 +39,8 @@ The sign-off command's last lines::
 
 and the run's own summary::
 
-    steps that failed: flat_timing_rejects
-    35 passed, 1 failed
-
-The failing step is explained in the section on it below. A run of commit
-f0b3b36, which corrects it, had started when this record was written.
+    steps that failed: none
+    36 passed, 0 failed
 
 The frozen check of the ECO top, against the rebuilt top of release 1.1,
 gave::
@@ -115,7 +112,8 @@ Extra DRC rules
 The kit's extra DRC rules, which the release bar leaves out above 10,000
 cells, ran once on each level's GDS with its own output folder, and found
 no marker in 862 rules on either (``drc_extra.rst``). The top's run read
-this run's GDS.
+the GDS of the release run of 13c4e6e below, which has the same SHA-256 as
+this run's.
 
 Hand-off
 ========
@@ -128,8 +126,14 @@ be5aef19d7a1cfd7.... The hand-off carries the LEF and Liberty views of the
 tile and of the ECO top, their netlists, SPEF at each extraction corner
 and the SDC of both modes.
 
-Failing own step
-================
+Run of commit 13c4e6e
+=====================
+
+An earlier ``make release``, of commit 13c4e6e in a fresh clone from 00:40
+to 01:55 UTC, built the same layouts (the same SHA-256 for both GDS files
+and the top's netlist) and gave both SIGNOFF PASS verdicts, but ended::
+
+    35 passed, 1 failed
 
 The failing step was ``flat_timing_rejects``, the test that holds the flat
 timing script to its bad inputs. It looked for the top's sign-off

@@ -64,6 +64,8 @@ Run   Level           Commit   Stage       WNS     TNS     Hold     Overflow  DR
 40    resolver_tile   212ef17  release     0.000   0.000   +0.033   0         0      255,493   release_1_2.rst (stopped)
 41    resolver_tile   13c4e6e  release     0.000   0.000   +0.033   0         0      255,493   release_1_2.rst
 42    bulldog_var     13c4e6e  release     0.000   0.000   +0.053   0         0      376,395   release_1_2.rst
+43    resolver_tile   f0b3b36  release     0.000   0.000   +0.033   0         0      255,493   release_1_2.rst
+44    bulldog_var     f0b3b36  release     0.000   0.000   +0.053   0         0      376,395   release_1_2.rst
 ====  ==============  =======  ==========  ======  ======  =======  ========  =====  ========  ================================
 
 Run 6's hold figure is with ideal clocks before any hold repair. Run 7 is
@@ -112,5 +114,6 @@ and run 39 gave SIGNOFF PASS for the ECO top.
 Run 40 is a release 1.2 run that stopped at the tile's sign-off, whose
 rebuilt check did not find the tile's views. Runs 41 and 42 are the next
 release 1.2 run, which gave SIGNOFF PASS at both levels and failed one own
-step (the flat-timing rejects test, which read release 1.1's paths,
-``release_1_2.rst``). The top of run 42 has the netlist and GDS of run 39.
+step (the flat-timing rejects test, which read release 1.1's paths). Runs
+43 and 44 are the release 1.2 run (``release_1_2.rst``). The top of runs
+42 and 44 has the netlist and GDS of run 39.
