@@ -14,7 +14,7 @@ TILE_RESULTS = build/resolver_tile/results/ihp-sg13g2/resolver_tile/base
 TOP_RESULTS  = build/bulldog_var/results/ihp-sg13g2/bulldog_var/base
 
 .PHONY: test model-test cases function tile-synth tile-place tile-gds tile-signoff tile-ci tile-check \
-        tile-early top-views top-synth top-place top-check top-early latency signoff release release-1.1 clean
+        tile-early top-views top-synth top-place top-check top-early latency signoff release clean
 
 # ============================================================================
 # Continuous integration
@@ -28,7 +28,7 @@ test:
 # ============================================================================
 
 model-test:
-	$(PYTHON) -m pytest -q tests/test_model.py
+	$(PYTHON) -m pytest -q tests/test_model.py tests/test_model_tie.py
 
 cases:
 	$(PYTHON) model/generate_cases.py
@@ -96,14 +96,9 @@ top-early:
 signoff:
 	bash scripts/run_signoff.sh
 
-# Release 1.1 with the release bars at both levels.
-release-1.1:
-	SIGNOFF_RELEASE=1 bash scripts/run_signoff.sh
-
-# Release 1.2: release 1.1's tile and routed top, the tie-flag ECO on that
-# top, and sign-off of the tile and the ECO top with the release bars.
+# Release with the release bars at both levels
 release:
-	bash scripts/run_release12.sh
+	SIGNOFF_RELEASE=1 bash scripts/run_signoff.sh
 
 # ============================================================================
 # Hand-off

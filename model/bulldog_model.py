@@ -24,8 +24,10 @@ TABLE_SIZE     = 256
 PHASOR_SCALE   = 127
 DEFAULT_FRAME  = 256
 WORD_MASK      = (1 << 64) - 1
+TIE_BIT        = 60
 FIRST_BIT      = 62
 REPORT_BIT     = 63
+GROUP_LANES    = 4
 
 ATAN_TABLE = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5)
 
@@ -244,6 +246,104 @@ def resolve(detection, config):
     return best_hypothesis(detection_bases(detection, config), valids, config)
 
 
+def hypothesis_magnitudes(bases, valids, config):
+    sums_i, sums_q = hypothesis_sums(bases, valids, config)
+    return [magnitude(i, q) for i, q in zip(sums_i, sums_q)]
+
+
+def tied_best(magnitudes):
+    """Lowest hypothesis of the largest magnitude, that magnitude and the tie flag.
+
+    The flag is set when at least one other hypothesis reaches the same
+    magnitude.
+    """
+    value = max(magnitudes)
+    return magnitudes.index(value), value, magnitudes.count(value) > 1
+
+
+def detection_magnitudes(detection, config):
+    valids = [snapshot.valid for snapshot in detection.snapshots]
+    return hypothesis_magnitudes(detection_bases(detection, config), valids, config)
+
+
+def resolve_flagged(detection, config):
+    return tied_best(detection_magnitudes(detection, config))
+
+
+# ############################################################################
+# Reduction order
+# ############################################################################
+
+def argmax_tree(entries):
+    """(index, magnitude, flag) of a balanced tree of pairwise compares.
+
+    entries are (magnitude, flag) pairs, padded with (0, False) leaves to a
+    power of two. The upper input of a compare wins only when strictly
+    greater. A compare of equal magnitudes sets the flag, otherwise the
+    winner's flag passes on.
+    """
+    leaves = 1 << (len(entries) - 1).bit_length()
+    nodes = [(index, value, flag) for index, (value, flag) in enumerate(entries)]
+    nodes += [(None, 0, False)] * (leaves - len(entries))
+    while len(nodes) > 1:
+        merged = []
+        for lower, upper in zip(nodes[0::2], nodes[1::2]):
+            if upper[1] > lower[1]:
+                merged.append(upper)
+            elif upper[1] == lower[1]:
+                merged.append((lower[0], lower[1], True))
+            else:
+                merged.append(lower)
+        nodes = merged
+    return nodes[0]
+
+
+def reduce_cycles(magnitudes, lanes, trace=None):
+    """Best hypothesis, magnitude and tie flag in the reduction's order.
+
+    Each cycle's lanes go to groups of GROUP_LANES and the groups to one
+    candidate, which the running best takes when strictly larger, flags
+    when equal and ignores when smaller. Lanes past the last hypothesis
+    carry magnitude 0. With trace, each cycle appends (cycle, candidate,
+    candidate magnitude, candidate flag, best magnitude, best flag), the
+    best as it stands after that cycle.
+    """
+    count = len(magnitudes)
+    cycles = -(-count // lanes)
+    best = best_magnitude = best_flag = None
+    for k in range(cycles):
+        first = lanes * k
+        values = [magnitudes[first + lane] if first + lane < count else 0 for lane in range(lanes)]
+        groups = [argmax_tree([(value, False) for value in values[start:start + GROUP_LANES]])
+                  for start in range(0, lanes, GROUP_LANES)]
+        group, value, flag = argmax_tree([(value, flag) for _, value, flag in groups])
+        candidate = first + GROUP_LANES * group + groups[group][0]
+        if k == 0 or value > best_magnitude:
+            best, best_magnitude, best_flag = candidate, value, flag
+        elif value == best_magnitude:
+            best_flag = True
+        if trace is not None:
+            trace.append((k, candidate, value, flag, best_magnitude, best_flag))
+    return best, best_magnitude, best_flag
+
+
+def tie_rule_errors(values=(0, 1, 2), count=7):
+    """Magnitude lists of a few hypotheses where the two tie rules disagree."""
+    errors = []
+    for lanes in (3, 5, 6, 9):
+        for number in range(len(values) ** count):
+            magnitudes = []
+            for _ in range(count):
+                number, digit = divmod(number, len(values))
+                magnitudes.append(values[digit])
+            if reduce_cycles(magnitudes, lanes) != tied_best(magnitudes):
+                errors.append((lanes, magnitudes))
+    return errors
+
+
+assert tie_rule_errors() == []
+
+
 # ############################################################################
 # Tile lane decomposition
 # ############################################################################
@@ -256,8 +356,12 @@ def lane_constants(subframe, config, lanes):
     return normal, wrap, offsets
 
 
-def lane_accumulators(base, subframe, config, lanes):
-    """Return {h: accumulator} as the tile lanes step through one detection."""
+def lane_accumulators(base, subframe, config, lanes, extent=HYPOTHESES):
+    """Return {h: accumulator} as the tile lanes step through one detection.
+
+    With an extent past HYPOTHESES the lanes that the last cycle excludes
+    are returned as well.
+    """
     normal, wrap, offsets = lane_constants(subframe, config, lanes)
     cycles = -(-HYPOTHESES // lanes)
     values = {}
@@ -266,7 +370,7 @@ def lane_accumulators(base, subframe, config, lanes):
         step = lane
         for k in range(cycles):
             h = lanes * k + lane
-            if h < HYPOTHESES:
+            if h < extent:
                 values[h] = accumulator
             if step + lanes >= STEPS:
                 accumulator = (accumulator - wrap) & PHASE_MASK
@@ -361,14 +465,15 @@ def configuration_beats(config):
     return [(header, False, True), (constants, True, False)]
 
 
-def result_word(detection, hypothesis, value):
+def result_word(detection, hypothesis, value, tie=False):
     saturated = sum(int(snapshot.saturated) << s for s, snapshot in enumerate(detection.snapshots))
     return (hypothesis
             | value << 10
             | detection.tag << 24
             | detection.range_bin << 32
             | detection.doppler << 42
-            | saturated << 52)
+            | saturated << 52
+            | int(tie) << TIE_BIT)
 
 
 def report_word(code, header):
@@ -422,8 +527,8 @@ class Core:
                                   doppler=bits(header, 19, 10),
                                   tag=bits(header, 27, 20),
                                   snapshots=tuple(snapshots))
-            hypothesis, value = resolve(detection, self.config)
-            self.emit(result_word(detection, hypothesis, value), True)
+            hypothesis, value, tie = self.score(detection)
+            self.emit(result_word(detection, hypothesis, value, tie), True)
         else:
             constants = self.body[0]
             self.config = Config(kd=bits(constants, 15, 0),
@@ -432,6 +537,9 @@ class Core:
                                  ka0=bits(constants, 63, 48),
                                  frame_count=bits(header, 7, 0) + 1)
             self.position = 0
+
+    def score(self, detection):
+        return resolve_flagged(detection, self.config)
 
     def take(self, tdata, tlast, tuser):
         tdata &= WORD_MASK

@@ -36,7 +36,7 @@ TOP_SYNTH=build/bulldog_var/results/ihp-sg13g2/bulldog_var/ci/1_2_yosys.v
 # Model and cases
 # ============================================================================
 
-step model_tests   python3 -m pytest -q tests/test_model.py
+step model_tests   python3 -m pytest -q tests/test_model.py tests/test_model_tie.py
 step cases_current python3 model/generate_cases.py --check
 
 # ============================================================================
@@ -72,15 +72,6 @@ step floorplan_check_rejects env FLOW_VARIANT=ci PLACED_DB="$TILE_PLACED" bash t
 step top_synth make --no-print-directory -C flow/bulldog_var ci_synth
 step top_early signoff run signoff/bulldog_var.toml --early "$TOP_SYNTH" \
   -D tile_views=build/bulldog_var/ci_tile_views --out build/signoff/ci_bulldog_var.early
-
-# ============================================================================
-# Tie-flag ECO sources
-# ============================================================================
-
-step eco1_sources bash scripts/eco_sources.sh
-step eco1_function signoff run signoff/bulldog_var_eco1.toml --only lock,design,bench \
-  --out build/signoff/ci_eco1_function -j 8
-step eco1_flag_mutants bash tests/mutants/flag_run.sh
 
 echo "CI steps that failed:${failures:- none}"
 echo "$passed passed, $failed failed"

@@ -209,9 +209,9 @@ def test_frame_count_by_hand():
         bm.detection_beats(dead_detection(0, 0, 0, saturated=0xFF)),
     )
     assert bm.run_stream(beats) == [
-        (0x4000_0C05_1100_0000, False),
-        (0x000F_FFFF_FF00_0000, True),
-        (0x4FF0_0000_0000_0000, False),
+        (0x5000_0C05_1100_0000, False),
+        (0x100F_FFFF_FF00_0000, True),
+        (0x5FF0_0000_0000_0000, False),
     ]
 
 
@@ -222,8 +222,8 @@ def test_frame_of_one():
         bm.detection_beats(dead_detection(2, 0, 0)),
     )
     assert bm.run_stream(beats) == [
-        (0x4000_0001_0000_0000, True),
-        (0x4000_0002_0000_0000, True),
+        (0x5000_0001_0000_0000, True),
+        (0x5000_0002_0000_0000, True),
     ]
 
 
@@ -247,7 +247,7 @@ def test_malformed_by_hand():
         (0x8000_0155_AB00_0073, False),
         (0x8000_0003_0000_0021, False),
         (0x8000_0010_0000_0014, False),
-        (0x0000_0020_0500_0000, False),
+        (0x1000_0020_0500_0000, False),
         (0x800F_FC00_0000_0012, False),
         (0x8000_0000_0000_0022, False),
         (0xC000_0000_0000_0011, False),
@@ -266,10 +266,10 @@ def test_malformed_configuration_keeps_frame():
         bm.detection_beats(dead_detection(2, 0, 0)),
     )
     assert bm.run_stream(beats) == [
-        (0x4000_0001_0000_0000, False),
+        (0x5000_0001_0000_0000, False),
         (0x8000_0000_0000_0022, False),
         (0x8000_0000_0000_0021, False),
-        (0x0000_0002_0000_0000, True),
+        (0x1000_0002_0000_0000, True),
     ]
 
 
@@ -289,7 +289,7 @@ def test_marked_beat_cuts_long_and_unknown_packets():
 def test_unmarked_beats_after_reset_are_discarded():
     detection = bm.detection_beats(dead_detection(4, 0, 0))
     tail = [(beat, tlast, False) for beat, tlast, _ in detection]
-    assert bm.run_stream(tail + tail + detection) == [(0x4000_0004_0000_0000, False)]
+    assert bm.run_stream(tail + tail + detection) == [(0x5000_0004_0000_0000, False)]
 
 
 def test_configuration_changes_scoring():
@@ -305,7 +305,7 @@ def test_configuration_changes_scoring():
 
 
 def test_word_check_catches_wrong_value():
-    expected = [(0x4000_0001_0000_0000, False), (0x0000_0002_0000_0000, True)]
+    expected = [(0x5000_0001_0000_0000, False), (0x1000_0002_0000_0000, True)]
     assert bm.word_mismatches(expected, list(expected)) == []
     wrong = [expected[0], (0x0000_0002_0000_0001, True)]
     assert bm.word_mismatches(expected, wrong) == [(1, expected[1], wrong[1])]
@@ -349,13 +349,13 @@ def test_stored_cases_decode_to_model_results():
 def stored_detections(case, monkeypatch):
     """(detection, configuration) of every well-formed detection of a stored case."""
     resolved = []
-    resolve = bm.resolve
+    resolve = bm.resolve_flagged
 
     def record(detection, config):
         resolved.append((detection, config))
         return resolve(detection, config)
 
-    monkeypatch.setattr(bm, "resolve", record)
+    monkeypatch.setattr(bm, "resolve_flagged", record)
     for segment in split_segments(read_hex(CASES_DIR / case / "beats.hex")):
         bm.run_stream([(value & bm.WORD_MASK, value >> 64 & 1, value >> 65 & 1) for value in segment])
     return resolved

@@ -290,4 +290,3 @@ early:
 
 clean:
 	$(ORFS) clean_all
-include $(CURDIR)/eco1.mk

@@ -37,6 +37,16 @@ if [ "${PIPESTATUS[0]}" -eq 0 ]; then
 fi
 echo "reduction latency: the run with limit 5 failed as it must"
 
+# With every expected tie flag inverted the run must fail, which shows that
+# the flag checks can fail.
+echo "== limit 7, tie flags inverted (must fail)"
+"$build/reduction_latency" +limit=7 +invert_tie | grep -v '^- '
+if [ "${PIPESTATUS[0]}" -eq 0 ]; then
+  echo "reduction latency: the run with inverted tie flags passed, so the flag check cannot fail"
+  exit 1
+fi
+echo "reduction latency: the run with inverted tie flags failed as it must"
+
 if [ "$status" -ne 0 ]; then
   echo "reduction latency: FAIL"
   exit 1
