@@ -7,32 +7,35 @@
 Mutants of the tie-flag logic
 =============================
 
-Run
-===
+1 Run
+=====
 
 The tie flag of release 1.2 (Bulldog-VAR specification, sections 2.5 and
-4.5) is carried by three added registers (``group_tie``, ``cycle_tie`` and
+4.5) is carried by three registers (``group_tie``, ``cycle_tie`` and
 ``best_tie``), the flag half of each argmax tree and bit 60 of the result
-word. The sign-off mutant draw on the patched RTL placed no mutant in this
+word. The sign-off mutant draw of release 1.2 placed no mutant in this
 logic, so it is covered by a directed run of its own. The design review
 names such mutant runs among the cover of row R12-11 (Bulldog-VAR design
 review, section 3).
 
-Each mutant is a patch ``tests/mutants/flag_*.patch`` on the patched copy,
-of the kinds that the sign-off draws. One bit of one operator, condition,
+Each mutant is a patch ``tests/mutants/flag_*.patch`` on ``rtl/``, of the
+kinds that the sign-off draws. One bit of one operator, condition,
 constant or register is inverted or stuck. A source line of
-``reduction_argmax`` changes all four argmax instances at once.
-``tests/mutants/flag_run.sh`` builds the patched copy in its own folder
-with ``scripts/eco_sources.sh``, then builds the patched bench with
-Verilator once for the clean copy and once for each mutant, and plays the
-bench runs listed for it. The patched bench reads its cases from
-``build/eco1/src``, so the runs start in a folder of their own in which
-that path leads to the script's copy. A mutant counts as caught only when
-the bench reports wrong words and each of them differs from the expected
-word in bit 60 alone. A crash, a time-out or any other error is neither
-caught nor survived, and fails the script. The script also fails when the
-clean copy fails a run or when a mutant's outcome differs from the one
-listed.
+``reduction_argmax`` changes all four argmax instances at once. At its
+start ``tests/mutants/flag_run.sh`` copies ``rtl/``, the testbench
+``tb/bulldog_var_tb.sv`` and ``tests/cases/`` into its work folder, so
+that edits in the tree during the run cannot mix into it. It builds the
+testbench with Verilator once on the clean RTL and once for each mutant,
+and plays the bench runs listed for it. Every run starts in the work
+folder, because the testbench reads ``tests/cases/`` from its working
+folder. The testbench compares every result word bit-exact, bit 60
+included.
+
+A mutant counts as caught only when the testbench reports wrong words and
+each of them differs from the expected word in bit 60 alone. A crash, a
+time-out or any other error is neither caught nor survived, and fails the
+script. The script also fails when the clean RTL fails a run or when a
+mutant's outcome differs from the one listed.
 
 The random run with seed 1 holds the designed ties (two lanes of each
 group, two groups, two cycles), so it is the run for most mutants. The
@@ -41,18 +44,77 @@ detection. The two mutants expected to survive play the runs that reach
 their argument, and bit 1 of ``group_tie`` plays all twelve runs to show
 which of them catch it.
 
-Results
-=======
+The testbench prints no count of flagged words. The script therefore runs
+the tie-flag check (``tests/tie_flags/tie_flags.py``) on its copy of the
+cases before any build, stops if the check fails, and lists for each
+clean run the flagged and expected words of the run's case from the
+check's table. These are counts of expected words, not of words received,
+and a run whose case has no row in the table fails the script.
 
-The script was run with two threads on the RTL of commit 9fc6af0, which is
-that of fce0d6f, with the cases described in section "Ties inside groups 1
-and 2" below. The clean copy passed all twelve runs, with bit 60 set in 96
-words of each random run, 5 of malformed, 5 of full, 7 and 7 of
-reset_core, 6 and 7 of reset_both, 54 of reset_packet, 19 and 27 of
-reset_fab and 1 of workload.
+2 Tie-flag check
+================
+
+The check reads ``results.hex`` of every case and counts the expected
+words and those with bit 60 set. It fails when a report word (bit 63 set)
+carries bit 60, when a file is missing, has no end line or holds a line
+that cannot be parsed, when a case folder is not known to it, or when a
+case in which ``model/generate_cases.py`` places tie detections holds no
+flagged word. Every case but the workload holds such detections. The
+workload holds one tie by chance.
+
+``tests/tie_flags/run.sh`` runs the check on ``tests/cases/`` and then on
+two edited copies, each of which must fail with the expected messages. In
+the first the first report word of the malformed case has bit 60 set. In
+the second every bit 60 is cleared, line 6 of the workload reads
+``0000000000000000g`` and the full case has no ``results.hex``. It passed
+and printed the following for ``tests/cases/``::
+
+    case           segments  words  reports  bit 60  designed ties
+    workload              1    256        0       1  no
+    random                1    178        0      96  yes
+    malformed             1     36       14       5  yes
+    full                  1    268        0       5  yes
+    reset_core           10    100        0      20  yes
+    reset_fab             1    128        0       8  yes
+    reset_both           10    100        0      20  yes
+    reset_packet          8     40        0       8  yes
+    tie flags: PASS
+
+The first copy gave ``tie flags: malformed: report word 3 has bit 60
+set``. The second gave one line for the unparsable line, one for the
+missing file and one for each of the six other cases without a flagged
+word. A copy of ``run.sh`` and the check in which the report rule was
+removed failed, because the first copy then passed.
+
+3 Results
+=========
+
+The script was run on the tree of commit 1d0268f with the changes of this
+record, in which ``rtl/`` is that of 1d0268f, with the following command::
+
+    taskset -c 12-14 bash tests/mutants/flag_run.sh /tmp/flag_work
+
+Each patch applied with ``--fuzz=0`` and no offset, at the places of the
+earlier runs. The RTL that the ECO's patches gave at commit f0b3b36 was
+compared with ``rtl/`` and found identical. The clean RTL passed all
+twelve runs. The following table gives the counts that the script listed.
+
+============  =============  ==============  ===========
+Case          Runs           Expected words  Bit 60 set
+============  =============  ==============  ===========
+workload      workload       256             1
+random        seeds 1, 2     178             96
+malformed     seed 3         36              5
+full          seed 4         268             5
+reset_core    seeds 5, 9     100             20
+reset_fab     seeds 6, 10    128             8
+reset_both    seeds 7, 11    100             20
+reset_packet  seed 8         40              8
+============  =============  ==============  ===========
+
 The following table lists the mutants and their outcome. A place is a line
-of the patched copy. The bench stops after 10 errors, so 10 words means
-that the run was cut there.
+of ``rtl/``. The testbench stops after 10 errors, so 10 words means that
+the run was cut there.
 
 ===================  =======================  ==========================  ================  ============================
 Mutant               Place                    Change                      Runs              Result
@@ -100,7 +162,7 @@ flag_node_greater_1  reduction_argmax.sv:77   greater compare of a node   random
 
 The script ended with the following lines::
 
-    flag mutant runs: 16 caught, 2 survived, 0 not as expected, 224 s
+    flag mutant runs: 16 caught, 2 survived, 0 not as expected, 293 s
     flag mutant runs: PASS
 
 Two mutants survive because they cannot change a result word. The padding
@@ -112,90 +174,57 @@ word is written, and report words never carry ``best_tie``, so its reset
 value is never seen. The script lists both with this reason and would fail
 if either were caught.
 
-The whole script took 3 min 44 s on two threads, on a machine with a load
-average of 0.7 at its start. Building the patched copy with its cases took 16 s and the
-clean bench 30 s, and the 18 mutant builds, two at a time on one thread
-each, took most of the rest. A bench run takes 0.4 to 4.5 s. To shorten
-the builds the C++ is compiled without optimization, each mutant build
-takes the Verilator runtime objects of the clean build, and a one-thread
-build compiles the model as a single unit.
+The script ran from 04:08:31 to 04:13:24 UTC (4 min 53 s) on cores 12 to
+14, with a load average of 11.63 from other work at its start. Copying the
+sources and the tie-flag check took 1 s and the clean build 28 s. The
+clean runs took 27 s beside the first mutant build, and the 18 mutant
+builds, two at a time on one thread each, took the rest. Two earlier runs
+of the script, which differed from it only in its messages on a failed
+copy or a failed tie-flag check, gave the same table in 249 s (load
+average 0.43 at the start) and 294 s (8.20). To shorten the builds
+the C++ is compiled without optimization, each mutant build takes the
+Verilator runtime objects of the clean build, and a one-thread build
+compiles the model as a single unit.
 
 The script was also seen to fail on bad input. With ``--only flag_padding
 --expect flag_padding=caught`` it reported ``survived, EXPECTED caught``
-and failed, and with ``--only flag_take_0 --expect flag_take_0=survived``
-it reported the catch in random 1 and failed. With ``--only
-flag_reports,flag_reset`` it passed. The test for a bit-60-only
-catch was run by hand on made-up log lines. A wrong word that differs in
-bit 0 or in TLAST, an incomplete instance beside a bit-60 word, a log cut
-before its last line and a time-out all gave error, and only a log whose
-wrong words differ in bit 60 alone gave a catch.
+and failed after 54 s. On a copy of the tree in which the first report
+word of the malformed case had bit 60 set, ``--only flag_reports`` stopped
+before any build with the check's line ``tie flags: malformed: report
+word 3 has bit 60 set`` and failed.
 
-Ties inside groups 1 and 2
-==========================
+4 Earlier runs
+==============
 
-With the cases of fce0d6f, bit 1 of ``group_tie`` stuck at 0 survived all
-twelve runs, a listed miss that failed the script. It clears the flag of a
-tie between two lanes of group 1 (lanes 4 to 7) that decides the detection
-with no other group at the same magnitude. The designed tie of two lanes
-of one group used lanes 1 and 2, in group 0, and the chance ties of the
-cases never made group 1's own flag the deciding one. Bit 2 was caught by
-a single chance tie (h = 249 and 250, lanes 9 and 10 of cycle 20) at
-position 123 of the random case.
+Before release 1.2's changes were part of ``rtl/``, the script built a
+patched copy of release 1.1's sources, and the testbench of that copy
+counted the flagged words it received. Its run on the RTL of commit
+9fc6af0 took 224 s on two threads and gave the outcomes and word counts
+of the table above.
 
-The random case now ends with two more configurations, each with one tie
-detection built like the other designed ties. Their Ka makes the two
-hypotheses' model phases differ by a few counts, and every valid snapshot
-places both within one table index. No other hypothesis reaches the
-maximum, so the result word's flag comes from that group's flag alone.
-The following table gives the two detections.
+An earlier run, on the cases of fce0d6f, found bit 1 of ``group_tie``
+stuck at 0 uncaught in all twelve runs. No designed tie of group 1 decided
+a detection alone, and no chance tie did. The random case now ends with
+two configurations that each hold one tie detection of two lanes of one
+group (hypotheses 725 and 726 of group 1, 848 and 849 of group 2), with
+no other hypothesis at the maximum (Bench cases, section Ties). Their
+result words, at positions 176 and 177 of the case, catch the mutant in
+random 1 and random 2.
 
-=====  ============  =====  =====  ========  ===
-Group  Hypotheses    Cycle  Lanes  Position  Tag
-=====  ============  =====  =====  ========  ===
-1      725 and 726   60     5, 6   176       7a
-2      848 and 849   70     8, 9   177       3a
-=====  ============  =====  =====  ========  ===
+The following table compares the runs.
 
-Cycle 70 is not the last (85), in which lanes 4 to 11 are excluded. The
-two detections come after every other detection of the case and draw from
-the tie generator after every other tie, so the first 176 words of the
-random case keep their content. The files of every other case, the
-workload included, are unchanged. The generator's table of tie situations
-gains two rows, and the generator stops with an error when no case holds
-one of them. With the two configurations left out, it stopped with::
+===================  ================================  ================================
+Item                 Patched copy, RTL of 9fc6af0      ``rtl/`` of 1d0268f
+===================  ================================  ================================
+Outcome              16 caught, 2 survived, PASS       16 caught, 2 survived, PASS
+Word counts          as in the table above             equal
+Flagged words shown  received, per run                 expected, per case
+Cores and jobs       two threads, two jobs             cores 12 to 14, two jobs
+Script time          224 s                             293 s, 249 s at low load
+===================  ================================  ================================
 
-    RuntimeError: no case holds the tie situations group_1
-
-The chance tie at position 123 also fills the group 2 row, so leaving out
-the group 2 configuration alone would not stop the generator. The bench
-now reports the two mutants as follows (random 1)::
-
-    BENCH FAIL: 153141.456 ns, clk_core cycle 20367: word 177: got 4405e5c37a0d5ed5 last 0, expected 5405e5c37a0d5ed5 last 0 (instance 0, segment 0, position 176)
-    BENCH FAIL: 99092.268 ns, clk_core cycle 13179: word 124: got 000192f77c06a0f9 last 0, expected 100192f77c06a0f9 last 0 (instance 0, segment 0, position 123)
-    BENCH FAIL: 154511.182 ns, clk_core cycle 20549: word 178: got 4000f7473a11d350 last 0, expected 5000f7473a11d350 last 0 (instance 0, segment 0, position 177)
-
-The first line is from bit 1 of ``group_tie``, the other two from bit 2.
-Random 2 catches bit 1 at the same word. The added words also raise the
-counts of mutants that were caught before, all at positions 176 and 177.
-The following table compares the two runs of the script.
-
-=====================  ====================================  ====================================
-Item                   Cases of fce0d6f                      Added group ties
-=====================  ====================================  ====================================
-Random case            176 words, 94 with bit 60 set         178 words, 96 with bit 60 set
-flag_group_1           survived all 12 runs                  caught, random 1 and random 2
-flag_group_2           caught, 1 word                        caught, 2 words
-flag_take_0            caught, 6 words                       caught, 8 words
-flag_cycle             caught, 6 words                       caught, 8 words
-flag_node_set          caught, 6 words                       caught, 8 words
-flag_node_greater_0    caught, 3 words                       caught, 4 words
-flag_node_greater_1    caught, 4 words                       caught, 6 words
-Script                 15 caught, 3 survived, 1 not as       16 caught, 2 survived, 0 not as
-                       expected, FAIL, 219 s                 expected, PASS, 224 s
-=====================  ====================================  ====================================
-
-Not run
-=======
+5 Not run
+=========
 
 No lost-reset mutant of the three flag registers was run. Each register is
 loaded on its stage clock before the next stage uses it, so they are
@@ -203,13 +232,13 @@ expected to survive for the reason given for ``best_tie``, but this was
 not shown. Mutants of a single argmax instance, as the sign-off draw would
 plant them, were not run. A mutant that only clears a flag inside the tree
 of group 1 or group 2 is expected to be caught by the added ties, but this
-was not shown. The bit-60 storage of the FIFO words and ``m_axis_tdata[60]`` were
-not mutated. The mutants were run on the patched RTL only, not on the ECO
-netlist. Apart from the clean copy and bit 1 of ``group_tie``, each mutant
-played only the runs listed for it, so the table does not say which other
-runs would catch it.
+was not shown. The bit-60 storage of the FIFO words and
+``m_axis_tdata[60]`` were not mutated. The mutants were run on the RTL
+only, not on a netlist. Apart from the clean RTL and bit 1 of
+``group_tie``, each mutant played only the runs listed for it, so the
+table does not say which other runs would catch it.
 
-The sign-off bench was not run on the changed cases, because it reads the
-patched copy in ``build/eco1/src``, which was not rebuilt for this run.
-The clean copy of the script played all twelve bench runs on the changed
-cases instead, with Verilator only.
+The test of the bit-60-only rule on made-up log lines was run for the
+earlier runs and not repeated, and the rule's code is unchanged. The CI
+script was not run as a whole. Its steps ``tie_flags`` and
+``flag_mutants`` were run on their own as described above.

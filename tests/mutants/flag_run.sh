@@ -59,7 +59,7 @@ for tool in verilator make patch timeout python3 awk; do
 done
 for file in "$sram_models/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
             "$sram_models/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$root/tests/scan/sg13g2_slgcp_1.v" \
-            "$root/scripts/eco_sources.sh"; do
+            "$root/tb/bulldog_var_tb.sv" "$root/tests/tie_flags/tie_flags.py"; do
   [ -f "$file" ] || fail "missing file $file"
 done
 
@@ -67,14 +67,14 @@ done
 # Mutants
 # ============================================================================
 
-# Name, expected verdict, bench runs and change. Each patch applies to the
-# patched copy. The random run with seed 1 holds the designed ties (two
+# Name, expected verdict, bench runs and change. Each patch applies to
+# rtl/. The random run with seed 1 holds the designed ties (two
 # lanes of each group, two groups, two cycles), and the malformed run with
 # seed 3 holds report words that follow a flagged detection. Bit 1 of
 # group_tie plays every run, to show which of them hold a deciding tie
 # inside group 1.
 cases=(
-  "clean|pass|-|patched RTL, no mutant"
+  "clean|pass|-|RTL as in rtl/, no mutant"
   "flag_result_0|caught|random 1|bit 60 of the result word stuck at 0"
   "flag_result_1|caught|random 1|bit 60 of the result word stuck at 1"
   "flag_reports|caught|malformed 3|bit 60 select stuck at best_tie (reports)"
@@ -111,28 +111,31 @@ if [ -n "$only" ]; then
 fi
 
 # ============================================================================
-# Patched copy and bench runs
+# Sources and bench runs
 # ============================================================================
 
-ECO_COPY=$work/src bash "$root/scripts/eco_sources.sh" > "$work/sources.log" 2>&1 \
-  || fail "the patched copy cannot be built, see $work/sources.log"
+# Snapshot of the RTL, the bench and the cases, so that edits in the tree
+# during the run do not mix into it. The bench reads tests/cases/ from its
+# working folder, so every run starts in this one.
+source=$work/run
+rm -rf "$source"
+mkdir -p "$source/tb" "$source/tests"
+cp -r "$root/rtl" "$source/rtl" && cp "$root/tb/bulldog_var_tb.sv" "$source/tb/" \
+  && cp -r "$root/tests/cases" "$source/tests/cases" || fail "cannot copy the sources to $source"
 
 rtl_files=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" \
   "$root/design.json") || fail "cannot read the RTL list from design.json"
 mapfile -t bench_runs < <(python3 -c "
 import json, sys
 for entry in json.load(open(sys.argv[1]))['bench']['plusargs']:
-    print(entry)" "$work/src/design.json") || fail "cannot read the bench runs of the patched copy"
-[ ${#bench_runs[@]} -gt 0 ] || fail "the patched copy lists no bench run"
+    print(entry)" "$root/design.json") || fail "cannot read the bench runs from design.json"
+[ ${#bench_runs[@]} -gt 0 ] || fail "design.json lists no bench run"
 
-# The patched bench reads its cases from build/eco1/src, a path from the
-# project's root that other runs rebuild. The runs start in a folder of
-# their own in which that path leads to this copy's cases.
-case_dir=$(sed -n 's/^ *localparam string CASE_DIR *= *"\(.*\)";.*/\1/p' "$work/src/tb/bulldog_var_tb.sv")
-[ -n "$case_dir" ] || fail "no CASE_DIR in the patched bench"
-mkdir -p "$work/run/$(dirname "$case_dir")"
-ln -sfn "$work/src/tests/cases" "$work/run/${case_dir%/}"
-[ -f "$work/run/${case_dir}random/beats.hex" ] || fail "the patched copy has no random case"
+# Flagged words of each case's expected results, for the clean runs
+if ! python3 "$root/tests/tie_flags/tie_flags.py" "$source/tests/cases" > "$work/tie_flags.log" 2>&1; then
+  tail -5 "$work/tie_flags.log"
+  fail "the tie-flag check fails on the cases"
+fi
 
 # Run labels (random 1, workload) and their plusargs
 label_of() {
@@ -170,7 +173,7 @@ expand_runs() {
   fi
 }
 
-# First changed line of a patch, in the patched copy
+# First changed line of a patch, in rtl/
 place_of() {
   awk '/^\+\+\+ / { file = $2; sub(".*/", "", file) }
        /^@@ / { split($2, start, ","); line = -start[1]; next }
@@ -248,10 +251,10 @@ build_case() {
 
   rm -rf "$copy"
   mkdir -p "$copy/obj"
-  cp -r "$work/src/rtl" "$copy/rtl"
+  cp -r "$source/rtl" "$copy/rtl"
   if [ "$name" != "clean" ]; then
     if ! patch -p1 --forward --fuzz=0 --no-backup-if-mismatch -d "$copy" < "$here/$name.patch" > "$copy/patch.log" 2>&1; then
-      echo "patch|error|-|-" > "$copy/verdicts"
+      echo "patch|error|-" > "$copy/verdicts"
       return 1
     fi
   fi
@@ -264,8 +267,8 @@ build_case() {
   if ! verilator --cc --exe --main --timing -j "$jobs" -CFLAGS -O0 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
       --timescale 1ns/1ps --top-module bulldog_var_tb -I"$copy/rtl" --Mdir "$copy/obj" -o bench \
       "$sram_models/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram_models/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
-      "$root/tests/scan/sg13g2_slgcp_1.v" "${sources[@]}" "$work/src/tb/bulldog_var_tb.sv" > "$copy/build.log" 2>&1; then
-    echo "build|error|-|-" > "$copy/verdicts"
+      "$root/tests/scan/sg13g2_slgcp_1.v" "${sources[@]}" "$source/tb/bulldog_var_tb.sv" > "$copy/build.log" 2>&1; then
+    echo "build|error|-" > "$copy/verdicts"
     return 1
   fi
 
@@ -279,12 +282,12 @@ build_case() {
   local split=1
   [ "$jobs" -eq 1 ] && split=0
   if ! make -C "$copy/obj" -j "$jobs" -f Vbulldog_var_tb.mk VM_PARALLEL_BUILDS=$split >> "$copy/build.log" 2>&1; then
-    echo "build|error|-|-" > "$copy/verdicts"
+    echo "build|error|-" > "$copy/verdicts"
     return 1
   fi
 }
 
-# Writes label|verdict|wrong words|flagged words for each run
+# Writes label|verdict|wrong words for each run
 run_case() {
   local name=$1
   local runs=$2
@@ -299,11 +302,9 @@ run_case() {
     index=$((index + 1))
     local log=$copy/run.$index.log
     # shellcheck disable=SC2046
-    (cd "$work/run" && timeout 120 "$copy/obj/bench" $(plusargs_of "$label")) > "$log" 2>&1
+    (cd "$source" && timeout 120 "$copy/obj/bench" $(plusargs_of "$label")) > "$log" 2>&1
     local status=$?
-    local ties
-    ties=$(sed -n 's/^tie flags: \([0-9]*\) words received.*/\1/p' "$log")
-    echo "$label|$(judge_run "$log" $status)|$(grep -c ': word [0-9]*: got ' "$log")|${ties:--}" >> "$copy/verdicts"
+    echo "$label|$(judge_run "$log" $status)|$(grep -c ': word [0-9]*: got ' "$log")" >> "$copy/verdicts"
   done
 }
 
@@ -313,7 +314,7 @@ run_case() {
 
 # The clean copy first on both threads, then its runs and the mutants two at
 # a time on one thread each
-build_case clean 2 || fail "the patched copy does not build, see $work/clean/build.log"
+build_case clean 2 || fail "the clean RTL does not build, see $work/clean/build.log"
 
 for entry in "${cases[@]}"; do
   IFS='|' read -r name expected runs change <<< "$entry"
@@ -339,8 +340,8 @@ show_logs() {
   grep -q '^patch|' "$copy/verdicts" 2> /dev/null && sed 's/^/    /' "$copy/patch.log"
   grep -q '^build|' "$copy/verdicts" 2> /dev/null && grep '%Error' "$copy/build.log" | head -5 | sed 's/^/    /'
   local index=0
-  local label result words ties
-  while IFS='|' read -r label result words ties; do
+  local label result words
+  while IFS='|' read -r label result words; do
     index=$((index + 1))
     [ -f "$copy/run.$index.log" ] || continue
     printf '    %-16s %s\n' "$label" "$result"
@@ -364,7 +365,7 @@ for entry in "${cases[@]}"; do
   if [ ! -s "$verdicts" ]; then
     verdict=error
   else
-    while IFS='|' read -r label result words ties; do
+    while IFS='|' read -r label result words; do
       case $result in
         fail) catching="${catching:+$catching, }$label: $words words" ;;
         pass) ;;
@@ -390,8 +391,15 @@ for entry in "${cases[@]}"; do
   printf '%-20s %-24s %-44s %-52s %s\n' "$name" "$place" "$change" "${runs//,/, }" "$result"
 
   if [ "$name" = "clean" ]; then
-    while IFS='|' read -r label result words ties; do
-      printf '    %-16s %-6s %3s words with bit 60 set\n' "$label" "$result" "$ties"
+    # Counts from the tie-flag check, never from the runs
+    while IFS='|' read -r label result words; do
+      counts=$(awk -v name="${label%% *}" '$1 == name && NF == 6 && $5 ~ /^[0-9]+$/ { print $5 " of " $3 }' \
+        "$work/tie_flags.log")
+      if [ -z "$counts" ]; then
+        counts="no count"
+        wrong=$((wrong + 1))
+      fi
+      printf '    %-16s %-6s bit 60 set in %s expected words of the case\n' "$label" "$result" "$counts"
     done < "$verdicts"
   fi
   if [ "$verdict" != "$expected" ]; then
