@@ -262,3 +262,112 @@ R12-13  Section 9 named e12fd6d as the freeze   low       Section 9 names releas
                                                           hypothesis is not unique and
                                                           qualifies the unresolved fold.
 ======  ======================================  ========  ==================================  ==================================
+
+4 Spare cells of release 1.3
+============================
+
+The release 1.3 changes to the specification (sections 10 and 11, with
+the spare check of section 7) were reviewed by a fresh reading against the
+requirements, working the listed cases: a spare flop used as a reduction
+or lane register, a fix in the fab domain, at a snapshot pin register, in
+every lane and with a reset, a long new wire under the antenna rule, the
+spares' clock power, and a change that alters the function. The review
+read the kit's Liberty and LEF and the platform's settings, and ran no
+tool. The specification and the flow were changed as the table gives. The
+clock gate of R13-1 widens a group to 16 cells and 58.56 um, so the top's
+grid became 8 x 12 with 40 groups. No trial change was made in release
+1.3, so the rows that ask for one are marked as not run. The following
+table gives the findings.
+
+======  ======================================  ========  ==================================  ==================================
+Row     Failing case                            Severity  Fix                                 Covered by
+======  ======================================  ========  ==================================  ==================================
+R13-1   A spare flop used as a reduction or     high      Each group holds an                 The spare check of each level in
+        lane register sat on the ungated                  sg13g2_slgcp_1 in front of its      the release run (each flop clocked
+        root, while its neighbours sit behind             flop, on the domain's root, with    by its group's gate, and its root
+        stage or lane gates balanced only to              GATE tied low, SCE on scan_en and   clock), and the sign-off clocks
+        about 300 ps. Hold at fast came to                GCLK to the flop alone. The tree    and slack checks at both levels in
+        about -0.13 ns, more than the group's             balances it as a gated branch. A    the release run. Hold on a used
+        two buffers could repair, and the                 fix moves GATE to the stage's       flop: not run, since no trial
+        stage enable took the group's only                enable in metal (sections 11.1 and  change was made in release 1.3.
+        mux2.                                             11.5).
+R13-2   Nothing gave clk_fab a spare flop.      medium    Each group takes the domain of the  The insertion log of the top in
+        Groups near the m_axis register could             nearest chained flop, and a domain  the release run, and the spare
+        take clk_core, and re-clocking one in             that none takes gets the group      check's group listing (clock and
+        metal would load a full leaf buffer,              nearest the middle of its flops,    chain of each flop). The check
+        change the clock tree and leave a                 stitched into its chain. The        lists the clocks but does not fail
+        clk_fab flop on a core chain.                     insertion log names it (FLW-9307,   on a domain without a spare.
+                                                          section 11.5).
+R13-3   A group (then 50.40 um) was wider than  medium    No group stands in the gaps, which  The spare check's row listing of
+        the 50 um gap beside D, so no group               hold one pin register a row with    the top in the release run, which
+        stood in a gap. A fix at a snapshot               its buffer, hold cells and diode.   gives the distances and does not
+        pin register spends 2 x 119 um, or                The south-row groups stand at the   fail on them, and
+        0.41 ns at the weakest output, on a               gaps' north ends. Section 11.3      ``scripts/gap_usage.tcl`` for the
+        2.393 ns path.                                    states the 0.41 ns as a limit that  gaps' routing. The limit itself is
+                                                          the spare cells do not cover.       document only.
+R13-4   Every fix that uses a spare changes     high      Section 11.6: the RTL and test      The sign-off equiv and rtl checks
+        the function, yet section 11.6 gave no            changes are patches in eco/         at both levels in the release run,
+        RTL patch or resynthesis, so equiv and            applied to a copy, whose            for the unused spares. For a
+        rtl would compare with the unchanged              synthesized netlist is              change: not run, since no trial
+        design and fail on the first fix.                 files.synth. Its own configuration  change was made in release 1.3.
+                                                          includes the locked limits, the
+                                                          [frozen] table with start, and its
+                                                          own goals.
+R13-5   A tile change alters the tile GDS that  medium    Section 11.6: a tile change also    Not run: no trial change was made
+        the top merges and the tile's views.              reruns the top's sign-off and the   in release 1.3.
+        The top's [frozen] check does not see             flat timing with the new tile GDS
+        them, and the top's DRC, LVS and flat             and views.
+        timing were not rerun.
+R13-6   The smallest spare input allowed about  medium    Section 11.6: a new wire joins its  Not run: no trial change was made
+        213 um of minimum-width wire before               driver on its highest layer near    in release 1.3. The strict antenna
+        the driver joins, less than a detour              the spare, or is repeated through   check of the release run
+        at the top's reach. No diode may be               a spare buffer. The stage runs      (``scripts/antenna_strict.sh``)
+        added, and section 11.6 had no                    check_antennas and the strict       covers the unchanged layouts.
+        antenna step.                                     antenna check, never diode repair.
+                                                          The clock gate's GATE (0.181 um2,
+                                                          about 180 um) is now the smallest
+                                                          input.
+R13-7   The weakest output is sg13g2_nand3_1    low       Section 11.3 restated with          Document only.
+        falling (9.87 ps/fF, 1.708 ps/um), not            nand3_1: 110 um of reach, 0.394 ns
+        a21oi_1, so 0.376 ns buys 110 um and              in the tile, about 0.61 ns at the
+        the tile's 115.4 um costs 0.394 ns.               top's 179.2 um, or a spare buffer
+                                                          in the connection.
+R13-8   The spare check failed on every untied  medium    The check takes ``--used`` with     ``tests/spare_check/run.sh`` shows
+        spare input, so on every layout that              the names of the spares that a      the check failing on damaged
+        carries a fix, and it never failed on             change uses and skips their ties.   copies, an untied input among
+        reach.                                            It lists the row distances and      them. The check with ``--used``:
+                                                          does not fail on them (section 7).  not run, since no trial change was
+                                                                                              made in release 1.3.
+R13-9   RESET_B was to join "the synchronized   low       Section 11.5 names the domain's     Document only. A scan shift
+        reset net". On the synchronizer's                 reset net after the test_mode       simulation with a used reset: not
+        output, whose second stage is a chain             multiplexer.                        run, since no trial change was
+        flop, the spare would be cleared in                                                   made in release 1.3.
+        mid-shift.
+R13-10  A lane fault needs its fix in all 12    medium    Section 11.6: a fault repeated in   Document only.
+        lanes, each near a spare flop, against            all 12 lanes is outside the scope
+        28 groups (2.3 a lane) placed with no             of a metal-only change, except for
+        regard to lanes.                                  a few gates a lane.
+R13-11  Section 11.1 gave only the leakage,     low       The flop takes no clock in          The sign-off power of both levels
+        while each spare flop clocked in every            functional mode. Section 11.1       in the release run, which includes
+        cycle took 2.7 uW at slow and 3.5 uW              gives the gate's CLK pin power,     the gates and their tree but does
+        at typical, 0.42 to 0.53 mW over 154              2.23 uW at slow and 2.97 uW at      not list them apart.
+        flops.                                            typical, about 0.45 mW over 152
+                                                          gates, plus their tree.
+R13-12  "About ten groups" for a change the     low       Section 11 says that the spares     Document only.
+        size of the release 1.2 ECO did not               serve a register and a few gates
+        hold: its buffers and inverters need              near one place, and that a change
+        at least 18 groups, its AOI and OAI               of that size needs added cells. It
+        gates 8 and its 5 flops 5 around one              gives 123 cells in the plan and
+        place. The text said 123 cells where              124 counted.
+        sign-off counted 124.
+R13-13  The 3% bound had no source, while the   low       Section 11 states the spare cells   Document only.
+        requirements say that every cell                  as the one exception, with its
+        serves the function.                              reason, and the 3% bound as the
+                                                          project's own limit.
+R13-14  The table of section 11.4 gave          low       Sections 11.4 and 11.6 corrected:   Document only. The change stage's
+        dont_touch on every spare cell from               dont_touch on the gate and flop     first run: not run, since no trial
+        insertion, against its text. Step 4               after the tree, 6_1_fill.sdc        change was made in release 1.3.
+        wrote 6_1_fill.odb alone, while the               written with 6_1_fill.odb, and
+        stock report also needs 6_1_fill.sdc.             start named.
+        The [frozen] table had no start.
+======  ======================================  ========  ==================================  ==================================

@@ -36,10 +36,9 @@ is 86 cycles at L = 12 (64 at L = 16).
 2 Function
 ==========
 
-The reference model defines every value in this section bit for bit, and
-its patched copy of release 1.2 (section 10) also defines the tie flag of
-section 2.5. All phases are unsigned fractions of a turn held in 16
-bits, and all phase arithmetic wraps modulo 2^16.
+The reference model defines every value in this section bit for bit, the
+tie flag of section 2.5 included. All phases are unsigned fractions of a
+turn held in 16 bits, and all phase arithmetic wraps modulo 2^16.
 
 2.1 Snapshot phase
 ------------------
@@ -446,7 +445,19 @@ then in any case.
 
 The flag adds one register beside each group magnitude at R4, one beside
 the cycle best at R5 and one beside the running best at R6. It adds no
-stage, so the latency stays at six cycles.
+stage, so the latency stays at six cycles. The following table gives every
+register that holds the flag at L = 12. The core and fab resets are those
+after their synchronizers and test_mode multiplexers (section 3.3).
+
+===============================  ================  ==============
+Register                         Clock             Reset
+===============================  ================  ==============
+``group_tie[0]`` to ``[2]``      R4 stage gate     core
+``cycle_tie``                    R5 stage gate     core
+``best_tie``                     R6 stage gate     core
+bit 60 of FIFO word w (0 to 3)   gate of word w    none
+``m_axis_tdata[60]``             clk_fab           fab
+===============================  ================  ==============
 
 4.6 Output
 ----------
@@ -459,11 +470,11 @@ is empty or its word is taken in that cycle. Each word is written through
 its own clock gate. The storage has no reset, so that a core reset never
 changes a word that the fab side may be loading.
 
-Bit 60 was always 0 in release 1.1, but the top was synthesized with its
-module hierarchy kept, so synthesis did not carry the constant into the
-FIFO. Each word therefore already has a bit-60 storage flop on its own
-gate, and the m_axis register a bit-60 flop on the fab reset. In release
-1.2 they carry the tie flag.
+Bit 60 of each word holds the tie flag and is stored, read and loaded
+into the m_axis register like bits 59:0. Its storage flops were kept when
+the bit was a constant 0 in releases 1.0 and 1.1, because the top is
+synthesized with its module hierarchy kept and the constant never reached
+the FIFO.
 
 Paths between clk_core and clk_fab are constrained by clock and not by
 name. Each has a maximum delay of the faster period (7.519 ns) without
@@ -497,8 +508,9 @@ Fill                       63            98            129
 Frame, 256 detections      22,079        22,114        22,145
 =========================  ============  ============  ==========
 
-The two-unit figures are the sum above. The measured frame of each
-release is given in its run record.
+The two-unit figures are the sum above. The tie flag adds no cycle to
+them (section 4.5). The measured frame of each release is given in its run
+record.
 
 5 Timing budgets
 ================
@@ -651,6 +663,30 @@ load-enable multiplexer, because the tree builder balances gated branches
 only to about 300 ps and sign-off holds port registers to 300 ps of the
 mean arrival.
 
+Every spare flop is a scan flop on a chain of its own domain, behind a
+clock gate of its own (section 11.5). The spare check
+(``scripts/spare_check.py``) compares each level's groups with the record
+that their insertion writes. It fails on any of the following:
+
+- a number of groups other than that of section 11.3, or a group whose
+  cells differ from section 11.1,
+- a spare cell removed, moved, resized or no longer fixed, or one missing
+  from the record,
+- an untied spare input, or one tied to the wrong level or from another
+  group,
+- a spare flop whose CLK is not driven by its group's clock gate or
+  reaches no clock port, or a gate or flop whose SCE is not on scan_en,
+- a spare flop outside a whole chain, or on a chain of more than 400
+  flops.
+
+The ties of the spares named with ``--used`` (those that a metal-only
+change uses, section 11.6) are not checked. The check lists every group
+with its flop's place, clock and chain, and the farthest point of the rows
+from the nearest spare of each kind, and it can write the distance of
+every row to a file. It does not fail on a distance. A test
+(``tests/spare_check/run.sh``) shows it failing on damaged copies of a
+layout.
+
 8 Sizing
 ========
 
@@ -683,173 +719,370 @@ two units, the fewest that keep the rate. The tile, the bench and its
 stored cases are unchanged, so function is judged by the bench of release
 1.0.
 
-Release 1.2 adds the tie flag after the hand-off of release 1.1, by the
-ECO of section 10. The freeze point is now release 1.1, commit 923056b,
-on which release 1.2 rests. The RTL in ``rtl/`` keeps that content, and
-the change is carried by patches to a copy of it.
+Release 1.2 added the tie flag after the hand-off of release 1.1, by the
+ECO of section 10, and kept the RTL of release 1.1 (commit 923056b).
+Release 1.3 takes the flag into the RTL, the reference model and the
+stored cases (commit 1d0268f), and both levels are implemented again from
+them. The bench compares every m_axis word with the model's expected word,
+so bit 60 is checked in every case, and the stored cases hold directed tie
+detections (Bench cases, Ties).
 
-10 Tie-flag ECO
-===============
+10 Tie-flag history
+===================
 
-Release 1.2 adds the tie flag of section 2.5 by an engineering change order
-(ECO) on the routed top of release 1.1. That top, from commit 923056b, was
-signed off and handed off, and chip integration rests on its pins, its
-placement and its clock tree. A new run from RTL would place and route the
-top afresh, so the ECO changes only the logic that the flag needs and keeps
-the rest of the layout as it was handed off.
+Release 1.2 added the tie flag by an engineering change order (ECO) on the
+routed top of release 1.1, which had been signed off and handed off. The
+RTL, model and cases of release 1.1 were kept, and the flag's logic was
+held as patches to a copy of them. The ECO copied the fan-in cones of the
+five flag registers of section 4.5 into the routed database with every
+release 1.1 cell fixed, moved the data pins of the FIFO's bit-60 flops to
+the new cone, and repaired by adding cells only. Its own sign-off found
+no change of ports, pins, pin order, outline, placement or clock tree
+outside the added flops. Commit f0b3b36 builds release 1.2 with
+``make release`` in its own clone. The following table gives the cells
+that the ECO added in that run.
 
-10.1 Held from release 1.1
---------------------------
+===============================================  =====
+Item                                             Cells
+===============================================  =====
+ECO plan (cones, inverters, taps, flag flops)    123
+Hold buffer added by repair                      1
+Counted by sign-off (cells_added)                124
+Bound derived from the plan                      278
+===============================================  =====
 
-The RTL, the reference model, the testbench, the stored cases, the
-constraints and the flow scripts stay as at commit 923056b, and the tile
-keeps the views of release 1.1. The release 1.2 target of ``make`` first
-rebuilds the routed top of release 1.1 from them and compares the SHA-256
-of its final netlist and of its merged GDS with those recorded for release
-1.1 at its hand-off. It stops on a difference, so the ECO starts only from
-a database equal to the handed-off top.
+Release 1.3 folds the flag into the sources (section 9) and implements the
+tile and the top again, so the tie-flag ECO, its patches and its sign-off
+configuration leave the flow and stay in commit f0b3b36. Its rule for a
+change that alters the function, with patches to a copy of the sources
+and a sign-off configuration of its own, holds for every later fix to a
+routed level, which uses the spare cells of section 11 (section 11.6).
 
-The following table lists what the ECO holds in the layout, each item
-against that rebuilt database.
+11 Spare cells
+==============
 
-=========================  ==============================================
-Item                       Held as
-=========================  ==============================================
-Ports, pins and pin order  as in release 1.1
-Outline                    die and core as in release 1.1
-Placement                  every release 1.1 cell keeps its cell, place
-                           and orientation, except the gates that the
-                           transfer removes
-Clock tree                 its cells in their places, with the added
-                           flops as new sinks on its leaf buffers
-=========================  ==============================================
+Both levels carry groups of spare cells on a regular grid, so that a later
+fix of a few gates and at most one register near one place can be made
+without moving or adding a cell, by a change of the signal layers alone
+(section 11.6).
 
-During repair every release 1.1 cell is fixed and marked dont_touch, so
-none is resized, moved or removed, and repair only adds buffers and delay
-cells. The only cells removed are release 1.1 gates left without a load
-once the changed registers take their new cones.
+The requirements ask that every cell serve the function, and the spare
+cells are the one exception. They serve no function until a fix uses
+them. They are kept because such a fix leaves the base layers, the
+placement and the clock tree as they were signed off, and chip integration
+rests on those. The spare cells of a level are limited to 3% of its cells.
+That limit is the project's own, since the requirements give none.
 
-10.2 Patch
+The kinds in a group follow the cells that the tie-flag ECO of release 1.2
+added in run e5 (section 10). Its plan held 123 cells: 43 buffers (mostly
+isolation buffers for far loads), 22 inverters, 35 NAND, 7 NOR, 8
+AND-OR-invert and OR-AND-invert gates, 2 AND gates, 1 multiplexer and 5
+flops. Repair added one hold buffer, for the 124 cells that sign-off
+counted. A change of that size does not fit the spare cells. Its
+AND-OR-invert and OR-AND-invert gates alone would take 8 groups (and a
+group holds no OR-AND-invert gate), its buffers and inverters at least 18,
+and its 5 flops 5 groups around one place. The spare cells therefore serve
+a register and a few gates near one place, and a change the size of the
+release 1.2 ECO needs added cells, as that ECO did.
+
+11.1 Group
 ----------
 
-The change is held as patches in ``eco/``, which ``make`` applies to a copy
-of the sources under ``build/``. The sources of release 1.1 are not edited.
-The patched reference model writes the copy's stored cases. The bench
-compares all 64 bits of every m_axis word with the patched model's
-expected words, so bit 60 is checked in every case. The directed tie cases
-are listed in the case table of the copy's Bench cases, and they run on
-the patched RTL and on the ECO netlist.
+A group holds 16 cells in one row, 58.56 um wide and 221.4 um2 in area.
+The following table gives its cells from west to east, with their widths
+and their leakage at slow. The tie cells stand in the middle to keep the
+tie nets short.
 
-10.3 ECO stage
---------------
+======  ====================  =====  ==========  ============
+Kind    Cell                  Count  Width (um)  Leakage (pW)
+======  ====================  =====  ==========  ============
+inv     sg13g2_inv_2          2      3.84        1,225.7
+buf     sg13g2_buf_2          2      4.80        1,764.7
+nand2   sg13g2_nand2_1        2      3.84        632.4
+nand3   sg13g2_nand3_1        1      2.40        251.5
+tiehi   sg13g2_tiehi          1      1.92        14.3
+tielo   sg13g2_tielo          2      3.84        25.2
+nor2    sg13g2_nor2_1         1      1.92        408.9
+a21oi   sg13g2_a21oi_1        1      2.40        439.0
+xor2    sg13g2_xor2_1         1      3.84        861.6
+mux2    sg13g2_mux2_1         1      4.80        1,057.0
+gate    sg13g2_slgcp_1        1      8.16        2,008.5
+flop    sg13g2_sdfrbpq_1      1      16.80       3,303.9
+Group                         16     58.56       11,992.8
+======  ====================  =====  ==========  ============
 
-The ECO stage starts from the rebuilt database of section 10.1 and takes
-the following steps.
+The inverters and buffers are of drive 2, because a spare usually drives a
+longer wire than the cell that it replaces. The ECO of release 1.2 needed
+no XOR, but a fix to an equality compare, a count or a parity does. The
+flop is the kit's scan flop with reset and a Q output only. The gate is
+the clock gate that the design uses (section 7), and it clocks the flop
+(section 11.5).
 
-1. Synthesis. The patched RTL is synthesized with the settings of release
-   1.1, module hierarchy kept.
-2. Transfer. The two synthesized netlists are compared register by
-   register. A register found only in the patched netlist is added, and a
-   register whose data pins are reached from a different set of registers
-   and ports is changed. The fan-in cone of each added and changed register
-   is copied into the database, and each register keeps its name. A cone
-   stops at registers, ports and macros, and at any net of release 1.1
-   that computes the same function as the patched net. Such nets are found
-   by simulating both netlists with the same random register and port
-   values, a third of them uniform, a third mostly 0 and a third mostly 1,
-   so that equal words, on which the flag rests, occur often. A patched net
-   equal to the complement of a release 1.1 net takes an inverter on it. A
-   new load more than 20 um from the driver of a release 1.1 net joins it
-   through one buffer beside the driver, so that the net's own paths keep
-   their timing, and a branch with 8 sinks already gets a clone of its
-   driving gate. Before the database is touched, the edited netlist is
-   simulated again with new values and must give every data pin of the
-   added and changed registers the value of the patched netlist. Gates of
-   release 1.1 that are left without a load are removed.
-3. Placement. New cells are placed in free rows near their cones, with
-   every release 1.1 cell held in place. None is placed in the routing
-   gaps beside the descriptor SRAM (section 6.2), which carry the s_axis
-   pins past it.
-4. Clock, reset and scan. Each added flop takes the clock net and the
-   reset net that the patched netlist gives it. Among the leaf buffers of
-   that clock net it joins the nearest one with fewer than 8 sinks. It is
-   placed as the kit's scan twin of its synthesized cell (sg13g2_sdfrbp or
-   sg13g2_sdfrbpq), stitched into an existing chain of its clock domain,
-   and no chain exceeds 400 flops (section 7).
-5. Route. Incremental global routing and detailed routing connect the new
-   and changed nets.
-6. Repair and finish. Setup and hold repair add buffers and delay cells
-   only (section 10.1). Antenna repair, fill and the merged GDS follow.
+The leakage is the cell_leakage_power of the slow Liberty that the flow
+reads (1.08 V, 125 C, leakage_power_unit 1 pW), summed over the group,
+which gives 11.99 nW a group. A tile's 28 groups leak 0.336 uW, the four
+tiles 1.343 uW, and the top's 40 groups 0.480 uW.
 
-The following table gives the registers that the flag adds or changes at
-L = 12. The core and fab resets are those after their synchronizers and
-test_mode multiplexers (section 3.3).
+The spare flop takes no clock in functional mode, because the GATE input
+of its clock gate is tied low. The gate's CLK pin still takes the domain's
+clock in every cycle. Its power is the pin's internal energy (rise plus
+fall, at an input slew of 18.6 ps) and the switching of its capacitance.
+The following table gives it at 133 MHz from the slow and typical Liberty.
 
-===============================  =========  ================  ==============
-Register                         Change     Clock             Reset
-===============================  =========  ================  ==============
-``group_tie[0]`` to ``[2]``      added      R4 stage gate     core
-``cycle_tie``                    added      R5 stage gate     core
-``best_tie``                     added      R6 stage gate     core
-bit 60 of FIFO word w (0 to 3)   changed    gate of word w    none
-``m_axis_tdata[60]``             unchanged  clk_fab           fab
-===============================  =========  ================  ==============
+=====================  ===========  ========  ==========
+Corner                 Energy (pJ)  Pin (fF)  Power (uW)
+=====================  ===========  ========  ==========
+slow, 1.08 V, 125 C    0.0114       4.61      2.23
+typical, 1.20 V, 25 C  0.0151       4.98      2.97
+=====================  ===========  ========  ==========
 
-The FIFO storage bits keep their cells, gates and places, and only their
-data pins move to the new cone of bit 60 of the result word.
+At typical the 152 gates (112 in the four tiles and 40 in the top) take
+about 0.45 mW, less for those on clk_fab (100 MHz), and the clock tree's
+buffers that drive them add to that. This is not much less than the spare
+flops' own clock pins would take if they were clocked directly, so the
+gate serves the clock balance of section 11.5 rather than power. The
+sign-off power of each level, on the workload at typical, includes the
+gates and their tree but does not list them apart.
 
-10.4 Sign-off
+11.2 Tie-offs
 -------------
 
-The ECO top has its own sign-off configuration. It takes every locked limit
-of the release 1.1 top unchanged, and the targets in the following table.
+Every input of a spare cell is tied, except the clock and scan pins that
+section 11.5 connects (the gate's CLK and SCE, and the flop's CLK, SCD and
+SCE). Every output is left open except the gate's GCLK, which clocks the
+flop, and the flop's Q, which drives the scan input of the next flop in
+its chain. The kit limits a tie output to a fanout of 8. The following
+table gives the tie nets of a group, with the cells named by kind and
+index as in section 11.4.
 
-=============  ==========  ================================================
-Figure         At most     Reason
-=============  ==========  ================================================
-placed_cells   22,500      goal of release 1.1
-power_mw       126.19      goal of release 1.1, at typical under the
-                           workload's activity
-cells_added    bound       section 10.5
-=============  ==========  ================================================
+=========  ====================================================  =====
+Tie cell   Pins                                                  Count
+=========  ====================================================  =====
+tiehi_0    flop_0 RESET_B, nand2_0 and nand2_1 A and B,          8
+           nand3_0 A, B and C
+tielo_0    inv_0 A, inv_1 A, buf_0 A, buf_1 A, nor2_0 A and B,   8
+           a21oi_0 A1 and A2
+tielo_1    a21oi_0 B1, xor2_0 A and B, mux2_0 A0, A1 and S,      8
+           gate_0 GATE, flop_0 D
+=========  ====================================================  =====
 
-Release 1.1 ended at 21,795 cells and 125.05 mW, which leaves 705 cells
-and 1.14 mW for the ECO.
+11.3 Grid and reach
+-------------------
 
-The frozen check compares the ports, pins, pin order, outline, placement
-and clock tree of the ECO top with the rebuilt database of section 10.1.
-Its exception list names the gates that the transfer removes and the added
-flops as new clock sinks, each with its reason. The equivalence check
-compares the ECO netlist register by register with the patched RTL's
-synthesized netlist, clocks and resets included, and the bench also runs
-on the ECO netlist.
+The weakest spare output is that of sg13g2_nand3_1 falling at slow. Its
+delay table gives 0.702 ns at 64.8 fF and 1.128 ns at 108 fF for an input
+slew of 18.6 ps, a slope of 9.87 ps/fF. The platform's signal wire has
+0.173 fF/um, so each micrometre of new wire costs 1.708 ps. A fix may
+spend 5% of the clk_core period (0.376 ns) on new wire, which is 220 um in
+all, into and out of the spare. A point of the rows is therefore in reach
+when it lies within 110 um (Manhattan) of a group. A longer leg is driven
+through a spare buf_2, whose slope of about 2.2 ps/fF costs 0.38 ps/um.
 
-10.5 Added cells
-----------------
+The core is divided into a grid of equal cells of px by py, and each grid
+cell holds at most one group near its middle. The farthest point of a full
+grid cell is then (px + py)/2 from its group. With the counts of release
+1.2 (15,688 cells in the tile and 21,920 in the top), the bound of 3%
+(section 11) allows 470 cells or 29 groups in the tile, and 657 cells or
+41 groups in the top. The following table gives the grid of each level.
 
-The transfer copies only the part of each cone that release 1.1 does not
-already compute (section 10.3), so the bound starts from the cells of the
-ECO plan and adds an allowance for each repair. Removed cells are not
-netted off, because cells_added counts gross additions.
+=====================  ===========================  ==========================
+Figure                 resolver_tile                bulldog_var
+=====================  ===========================  ==========================
+Placement area         core 482.40 x 771.12 um      rows of 991,773 um2
+                                                    around the 13 macros
+Grid                   4 x 7 over the core          8 x 12 over the core
+Pitch (um)             120.60 x 110.16              168.78 x 189.63
+Groups                 28                           40
+Spare cells            448 (2.86%)                  640 (2.92%)
+Farthest point (um)    115.4                        179.2
+New wire there (ns)    0.394                        0.61
+=====================  ===========================  ==========================
 
-The following table derives the bound from the plan's report of the
-release 1.2 run. T is the number of data pins of new cells that join
-release 1.1 nets, each of which can take one isolation buffer or clone,
-and N is the number of new nets.
+Neither level keeps every point within 110 um inside the bound. In the
+tile the farthest point of a grid cell costs 0.394 ns, 18 ps over the
+allowance, and a grid of 4 x 8 would take 32 groups where 29 are allowed.
+At the top a reach of 110 um would take about 82 groups (1,312 cells,
+6.0%), so the bound sets the grid. Its farthest point of 179.2 um costs
+about 0.61 ns of new wire at the weakest output, unless a spare buffer is
+placed in the connection. These are nominal figures for a full grid cell.
+The spare check of section 7 measures the distance from every row to the
+nearest spare of each kind, and its listing in the release 1.3 run record
+gives the measured figures.
 
-==============  ==================================================  =====
-Term            Derivation                                          Cells
-==============  ==================================================  =====
-Copied cells    C, from the patched netlist                         54
-Inverters       I, on release 1.1 nets whose complement is needed   19
-Added flops     F, the flag flops of section 10.3                   5
-Taps            one isolation buffer or clone on each of T pins     84
-Hold cells      2 on each of 3F + 4 = 19 data and scan-in pins      38
-Antenna diodes  1 on each of the N new nets                         78
-Bound           C + I + F + T + 38 + N                              278
-==============  ==================================================  =====
+Most grid cells of the top are taken by the tiles and the SRAMs. A grid
+cell gets a group only when its free rows cover at least a fifth of it
+(SPARE_MIN_ROW_SHARE = 0.2), and the slivers of row beside a macro are
+left to the neighbouring groups. With this rule the groups stand in the
+SRAM channels, along the ingest, in the central column and in two columns
+of the spine. The rows that lie farther from a group than the table's
+figure are the ends of the SRAM channels, the gaps beside D and the 19 um
+channels between the tiles of a column, which hold no logic.
 
-The hold pins are the D and SCD pins of the 5 added flops, the SCD pin of
-the chain flop that follows each of them, and the D pins of the 4 changed
-storage bits. Setup is repaired by sizing the new cells only, which adds
-none. Fill is not counted.
+No group stands in the gaps beside D. They are kept for the snapshot
+paths (section 6.2), each row holding one pin register with its input
+buffer, hold cells and antenna diode beside it, and the groups are
+inserted while the rest of each gap row is still blocked (section 11.4).
+The groups of the grid's south row stand along the ingest at the gaps'
+north ends. A fix at a snapshot pin register therefore reaches a spare at
+the north end of its gap, up to about 119 um (the height of D) from the
+lowest register. Its 238 um of new wire into and out of the spare cost
+0.41 ns at the weakest output before any run along a row, more than the
+allowance, on a path that holds only a pin buffer and a register in
+2.393 ns (section 5.1). This is a stated limit, and the spare cells do not
+cover such a fix within the allowance.
+
+11.4 Placement and protection
+-----------------------------
+
+The groups are inserted by ``flow/common/spare_cells.tcl`` after global
+placement, ahead of resizing, detailed placement, the clock tree and
+routing. At the top the insertion runs before the rows of the gaps beside
+D are freed, so that no group lands in them. Each group is placed as one
+block in one row, at the free legal place nearest the middle of its grid
+cell and inside that cell, clear of macros, macro halos, placement
+blockages (the keep-outs and the blocked gap rows) and fixed cells (the
+snapshot pin registers of the top). Rows are tried from the middle of the
+grid cell outwards. The insertion writes a record of every spare cell with
+its master, place and orientation (``spare_groups.txt`` among the level's
+reports), with which the spare check compares the final layout.
+
+Each cell is named ``spare_<column>_<row>_<kind>_<n>``, with columns
+counted from the west and rows from the south of the core, both from 0, and
+n counting the cells of one kind in the group from 0 (for example
+``spare_2_5_nand2_1``, ``spare_2_5_gate_0`` and ``spare_2_5_flop_0``). The
+group's tie nets are named ``spare_<column>_<row>_<tie>_net`` (for example
+``spare_2_5_tielo_1_net``), the gated clock of its flop
+``spare_<column>_<row>_clock``, and the net from its flop to the next
+chained flop ``spare_<column>_<row>_scan``. The following table gives how
+each step of the flow leaves the groups in place.
+
+=================================  ==========================================
+Step                               Protection
+=================================  ==========================================
+Synthesis                          the groups are inserted after it, and
+                                   after the floorplan's buffer removal
+Resizing and repair                dont_touch from insertion on every spare
+                                   cell except the clock gate and the flop,
+                                   and on every tie net, so design and
+                                   timing repair, buffer removal and tie
+                                   repair leave them
+Detailed placement                 placement status FIRM (FIXED in DEF),
+                                   which also holds them through ECO
+                                   legalization
+Clock tree                         the gate is balanced as a clock gate on
+                                   the root net and the flop as its sink,
+                                   and both take dont_touch once the tree
+                                   is built
+Fill                               fillers go into empty sites only
+=================================  ==========================================
+
+The clock gate and the flop take dont_touch only in the step after the
+clock tree, because the tree builder connects to them and stops on a
+dont_touch sink (ODB-0370).
+
+11.5 Clock, reset and scan of the spare flop
+--------------------------------------------
+
+Each group takes the clock domain of the chained flop nearest its spare
+flop. A domain that no group takes then gets the group nearest the middle
+of that domain's chained flops, and the insertion log names that group
+(FLW-9307). In the tile every group takes clk_core. At the top the logic
+of clk_fab (the m_axis register, the FIFO's read side and their
+synchronizers) is small and lies away from the grid points, and the rule
+gives it at least one spare flop, stitched into a clk_fab chain.
+
+The group's clock gate hangs on the domain's root clock net, with GATE
+tied low through the group's tielo_1, SCE on scan_en, and GCLK driving
+the flop's CLK alone. The flop therefore takes no clock in functional
+mode, and in shift mode scan_en opens the gate and the flop shifts like
+any chained flop. The tree builder balances the gate and the flop as a
+gated branch, like the stage and lane registers of section 7, so a spare
+flop used as a pipeline or lane register is timed against its neighbours
+as two of the design's gated registers are. A fix that uses the flop
+connects GATE in metal to the enable of the stage that it joins, or to the
+group's tiehi for a register clocked in every cycle. The tiehi already
+drives 8 pins, so it can take GATE only where the fix frees one of them
+(the flop's RESET_B, for example). The enable goes to the gate, so the
+group's mux2 stays free for the fix's logic.
+
+RESET_B is tied high through the group's tiehi. A fix that needs a reset
+connects the pin in metal to the domain's reset net after the test_mode
+multiplexer (section 3.3). The synchronizer's own output must not be used,
+because its second stage is a chain flop and would clear the spare in
+mid-shift.
+
+The flop is stitched into the chain of its domain just ahead of the
+nearest chained flop of that domain, with SCE on scan_en, SCD from that
+flop's former scan source and Q to that flop's SCD. It is then shifted and
+tested like any flop, and a later use keeps the chain whole. The tile's
+28 spare flops join its 8 chains, which held 217 or 218 flops up to
+release 1.2, 3.5 per chain on average. Which chain takes a flop depends
+on placement, and a chain that took all 28 would hold 246 flops. At the
+top the 40 spare flops and the five flag flops of release 1.3 join the
+top's own chains, which held at most 266 flops in release 1.2, so no chain
+can exceed 311. Both stay under the limit of 400 (section 7).
+
+11.6 Metal-only change
+----------------------
+
+A change that uses spare cells adds, removes, moves and resizes no cell,
+and leaves the fill in place. Only the wires and vias of the signal
+layers change: Metal1 to Metal4 in the tile, and Metal1 to Metal5 at the
+top, since the spare pins are on Metal1. The supply straps and the
+TopMetal layers do not change. A tie net is cut where a spare's input is
+taken from it.
+
+Its scope is that of section 11, a few gates and at most one register
+near one place. A fault repeated in all 12 lanes of a tile is outside that
+scope, except where it needs only a few gates a lane, because the tile's
+28 groups (2.3 a lane) stand on a grid and not by lane.
+
+A change that alters the function follows the rule of the release 1.2 ECO
+(section 10). Its RTL and test changes are held as patches in ``eco/``,
+which are applied to a copy of the sources, and the synthesized netlist
+of the patched copy is files.synth of the change's sign-off configuration.
+That configuration includes the locked limits of the level, a [frozen]
+table, and goals of its own for the change. The following table gives the
+[frozen] settings.
+
+========  ===================================================================
+Key       Value
+========  ===================================================================
+start     the final database of the release that the change modifies
+keep      ports, pins, pin_order, outline, clock_tree, base_layers (the
+          same cells in the same places, fill included)
+layers    the changed signal layers and their vias
+except    each spare cell that the change uses (``spare_*``), with a reason
+========  ===================================================================
+
+A new wire to a spare input joins its driver on the net's highest layer,
+near the spare, or the connection is repeated through a spare buffer. The
+smallest spare input is the clock gate's GATE (0.181 um2 of gate), which
+the technology LEF's cumulative ratio of 200 limits to 36 um2 of metal,
+about 180 um of minimum-width wire, before the driver joins. No diode can
+be added, since base_layers holds every cell.
+
+The change is made by a flow stage of its own, in a new FLOW_VARIANT, in
+the following steps.
+
+1. Incremental global routing is started (global_route
+   -start_incremental).
+2. The spare pins are reconnected, and the routing of each touched net is
+   removed (odb dbWire_destroy).
+3. Incremental global routing ends (global_route -end_incremental), and
+   detailed routing follows.
+4. check_antennas runs, and the stage stops on any violation. Diode
+   repair (repair_antennas) is never run, because it adds cells.
+5. The result is written as 6_1_fill.odb of the new variant, with
+   6_1_fill.sdc beside it, because the stock report step reads both and
+   the new variant has no 5_route.sdc to copy it from. The stock report
+   and GDS steps follow.
+
+The change is signed off with its own configuration. The spare check
+(section 7) runs on the changed layout with ``--used`` naming the spares
+that the change uses, and the strict antenna check
+(``scripts/antenna_strict.sh``) runs on its GDS. A change to the tile
+alters the tile GDS that the top merges and the tile's timing views, so
+it also reruns the top's sign-off, on a change configuration of the top
+with the new tile GDS and views, and the flat timing of the top with the
+new tile (``scripts/flat_timing.sh``).

@@ -43,7 +43,7 @@ ABSTRACT = taskset -c $(CORE_LIST) $(MAKE) --no-print-directory -C $(PROJECT_ROO
            DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(VIEW_WORK) ABSTRACT_SOURCE=$(TILE_SOURCE)
 
 .PHONY: snapshot tile_views ci_synth synth counts floorplan place cts route finish eco eco_gds \
-        timing cts_timing snapshot_timing views routed_view merged_view check early clean
+        timing cts_timing snapshot_timing views routed_view spare_view merged_view check early clean
 
 snapshot:
 ifdef RTL_COMMIT
@@ -274,6 +274,13 @@ views:
 routed_view:
 	test -f $(RESULTS)/6_final.gds
 	klayout -zz -rd gds=$(RESULTS)/6_final.gds -rd png=$(PROJECT_ROOT)/runs/bulldog_var_routed.png \
+	  -rd width=700 -r $(CURDIR)/save_routed_image.py
+
+# Final top with its spare groups marked
+spare_view:
+	test -f $(WORK_HOME)/results/ihp-sg13g2/bulldog_var/$(ECO_VARIANT)/6_final.gds
+	klayout -zz -rd gds=$(WORK_HOME)/results/ihp-sg13g2/bulldog_var/$(ECO_VARIANT)/6_final.gds \
+	  -rd png=$(PROJECT_ROOT)/runs/bulldog_var_spares.png -rd spares=$(REPORTS)/spare_groups.txt \
 	  -rd width=700 -r $(CURDIR)/save_routed_image.py
 
 merged_view:

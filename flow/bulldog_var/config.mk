@@ -123,11 +123,19 @@ export SCAN_NO_END_PATTERNS   = *stage1*
 # With SNAPSHOT_PLACEMENT = 1 the s_axis pin registers are placed above
 # their pins after the scan swap and before the chains are stitched, and are
 # held there through global placement.
-SNAPSHOT_PLACEMENT ?= 1
+export SNAPSHOT_PLACEMENT ?= 1
 ifeq ($(SNAPSHOT_PLACEMENT),1)
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(BULLDOG_FLOW_DIR)/snapshot_place.tcl
-export POST_GLOBAL_PLACE_TCL         = $(BULLDOG_FLOW_DIR)/snapshot_release.tcl
 endif
+
+# Spare-cell groups: 8 x 12 grid cells of 168.78 x 189.63 um, one group in
+# each cell whose free rows cover a fifth of it, inserted after global
+# placement and before the gap rows are freed (specification, Spare cells)
+export POST_GLOBAL_PLACE_TCL = $(BULLDOG_FLOW_DIR)/global_place_post.tcl
+export SPARE_COLUMNS         = 8
+export SPARE_ROWS            = 12
+export SPARE_MIN_ROW_SHARE   = 0.2
+export SPARE_REPORT          = $(REPORTS_DIR)/spare_groups.txt
 
 # The top's own chains take the free port pairs after the tile chains:
 # clk_core's first, then the one clk_fab chain.

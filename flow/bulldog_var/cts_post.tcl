@@ -4,6 +4,14 @@
 # ============================================================================
 
 set block    [ord::get_db_block]
+
+# Spare flops are clock sinks now. From here on repair leaves them as they
+# are; the tree builder itself stops on a dont_touch sink (ODB-0370).
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 set root_net [[$block findBTerm clk_core] getNet]
 
 set_propagated_clock [all_clocks]

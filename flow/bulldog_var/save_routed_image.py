@@ -1,6 +1,6 @@
 # ============================================================================
 # save_routed_image.py
-# PNG of the routed top's GDS, drawn by KLayout
+# PNG of a routed level's GDS, spare groups marked
 # ============================================================================
 
 import klayout.db as db
@@ -36,6 +36,28 @@ for instance in top.each_inst():
     if instance.cell.name.startswith(("RM_IHPSG13", "resolver_tile")):
         canvas.shapes(outlines).insert(instance.bbox())
 layers.append((outlines, 0xffffff, 0x000000, 1))
+
+# Spare groups from their insertion record, drawn at least 24 um tall so
+# that a group in one row stays visible at the picture's scale
+if globals().get("spares"):
+    groups = {}
+    for line in open(spares):
+        fields = line.split()
+        if line.startswith("#") or len(fields) != 5:
+            continue
+        name, master, x, y = fields[0], fields[1], int(fields[2]), int(fields[3])
+        group = name.rsplit("_", 2)[0]
+        cell = layout.cell(master)
+        width = cell.bbox().width() if cell is not None else 0
+        height = cell.bbox().height() if cell is not None else 0
+        box = groups.get(group, db.Box())
+        groups[group] = box + db.Box(x, y, x + width, y + height)
+    marks = picture.layer(2, 0)
+    least = int(24 / layout.dbu)
+    for box in groups.values():
+        grow = max(0, (least - box.height()) // 2)
+        canvas.shapes(marks).insert(box.enlarged(grow, grow))
+    layers.append((marks, 0xff00cc, 0x800066, 0))
 
 view = lay.LayoutView()
 view.show_layout(picture, False)

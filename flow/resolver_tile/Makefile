@@ -97,7 +97,13 @@ image:
 	  -rd png=$(PROJECT_ROOT)/runs/resolver_tile_placed.png -rd width=560
 
 # Routed tile as a PNG, drawn from its GDS by the top's picture script
-.PHONY: routed_view
+.PHONY: routed_view spare_view
+spare_view:
+	test -f $(PLACED_RESULTS)/6_final.gds
+	klayout -zz -rd gds=$(PLACED_RESULTS)/6_final.gds -rd png=$(PROJECT_ROOT)/runs/resolver_tile_spares.png \
+	  -rd spares=$(PROJECT_ROOT)/build/resolver_tile/reports/ihp-sg13g2/resolver_tile/base/spare_groups.txt \
+	  -rd width=300 -r $(PROJECT_ROOT)/flow/bulldog_var/save_routed_image.py
+
 routed_view:
 	test -f $(PLACED_RESULTS)/6_final.gds
 	klayout -zz -rd gds=$(PLACED_RESULTS)/6_final.gds -rd png=$(PROJECT_ROOT)/runs/resolver_tile_routed.png \

@@ -106,9 +106,15 @@ export PIN_GROUPS           = right:0.50:0.98:lane_sum* \
                               right:0.02:0.28:ctl_*,rst_core_n,scan_*
 export PLACE_PINS_ARGS      = -exclude top:* -exclude bottom:* -exclude left:*
 
-export POST_GLOBAL_PLACE_TCL  = $(COMMON_DIR)/global_connect.tcl
 export POST_RESIZE_TCL        = $(COMMON_DIR)/global_connect.tcl
 export POST_DETAIL_PLACE_TCL  = $(COMMON_DIR)/global_connect.tcl
+
+# Spare-cell groups: 4 x 7 grid cells of 120.60 x 110.16 um, one group
+# each, inserted after global placement (specification, Spare cells)
+export POST_GLOBAL_PLACE_TCL  = $(COMMON_DIR)/spare_cells.tcl
+export SPARE_COLUMNS          = 4
+export SPARE_ROWS             = 7
+export SPARE_REPORT           = $(REPORTS_DIR)/spare_groups.txt
 
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
