@@ -20,6 +20,10 @@ derive_floorplan $::env(TILE_LEF) $::env(SRAM_LEF)
 set block [ord::get_db_block]
 set gaps  [snapshot_gaps]
 
+# ============================================================================
+# Registers
+# ============================================================================
+
 # Registers of each gap, in the order of their pins
 set members [dict create west {} east {}]
 foreach {port registers} [snapshot_registers] {
@@ -37,63 +41,44 @@ foreach {port registers} [snapshot_registers] {
   dict lappend members $gap [list $pin_x [lindex $registers 0] $port]
 }
 
-# ============================================================================
-# Rows
-# ============================================================================
-
-# Each row of a gap takes as many registers as fit west to east, less a
-# spare strip for their input buffers, and the next register starts the
-# next row up.
-set spare [ord::microns_to_dbu 4.0]
-set top   [snapshot_gap_top]
+# Each register takes a row of its own, from the die edge up and in the
+# order of the pins, with the rest of the row kept for its input buffer,
+# hold delay cells and antenna diode. Two registers to a row (release 1.2)
+# left those cells no room, and legalization put them up to 90 um north,
+# so that each input's nets ran up the gap and back. The rest of each
+# row is blocked until global placement ends, which keeps the ingest's
+# logic out of the gap, and snapshot_release.tcl frees it. A gap has
+# 32 rows beside D for its 34 registers, so the last ones take the rows
+# just above the gap.
 foreach {name start end} $gaps {
   set rows {}
   foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMax] <= $top && [$box xMin] <= $start && [$box xMax] >= $end} {
+    if {[$box xMin] <= $start && [$box xMax] >= $end} {
       lappend rows [list [$box yMin] $row]
     }
   }
   set rows [lsort -integer -index 0 $rows]
+  set count [llength [dict get $members $name]]
+  if {$count > [llength $rows]} {
+    utl::error FLW 9154 "snapshot_place: the $name gap has [llength $rows] rows for $count registers"
+  }
 
   set row_index 0
-  set x ""
   foreach entry [lsort -integer -index 0 [dict get $members $name]] {
     lassign $entry pin_x inst port
-    set width [[$inst getMaster] getWidth]
-    while {1} {
-      if {$row_index >= [llength $rows]} {
-        utl::error FLW 9154 "snapshot_place: the $name gap has no row left for [$inst getName]"
-      }
-      set row    [lindex $rows $row_index 1]
-      set site   [[$row getSite] getWidth]
-      set origin [lindex [$row getOrigin] 0]
-      if {$x eq ""} {
-        set x [expr {$origin + int(ceil(($start - $origin) / double($site))) * $site}]
-      }
-      if {$x + $width + $spare <= $end} {
-        break
-      }
-      incr row_index
-      set x ""
-    }
+    set row    [lindex $rows $row_index 1]
+    set site   [[$row getSite] getWidth]
+    set origin [lindex [$row getOrigin] 0]
+    set x      [expr {$origin + int(ceil(($start - $origin) / double($site))) * $site}]
     $inst setOrient [$row getOrient]
     $inst setLocation $x [lindex [$row getOrigin] 1]
     $inst setPlacementStatus FIRM
-    incr x $width
+    set box [$row getBBox]
+    odb::dbBlockage_create $block [expr {$x + [[$inst getMaster] getWidth]}] [$box yMin] $end [$box yMax]
+    incr row_index
   }
-
-  # Rows above the registers
-  # Global placement filled three quarters of each gap with the ingest's
-  # logic, and the clock tree and hold repair then found little room beside
-  # the registers. At global route one input buffer drove 196 fF of wire to
-  # its register (run p3). The rows above the registers are blocked until
-  # global placement ends, and snapshot_release.tcl frees them.
-  set free_rows [expr {[llength $rows] - $row_index - 1}]
-  if {$free_rows > 0} {
-    set bottom [[[lindex $rows [expr {$row_index + 1}] 1] getBBox] yMin]
-    odb::dbBlockage_create $block $start $bottom $end $top
-  }
-  utl::info FLW 9155 "snapshot_place: [llength [dict get $members $name]] registers in the $name gap,\
- [expr {$row_index + 1}] rows, $free_rows rows held free"
+  set last [[[lindex $rows [expr {$row_index - 1}] 1] getBBox] yMax]
+  utl::info FLW 9155 "snapshot_place: $count registers in the $name gap, one a row, up to\
+ y = [ord::dbu_to_microns $last] um"
 }

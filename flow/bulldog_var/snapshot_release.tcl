@@ -28,7 +28,7 @@ set freed 0
 foreach {name start end} [snapshot_gaps] {
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
-    if {[$box xMin] == $start && [$box xMax] == $end} {
+    if {[$box xMin] >= $start && [$box xMax] == $end} {
       odb::dbBlockage_destroy $blockage
       incr freed
     }
