@@ -284,13 +284,14 @@ Row     Failing case                            Severity  Fix                   
 ======  ======================================  ========  ==================================  ==================================
 R13-1   A spare flop used as a reduction or     high      Each group holds an                 The spare check of each level in
         lane register sat on the ungated                  sg13g2_slgcp_1 in front of its      the release run (each flop clocked
-        root, while its neighbours sit behind             flop, on the domain's root, with    by its group's gate, and its root
-        stage or lane gates balanced only to              GATE tied low, SCE on scan_en and   clock), and the sign-off clocks
-        about 300 ps. Hold at fast came to                GCLK to the flop alone. The tree    and slack checks at both levels in
-        about -0.13 ns, more than the group's             balances it as a gated branch. A    the release run. Hold on a used
-        two buffers could repair, and the                 fix moves GATE to the stage's       flop: not run, since no trial
-        stage enable took the group's only                enable in metal (sections 11.1 and  change was made in release 1.3.
-        mux2.                                             11.5).
+        root, while its neighbours sit behind             flop, with GATE tied high, SCE on   by its group's gate, and its root
+        stage or lane gates balanced only to              scan_en and GCLK to the flop        clock), and the sign-off clocks
+        about 300 ps. Hold at fast came to                alone. The gate's CLK joins a leaf  and slack checks at both levels in
+        about -0.13 ns, more than the group's             of the built tree, so the flop      the release run. Hold on a used
+        two buffers could repair, and the                 sees a leaf plus one gate, as the   flop: not run, since no trial
+        stage enable took the group's only                gated registers do. A fix moves     change was made in release 1.3.
+        mux2.                                             GATE to the stage's enable in
+                                                          metal (sections 11.1 and 11.5).
 R13-2   Nothing gave clk_fab a spare flop.      medium    Each group takes the domain of the  The insertion log of the top in
         Groups near the m_axis register could             nearest chained flop, and a domain  the release run, and the spare
         take clk_core, and re-clocking one in             that none takes gets the group      check's group listing (clock and
@@ -347,12 +348,13 @@ R13-10  A lane fault needs its fix in all 12    medium    Section 11.6: a fault 
         lanes, each near a spare flop, against            all 12 lanes is outside the scope
         28 groups (2.3 a lane) placed with no             of a metal-only change, except for
         regard to lanes.                                  a few gates a lane.
-R13-11  Section 11.1 gave only the leakage,     low       The flop takes no clock in          The sign-off power of both levels
-        while each spare flop clocked in every            functional mode. Section 11.1       in the release run, which includes
-        cycle took 2.7 uW at slow and 3.5 uW              gives the gate's CLK pin power,     the gates and their tree but does
-        at typical, 0.42 to 0.53 mW over 154              2.23 uW at slow and 2.97 uW at      not list them apart.
-        flops.                                            typical, about 0.45 mW over 152
-                                                          gates, plus their tree.
+R13-11  Section 11.1 gave only the leakage,     low       Section 11.1 gives the gate's CLK   The sign-off power of both levels
+        while each spare flop clocked in every            pin power, 2.23 uW at slow and      in the release run, which includes
+        cycle took 2.7 uW at slow and 3.5 uW              2.97 uW at typical, about 0.45 mW   the gates, flops and their tree
+        at typical, 0.42 to 0.53 mW over 154              over 152 gates, and about as much   but does not list them apart.
+        flops.                                            again for the flops and the tree.
+                                                          The flop stays clocked (GATE tied
+                                                          high), so that sign-off times it.
 R13-12  "About ten groups" for a change the     low       Section 11 says that the spares     Document only.
         size of the release 1.2 ECO did not               serve a register and a few gates
         hold: its buffers and inverters need              near one place, and that a change
@@ -364,10 +366,12 @@ R13-13  The 3% bound had no source, while the   low       Section 11 states the 
         requirements say that every cell                  as the one exception, with its
         serves the function.                              reason, and the 3% bound as the
                                                           project's own limit.
-R13-14  The table of section 11.4 gave          low       Sections 11.4 and 11.6 corrected:   Document only. The change stage's
-        dont_touch on every spare cell from               dont_touch on the gate and flop     first run: not run, since no trial
-        insertion, against its text. Step 4               after the tree, 6_1_fill.sdc        change was made in release 1.3.
-        wrote 6_1_fill.odb alone, while the               written with 6_1_fill.odb, and
-        stock report also needs 6_1_fill.sdc.             start named.
+R13-14  The table of section 11.4 gave          low       Sections 11.4 and 11.6 corrected:   The spare check (resized or moved
+        dont_touch on every spare cell from               no dont_touch on the gate and       gate or flop fails it). The change
+        insertion, against its text. Step 4               flop, which hold repair must        stage's first run: not run, since
+        wrote 6_1_fill.odb alone, while the               reach (RSZ-3009 in the first        no trial change was made in
+        stock report also needs 6_1_fill.sdc.             tile run), 6_1_fill.sdc written     release 1.3.
+        The [frozen] table had no start.                  with 6_1_fill.odb, and start
+                                                          named.
         The [frozen] table had no start.
 ======  ======================================  ========  ==================================  ==================================

@@ -823,11 +823,13 @@ reads (1.08 V, 125 C, leakage_power_unit 1 pW), summed over the group,
 which gives 11.99 nW a group. A tile's 28 groups leak 0.336 uW, the four
 tiles 1.343 uW, and the top's 40 groups 0.480 uW.
 
-The spare flop takes no clock in functional mode, because the GATE input
-of its clock gate is tied low. The gate's CLK pin still takes the domain's
-clock in every cycle. Its power is the pin's internal energy (rise plus
-fall, at an input slew of 18.6 ps) and the switching of its capacitance.
-The following table gives it at 133 MHz from the slow and typical Liberty.
+The spare flop is clocked in every cycle, because the GATE input of its
+clock gate is tied high, so that sign-off times it like any register (with
+GATE tied low the first top run found the flop unclocked in functional
+mode). The gate's CLK pin and the flop's CLK pin take the domain's clock.
+The gate's share is its CLK pin's internal energy (rise plus fall, at an
+input slew of 18.6 ps) and the switching of its capacitance. The following
+table gives it at 133 MHz from the slow and typical Liberty.
 
 =====================  ===========  ========  ==========
 Corner                 Energy (pJ)  Pin (fF)  Power (uW)
@@ -837,12 +839,11 @@ typical, 1.20 V, 25 C  0.0151       4.98      2.97
 =====================  ===========  ========  ==========
 
 At typical the 152 gates (112 in the four tiles and 40 in the top) take
-about 0.45 mW, less for those on clk_fab (100 MHz), and the clock tree's
-buffers that drive them add to that. This is not much less than the spare
-flops' own clock pins would take if they were clocked directly, so the
-gate serves the clock balance of section 11.5 rather than power. The
-sign-off power of each level, on the workload at typical, includes the
-gates and their tree but does not list them apart.
+about 0.45 mW, and the flops' clock pins and the tree's buffers that drive
+the gates add about as much again, together near 1% of the block's power.
+The sign-off power of each level, on the workload at typical, includes
+them and does not list them apart. The gate serves the clock balance of
+section 11.5, not power.
 
 11.2 Tie-offs
 -------------
@@ -858,12 +859,12 @@ index as in section 11.4.
 =========  ====================================================  =====
 Tie cell   Pins                                                  Count
 =========  ====================================================  =====
-tiehi_0    flop_0 RESET_B, nand2_0 and nand2_1 A and B,          8
-           nand3_0 A, B and C
+tiehi_0    flop_0 RESET_B, gate_0 GATE, nand2_0 and nand2_1 A    8
+           and B, nand3_0 A and B
 tielo_0    inv_0 A, inv_1 A, buf_0 A, buf_1 A, nor2_0 A and B,   8
            a21oi_0 A1 and A2
-tielo_1    a21oi_0 B1, xor2_0 A and B, mux2_0 A0, A1 and S,      8
-           gate_0 GATE, flop_0 D
+tielo_1    nand3_0 C, a21oi_0 B1, xor2_0 A and B, mux2_0 A0, A1  8
+           and S, flop_0 D
 =========  ====================================================  =====
 
 11.3 Grid and reach
@@ -969,16 +970,18 @@ Resizing and repair                dont_touch from insertion on every spare
 Detailed placement                 placement status FIRM (FIXED in DEF),
                                    which also holds them through ECO
                                    legalization
-Clock tree                         the gate is balanced as a clock gate on
-                                   the root net and the flop as its sink,
-                                   and both take dont_touch once the tree
-                                   is built
+Clock tree                         the gate's CLK stays open while the
+                                   tree is built and then joins a leaf of
+                                   the built tree
 Fill                               fillers go into empty sites only
 =================================  ==========================================
 
-The clock gate and the flop take dont_touch only in the step after the
-clock tree, because the tree builder connects to them and stops on a
-dont_touch sink (ODB-0370).
+The clock gate and the flop never take dont_touch. The tree builder
+connects to both and stops on a dont_touch sink (ODB-0370), and hold
+repair puts buffers ahead of their scan enable and scan data pins, which
+odb refuses on a dont_touch cell (RSZ-3009 in the first tile run). Their
+FIRM status holds their places, and the spare check fails if repair
+resized either of them.
 
 11.5 Clock, reset and scan of the spare flop
 --------------------------------------------
@@ -991,19 +994,22 @@ of clk_fab (the m_axis register, the FIFO's read side and their
 synchronizers) is small and lies away from the grid points, and the rule
 gives it at least one spare flop, stitched into a clk_fab chain.
 
-The group's clock gate hangs on the domain's root clock net, with GATE
-tied low through the group's tielo_1, SCE on scan_en, and GCLK driving
-the flop's CLK alone. The flop therefore takes no clock in functional
-mode, and in shift mode scan_en opens the gate and the flop shifts like
-any chained flop. The tree builder balances the gate and the flop as a
-gated branch, like the stage and lane registers of section 7, so a spare
-flop used as a pipeline or lane register is timed against its neighbours
-as two of the design's gated registers are. A fix that uses the flop
-connects GATE in metal to the enable of the stage that it joins, or to the
-group's tiehi for a register clocked in every cycle. The tiehi already
-drives 8 pins, so it can take GATE only where the fix frees one of them
-(the flop's RESET_B, for example). The enable goes to the gate, so the
-group's mux2 stays free for the fix's logic.
+The group's clock gate has GATE tied high through the group's tiehi_0,
+SCE on scan_en, and GCLK driving the flop's CLK alone. The flop is
+therefore clocked in every cycle, and in shift mode it shifts like any
+chained flop. The gate's CLK stays open while the tree is built, and
+``flow/common/spare_clocks.tcl`` then joins it to the nearest leaf net of
+its domain's ungated tree that drives fewer than 8 loads. The flop then
+sees a leaf's arrival plus one clock gate, as the design's gated stage and
+lane registers of section 7 see their gate's branch, so a spare flop used
+as a pipeline or lane register is timed against its neighbours as two of
+the design's gated registers are. On the root net instead, the tree
+builder balanced each one-flop branch against the deep register tree with
+about three sg13g2_buf_16 delay buffers (84 in the first tile run, which
+took 2.0 mW of the tile's 25.4 mW). A fix that uses the flop for a
+register that loads only with a stage's enable cuts GATE from the tiehi
+net and connects it in metal to that enable, so the group's mux2 stays
+free for the fix's logic.
 
 RESET_B is tied high through the group's tiehi. A fix that needs a reset
 connects the pin in metal to the domain's reset net after the test_mode

@@ -30,6 +30,7 @@ step() {
 }
 
 TILE_PLACED=build/resolver_tile/results/ihp-sg13g2/resolver_tile/ci/3_3_place_gp.odb
+TILE_SPARES=build/resolver_tile/reports/ihp-sg13g2/resolver_tile/ci/spare_groups.txt
 TOP_SYNTH=build/bulldog_var/results/ihp-sg13g2/bulldog_var/ci/1_2_yosys.v
 
 # ============================================================================
@@ -52,6 +53,8 @@ step gds_final_rejects bash tests/gds_final/run.sh
 step mutant_runs bash tests/mutants/run.sh
 step mutant_top_runs bash tests/mutants/top_run.sh
 step mutant_equivalence bash tests/mutants/equivalence.sh
+step tie_flags bash tests/tie_flags/run.sh
+step flag_mutants bash tests/mutants/flag_run.sh
 step feeder_reset bash tests/feeder_reset/run.sh
 
 # ============================================================================
@@ -64,6 +67,10 @@ step tile_early signoff run signoff/resolver_tile.toml --early "$TILE_PLACED" \
 step tile_floorplan openroad -python -exit scripts/check_floorplan.py "$TILE_PLACED" \
   flow/resolver_tile/config.mk
 step floorplan_check_rejects env FLOW_VARIANT=ci PLACED_DB="$TILE_PLACED" bash tests/flow/check_floorplan_bad_input.sh
+step tile_spares openroad -python -exit scripts/spare_check.py -- --odb "$TILE_PLACED" \
+  --record "$TILE_SPARES" --groups 28
+step spare_check_rejects bash tests/spare_check/run.sh "$TILE_PLACED" "$TILE_SPARES" 28
+step lef_compare_rejects bash tests/lef_compare/run.sh
 
 # ============================================================================
 # Top constraints on its synthesized netlist

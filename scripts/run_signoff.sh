@@ -6,7 +6,7 @@
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
-mkdir -p build/signoff_logs
+mkdir -p build/signoff_logs build/spares build/gap_usage
 
 passed=0
 failed=0
@@ -83,6 +83,9 @@ TOP_CORES=${TOP_CORES:-7-14}
 TECH_LEF=${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 SRAM_MODELS=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 TILE_RESULTS=build/resolver_tile/results/ihp-sg13g2/resolver_tile/base
+TILE_REPORTS=build/resolver_tile/reports/ihp-sg13g2/resolver_tile/base
+TOP_FLOW=build/bulldog_var/results/ihp-sg13g2/bulldog_var/base
+TOP_REPORTS=build/bulldog_var/reports/ihp-sg13g2/bulldog_var/base
 TOP_RESULTS=build/bulldog_var/results/ihp-sg13g2/bulldog_var/eco
 
 # ============================================================================
@@ -103,6 +106,11 @@ step tile_four_state bash scripts/four_state_sim.sh --netlist "$TILE_RESULTS/6_f
   --top resolver_tile --clock clk_core=7.519 --reset rst_core_n --hold scan_en=0 \
   --work build/four_state/resolver_tile
 step tile_current_density python3 scripts/current_density.py build/signoff/resolver_tile --lef "$TECH_LEF"
+step tile_lef_compare python3 scripts/lef_compare.py views/release_1_2/resolver_tile.lef \
+  build/handoff/views/resolver_tile.lef
+step tile_spares openroad -python -exit scripts/spare_check.py -- --odb "$TILE_RESULTS/6_final.odb" \
+  --record "$TILE_REPORTS/spare_groups.txt" --groups 28 --rows-out build/spares/resolver_tile_rows.txt
+step tile_spare_view make --no-print-directory -C flow/resolver_tile spare_view
 for corner in slow fast; do
   step "tile_physical_$corner" env LEVEL=resolver_tile CORNER=$corner \
     openroad -no_init -exit scripts/physical_summary.tcl
@@ -154,7 +162,26 @@ for corner in slow fast; do
     openroad -no_init -exit scripts/physical_summary.tcl
 done
 
+step top_lef_compare python3 scripts/lef_compare.py views/release_1_2/bulldog_var.lef \
+  build/handoff/views/bulldog_var.lef
+step top_spares openroad -python -exit scripts/spare_check.py -- --odb "$TOP_RESULTS/6_final.odb" \
+  --record "$TOP_REPORTS/spare_groups.txt" --groups 40 --rows-out build/spares/bulldog_var_rows.txt
+step top_spare_view make --no-print-directory -C flow/bulldog_var spare_view
+
+# Snapshot inputs through the gaps beside D, at global route and on the
+# final top with sign-off's slow extraction. Both steps hold the worst
+# setup to +0.30 ns with either cell Liberty. The routed length against
+# the Steiner length is listed, and its target stands in signoff/pending.
+step gap_usage_global_route env GAP_DATABASE="$PWD/$TOP_FLOW/5_1_grt.odb" GAP_STAGE="global route" \
+  GAP_OUTPUT="$PWD/build/gap_usage/global_route.txt" GAP_MIN_SLACK=0.30 \
+  openroad -exit scripts/gap_usage.tcl
+step gap_usage_routed env GAP_DATABASE="$PWD/$TOP_RESULTS/6_final.odb" GAP_STAGE="detailed route" \
+  GAP_SPEF="$PWD/build/signoff/bulldog_var/parasitics/slow_1p08V_125C.spef" \
+  GAP_OUTPUT="$PWD/build/gap_usage/detailed_route.txt" GAP_MIN_SLACK=0.30 \
+  openroad -exit scripts/gap_usage.tcl
+
 step reduction_latency bash tests/reduction_latency/run.sh
+step tie_flags bash tests/tie_flags/run.sh
 step worst_paths sh -c "python3 scripts/worst_paths.py build/signoff/resolver_tile build/signoff/bulldog_var \
   > build/signoff_logs/worst_paths.txt"
 finish_background
@@ -169,6 +196,9 @@ step physical_summary_rejects bash tests/physical_summary/run.sh
 step current_density_rejects bash tests/current_density/run.sh
 step antenna_strict_rejects bash tests/antenna_strict/run.sh
 step gds_final_rejects bash tests/gds_final/run.sh
+step lef_compare_rejects bash tests/lef_compare/run.sh
+step spare_check_rejects bash tests/spare_check/run.sh "$TILE_RESULTS/6_final.odb" \
+  "$TILE_REPORTS/spare_groups.txt" 28
 
 echo "steps that failed:${failures:- none}"
 echo "$passed passed, $failed failed"

@@ -34,7 +34,7 @@ TIE_MASTERS = {"sg13g2_tiehi": "high", "sg13g2_tielo": "low"}
 # Pins that are not tied: the flop's clock, scan data and scan enable, and
 # the clock gate's clock and test enable
 LIVE_PINS = {"flop": {"CLK", "SCD", "SCE"}, "gate": {"CLK", "SCE"}}
-TIED_LEVEL = {("flop", "RESET_B"): "high", ("flop", "D"): "low", ("gate", "GATE"): "low"}
+TIED_LEVEL = {("flop", "RESET_B"): "high", ("flop", "D"): "low", ("gate", "GATE"): "high"}
 MAX_CHAIN = 400
 NAME = re.compile(r"^spare_(\d+)_(\d+)_([a-z0-9]+)_(\d+)$")
 

@@ -4,14 +4,6 @@
 # ============================================================================
 
 set block    [ord::get_db_block]
-
-# Spare flops are clock sinks now. From here on repair leaves them as they
-# are; the tree builder itself stops on a dont_touch sink (ODB-0370).
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match spare_* [$inst getName]]} {
-    $inst setDoNotTouch 1
-  }
-}
 set root_net [[$block findBTerm clk_core] getNet]
 
 set_propagated_clock [all_clocks]
@@ -38,6 +30,12 @@ proc ::iterm_point {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+
+# ============================================================================
+# Spare clock gates
+# ============================================================================
+
+source $::env(SPARE_CLOCKS_TCL)
 
 # ============================================================================
 # Register tree

@@ -7,14 +7,7 @@
 # counts the port budgets from the registers' mean clock arrival. SDC_FILE
 # is unset by this stage, so the SDC comes by a name of its own.
 set ::clock_tree_built 1
-
-# Spare flops are clock sinks now. From here on repair leaves them as they
-# are; the tree builder itself stops on a dont_touch sink (ODB-0370).
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match spare_* [$inst getName]]} {
-    $inst setDoNotTouch 1
-  }
-}
+source $::env(SPARE_CLOCKS_TCL)
 source $::env(BLOCK_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

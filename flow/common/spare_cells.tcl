@@ -32,9 +32,9 @@ set spare::content {
 
 # Tie net of each input, at most 8 pins a tie cell (the kit's fanout limit)
 set spare::ties {
-  tiehi_0 {flop_0/RESET_B nand2_0/A nand2_0/B nand2_1/A nand2_1/B nand3_0/A nand3_0/B nand3_0/C}
+  tiehi_0 {flop_0/RESET_B gate_0/GATE nand2_0/A nand2_0/B nand2_1/A nand2_1/B nand3_0/A nand3_0/B}
   tielo_0 {inv_0/A inv_1/A buf_0/A buf_1/A nor2_0/A nor2_0/B a21oi_0/A1 a21oi_0/A2}
-  tielo_1 {a21oi_0/B1 xor2_0/A xor2_0/B mux2_0/A0 mux2_0/A1 mux2_0/S gate_0/GATE flop_0/D}
+  tielo_1 {nand3_0/C a21oi_0/B1 xor2_0/A xor2_0/B mux2_0/A0 mux2_0/A1 mux2_0/S flop_0/D}
 }
 
 # ============================================================================
@@ -387,10 +387,14 @@ dict for {domain entries} $flops_of {
 }
 
 # The flop is clocked through the group's own clock gate, whose GATE is
-# tied low, so that it takes no clock in functional mode and shifts with
-# scan_en on the gate's test enable. The gate hangs on the domain's root
-# net, and the tree builder balances it as it balances the design's
-# gated branches. The flop is stitched into its domain's chain just ahead
+# tied high, so that the flop is timed like any register and a fix can
+# move GATE to a stage's enable. With GATE tied low the flop took no clock
+# in functional mode, and the top's SRAM clock balancing read its arrival
+# as -inf. The gate's CLK stays open through the clock tree and
+# spare_clocks.tcl joins it to a nearby leaf of the built tree: on the
+# root, the tree builder balanced each one-flop branch against the deep
+# register tree with 2.6 buf_16 delay buffers (84 in the first tile run,
+# 2.0 mW). The domain's root net is kept as a property of the gate. The flop is stitched into its domain's chain just ahead
 # of the nearest chained flop of that domain.
 set domains [dict create]
 dict for {key cells} $group_cells {
@@ -401,7 +405,7 @@ dict for {key cells} $group_cells {
   lassign [spare::center $flop] flop_x flop_y
   lassign [spare::nearest [dict get $flops_of $domain] $flop_x $flop_y] - next root
 
-  [$gate findITerm CLK] connect $root
+  odb::dbStringProperty_create $gate spare_clock_root [$root getName]
   [$gate findITerm SCE] connect $scan_enable
   set gated [odb::dbNet_create $block "spare_${column}_${row_index}_clock"]
   [$gate findITerm GCLK] connect $gated

@@ -120,7 +120,9 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY_LB_ADDON = 0.15
 export SETUP_SLACK_MARGIN     = 0.0
-export HOLD_SLACK_MARGIN      = 0.03
+# A hold margin of 0.03 ns left -0.001 ns at sign-off on the ctl_cmd[1]
+# input path in the first run with spare cells.
+export HOLD_SLACK_MARGIN      = 0.05
 
 # ============================================================================
 # Clock tree
@@ -131,6 +133,7 @@ export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(COMMON_DIR)/post_cts.tcl
+export SPARE_CLOCKS_TCL       = $(COMMON_DIR)/spare_clocks.tcl
 
 # ============================================================================
 # Routing and finish
