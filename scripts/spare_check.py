@@ -231,6 +231,9 @@ def main():
             location = inst.getLocation()
             errors.append(f"{name} moved from {x / dbu:.2f} {y / dbu:.2f} {orient} to "
                           f"{location[0] / dbu:.2f} {location[1] / dbu:.2f} {inst.getOrient()}")
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND") and iterm.getNet() is None:
+                errors.append(f"{name}/{iterm.getMTerm().getName()} is on no supply net")
         if inst.getPlacementStatus() != "FIRM":
             errors.append(f"{name} is {inst.getPlacementStatus()}, not FIRM (FIXED in DEF)")
     for name in sorted(set(layout) - set(record)):

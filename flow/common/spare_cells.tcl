@@ -420,15 +420,6 @@ dict for {key cells} $group_cells {
   [$flop findITerm Q] connect $link
   $next_data connect $link
   dict lappend domains $domain [$flop getName]
-
-  # dont_touch once connected, since odb refuses to connect a dont_touch
-  # cell. The clock gate and the flop follow after the clock tree, since
-  # the tree builder connects to them.
-  dict for {cell_key inst} $cells {
-    if {$cell_key ni {flop_0 gate_0}} {
-      $inst setDoNotTouch 1
-    }
-  }
 }
 
 # Insertion record, which the spare check compares with the final layout
@@ -448,3 +439,14 @@ dict for {clock flops} $domains {
   utl::info FLW 9305 "spare_cells: [llength $flops] spare flops on $clock"
 }
 global_connect
+
+# dont_touch once connected, supplies included, since odb refuses to
+# connect a dont_touch cell. The clock gate and the flop stay free, since
+# the tree builder and hold repair connect to them.
+dict for {key cells} $group_cells {
+  dict for {cell_key inst} $cells {
+    if {$cell_key ni {flop_0 gate_0}} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
