@@ -179,6 +179,7 @@ export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(BULLDOG_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(BULLDOG_FLOW_DIR)/cts_post.tcl
+export SPARE_CLOCK_HOLD_TCL   = $(COMMON_DIR)/spare_clock_hold.tcl
 export SPARE_CLOCKS_TCL       = $(COMMON_DIR)/spare_clocks.tcl
 
 # ============================================================================

@@ -20,3 +20,5 @@ foreach iterm [$clock_net getITerms] {
 }
 
 utl::info FLW 9201 "cts_pre: [llength $::held_sram_pins] SRAM clock pins held off clk_core"
+
+source $::env(SPARE_CLOCK_HOLD_TCL)

@@ -390,11 +390,12 @@ dict for {domain entries} $flops_of {
 # tied high, so that the flop is timed like any register and a fix can
 # move GATE to a stage's enable. With GATE tied low the flop took no clock
 # in functional mode, and the top's SRAM clock balancing read its arrival
-# as -inf. The gate's CLK stays open through the clock tree and
-# spare_clocks.tcl joins it to a nearby leaf of the built tree: on the
-# root, the tree builder balanced each one-flop branch against the deep
-# register tree with 2.6 buf_16 delay buffers (84 in the first tile run,
-# 2.0 mW). The domain's root net is kept as a property of the gate. The flop is stitched into its domain's chain just ahead
+# as -inf. The gate hangs on the domain's root net until the clock tree,
+# when spare_clock_hold.tcl takes it off and spare_clocks.tcl joins it to
+# a nearby leaf of the built tree: on the root, the tree builder balanced
+# each one-flop branch against the deep register tree with delay buffers
+# (84 buf_16 in a tile run, 2.0 mW). The root net's name is kept as a
+# property of the gate. The flop is stitched into its domain's chain just ahead
 # of the nearest chained flop of that domain.
 set domains [dict create]
 dict for {key cells} $group_cells {
@@ -406,6 +407,7 @@ dict for {key cells} $group_cells {
   lassign [spare::nearest [dict get $flops_of $domain] $flop_x $flop_y] - next root
 
   odb::dbStringProperty_create $gate spare_clock_root [$root getName]
+  [$gate findITerm CLK] connect $root
   [$gate findITerm SCE] connect $scan_enable
   set gated [odb::dbNet_create $block "spare_${column}_${row_index}_clock"]
   [$gate findITerm GCLK] connect $gated

@@ -3,10 +3,11 @@
 # Spare clock gates joined to leaves of the built tree
 # ============================================================================
 
-# Each spare group's clock gate left the clock tree open (spare_cells.tcl).
-# It now joins the nearest net of its domain's ungated tree, below the
-# root, that drives fewer than eight loads (the kit's fanout limit).
-# Sourced after the tree is built and before timing repair.
+# Each spare group's clock gate was held off the root while the tree was
+# built (spare_clock_hold.tcl). It now joins the nearest net of its
+# domain's ungated tree, below the root, that drives fewer than eight
+# loads (the kit's fanout limit), leaves first. Sourced after the tree is
+# built and before timing repair.
 
 set spare_block [ord::get_db_block]
 

@@ -133,6 +133,7 @@ export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(COMMON_DIR)/post_cts.tcl
+export PRE_CTS_TCL            = $(COMMON_DIR)/spare_clock_hold.tcl
 export SPARE_CLOCKS_TCL       = $(COMMON_DIR)/spare_clocks.tcl
 
 # ============================================================================
