@@ -630,6 +630,19 @@ carry the s_axis pins, clk_core and rst_core_n past it. The feeder ends
 directly below the spine, and the base phases run up the spine without
 crossing an SRAM.
 
+The gaps are planned for the snapshot paths alone. Each of the 34 pin
+registers of a gap takes a row of its own, from the die edge up and in
+the order of the pins, so that a gap's registers fill its 32 rows beside
+D and the first two rows above it. The rest of each row is kept for the
+register's input buffer, hold delay cells and antenna diode, and is
+blocked while global placement runs, which keeps the ingest's logic out of
+the gap. Each input then runs north on its own track from pin to buffer
+to register, and its margin no longer depends on where the router finds
+room. Two columns of supply via stacks (Metal1 to TopMetal1) stand in each
+gap and close 14 of its vertical tracks. Some pins lie under them, and
+the pins keep the places of release 1.2, so those inputs jog on Metal3 at
+the die edge.
+
 s_axis_*, clk_core and rst_core_n are on the south edge, m_axis_*, clk_fab
 and rst_fab_n on the north edge, and scan_en, test_mode and the scan chains
 on the west edge. Signals use up to Metal5. The grid uses Metal5, TopMetal1

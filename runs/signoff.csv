@@ -28,7 +28,7 @@ bulldog_var_eco1,synth_cells,15898
 bulldog_var_eco1,timed_endpoints,17190
 bulldog_var_eco1,wire_length_um,1.85049e+06
 resolver_tile,bench_frame_cycles,22079
-resolver_tile,cell_area_um2,255493
+resolver_tile,cell_area_um2,260987
 resolver_tile,core_area_um2,371988
 resolver_tile,die_area_um2,398932
 resolver_tile,excepted_endpoints,0
