@@ -48,10 +48,10 @@ if globals().get("spares"):
         name, master, x, y = fields[0], fields[1], int(fields[2]), int(fields[3])
         group = name.rsplit("_", 2)[0]
         cell = layout.cell(master)
-        width = cell.bbox().width() if cell is not None else 0
-        height = cell.bbox().height() if cell is not None else 0
+        cell_width = cell.bbox().width() if cell is not None else 0
+        cell_height = cell.bbox().height() if cell is not None else 0
         box = groups.get(group, db.Box())
-        groups[group] = box + db.Box(x, y, x + width, y + height)
+        groups[group] = box + db.Box(x, y, x + cell_width, y + cell_height)
     marks = picture.layer(2, 0)
     least = int(24 / layout.dbu)
     for box in groups.values():
