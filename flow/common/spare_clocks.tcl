@@ -6,8 +6,8 @@
 # Each spare group's clock gate was held off the root while the tree was
 # built (spare_clock_hold.tcl). It now joins the nearest net of its
 # domain's ungated tree, below the root, that drives fewer than eight
-# loads (the kit's fanout limit), leaves first. Sourced after the tree is
-# built and before timing repair.
+# loads (the kit's fanout limit) and clocks registers. Sourced after the
+# tree is built and before timing repair.
 
 set spare_block [ord::get_db_block]
 
@@ -76,20 +76,24 @@ foreach gate [$spare_block getInsts] {
       continue
     }
 
-    # Leaves first, so that the gate's arrival comes near the registers'
-    set leaf 1
+    # Only leaves that clock registers, so that the gate's arrival comes
+    # near the registers'. The top's delay chains ahead of its clock gates
+    # drive one load each and drew gates up to 974 um away in the first
+    # top run that took any net with a free slot.
+    set registers 0
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getInst] findITerm GCLK] eq "NULL"
-          && ![[[$iterm getInst] getMaster] isSequential] && ![[[$iterm getInst] getMaster] isBlock]} {
-        set leaf 0
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [$inst findITerm GCLK] eq "NULL" && [[$inst getMaster] isSequential]} {
+        incr registers
       }
+    }
+    if {$registers == 0} {
+      continue
     }
     lassign [[$driver getInst] getLocation] driver_x driver_y
     set distance [expr {abs($driver_x - $gate_x) + abs($driver_y - $gate_y)}]
-    set rank [list [expr {1 - $leaf}] $distance]
-    if {$best eq "" || [lindex $rank 0] < [lindex $best 0 0]
-        || ([lindex $rank 0] == [lindex $best 0 0] && $distance < [lindex $best 0 1])} {
-      set best [list $rank $net]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $net]
     }
   }
   if {$best eq ""} {
@@ -97,8 +101,7 @@ foreach gate [$spare_block getInsts] {
   }
   $clock connect [lindex $best 1]
   incr spare_joined
-  utl::info FLW 9313 [format "spare_clocks: %s on %s, %.1f um from its driver%s" [$gate getName] \
-    [[lindex $best 1] getName] [ord::dbu_to_microns [lindex $best 0 1]] \
-    [expr {[lindex $best 0 0] ? ", not a leaf" : ""}]]
+  utl::info FLW 9313 [format "spare_clocks: %s on %s, %.1f um from its driver" [$gate getName] \
+    [[lindex $best 1] getName] [ord::dbu_to_microns [lindex $best 0]]]
 }
 utl::info FLW 9314 "spare_clocks: $spare_joined spare clock gates joined to the tree"
