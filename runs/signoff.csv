@@ -27,16 +27,16 @@ bulldog_var_eco1,setup_slack_ns,0.31943
 bulldog_var_eco1,synth_cells,15898
 bulldog_var_eco1,timed_endpoints,17190
 bulldog_var_eco1,wire_length_um,1.85049e+06
-resolver_tile,bench_frame_cycles,22079
-resolver_tile,cell_area_um2,260987
+resolver_tile,bench_frame_cycles,22114
+resolver_tile,cell_area_um2,260884
 resolver_tile,core_area_um2,371988
 resolver_tile,die_area_um2,398932
 resolver_tile,excepted_endpoints,0
 resolver_tile,exceptions,2
-resolver_tile,hold_slack_ns,0.03267
+resolver_tile,hold_slack_ns,0.039192
 resolver_tile,period_ns,7.519
-resolver_tile,power_mw,23.2729
-resolver_tile,setup_slack_ns,0.71317
+resolver_tile,power_mw,23.2091
+resolver_tile,setup_slack_ns,0.835176
 resolver_tile,synth_cells,14570
-resolver_tile,timed_endpoints,10900
-resolver_tile,wire_length_um,696456
+resolver_tile,timed_endpoints,10956
+resolver_tile,wire_length_um,707582
