@@ -80,14 +80,22 @@ foreach gate [$spare_block getInsts] {
     # near the registers'. The top's delay chains ahead of its clock gates
     # drive one load each and drew gates up to 974 um away in the first
     # top run that took any net with a free slot.
+    # A net that clocks a hardened block runs early by the block's own
+    # insertion delay, so it is no leaf for a spare.
     set registers 0
+    set blocks 0
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [$inst findITerm GCLK] eq "NULL" && [[$inst getMaster] isSequential]} {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[[$inst getMaster] isBlock]} {
+        incr blocks
+      } elseif {[$inst findITerm GCLK] eq "NULL" && [[$inst getMaster] isSequential]} {
         incr registers
       }
     }
-    if {$registers == 0} {
+    if {$registers == 0 || $blocks > 0} {
       continue
     }
     lassign [[$driver getInst] getLocation] driver_x driver_y
