@@ -159,6 +159,11 @@ utl::info FLW 9205 "ECO placed $diode_count diodes beside gates near the antenna
 # splits others it sizes for estimated wires, so it is not run here.
 set sram_slew_limit 0.6
 set sram_load_limit 64e-15
+
+# An SRAM output read 65.45 fF at sign-off after the ECO had found it
+# below 85% of the limit (release 1.3 development run), so outputs are
+# buffered from 70% of it.
+set sram_load_share 0.70
 set pin_buffers 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_256x32_c2_bm_bist"} {
@@ -181,7 +186,7 @@ foreach inst [$block getInsts] {
       }
     } elseif {[$iterm isOutputSignal]} {
       set load [get_nets -of_objects $pin]
-      if {[[lindex $load 0] capacitance slow max] > 0.85 * $sram_load_limit} {
+      if {[[lindex $load 0] capacitance slow max] > $sram_load_share * $sram_load_limit} {
         insert_buffer -buffer_cell sg13g2_buf_4 -net $load -location $location \
           -buffer_name eco_sram_buffer_$pin_buffers -net_name eco_sram_net_$pin_buffers
         incr pin_buffers
@@ -191,13 +196,15 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 9202 "ECO buffered $pin_buffers SRAM pins"
 
-# Buffers and inverters near their load limit
-# The kit allows 0.3 pF for each unit of drive strength of a buffer or an
-# inverter. One whose routed load at the slow corner comes within 15% of
-# that is sized up in place to the smallest strength with room.
+# Buffers, inverters and flops near their load limit
+# The kit allows 0.3 pF for each unit of drive strength of a buffer, an
+# inverter or a scan flop. One whose routed load at the slow corner comes
+# within 15% of that is sized up in place to the smallest strength with
+# room. A scan flop's Q at 304 fF failed sign-off in a release 1.3
+# development run.
 set upsized 0
 foreach cell [get_cells -hierarchical *] {
-  if {![regexp {^sg13g2_(buf|inv)_(\d+)$} [get_property $cell ref_name] -> kind strength]} {
+  if {![regexp {^sg13g2_(buf|inv|sdfrbpq|sdfrbp)_(\d+)$} [get_property $cell ref_name] -> kind strength]} {
     continue
   }
   set load [lindex [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] 0]
@@ -209,6 +216,9 @@ foreach cell [get_cells -hierarchical *] {
     continue
   }
   foreach larger {2 4 8 16} {
+    if {[[ord::get_db] findMaster sg13g2_${kind}_$larger] eq "NULL"} {
+      continue
+    }
     if {$larger > $strength && $capacitance <= 0.85 * 0.3e-12 * $larger} {
       replace_cell $cell sg13g2_${kind}_$larger
       incr upsized

@@ -107,7 +107,8 @@ place_row $result_pins top $spine_start $spine_end
 
 # The tiles cover the rest of the west edge, and no signal can pass one.
 # The pin placer orders these pins.
-set scan_in_pins  [bus_bits scan_in]
-set scan_out_pins [bus_bits scan_out]
-set test_pins     [concat scan_en test_mode $scan_in_pins $scan_out_pins]
-set_io_pin_constraint -pin_names $test_pins -region left:[format %.2f-%.2f $stack_start $stack_end]
+# The test pins keep the places that release 1.2 gave them on the west
+# edge. Left to the pin placer inside their region, they came out in
+# another order with each new placement, and one scan input then reached
+# its tile chain with 0.15 ns of setup (release 1.3 development run).
+source $::env(BULLDOG_FLOW_DIR)/test_pins.tcl
