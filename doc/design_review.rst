@@ -276,8 +276,12 @@ read the kit's Liberty and LEF and the platform's settings, and ran no
 tool. The specification and the flow were changed as the table gives. The
 clock gate of R13-1 widens a group to 16 cells and 58.56 um, so the top's
 grid became 8 x 12 with 40 groups. No trial change was made in release
-1.3, so the rows that ask for one are marked as not run. The following
-table gives the findings.
+1.3, so the rows that ask for one are marked as not run. Where a row
+names the release run, its checks have so far run only in the
+development runs of release 1.3 (Release 1.3: development runs): the
+tile's sign-off and spare check in full, and the top's in part. The
+release run itself has not been made. The following table gives the
+findings.
 
 ======  ======================================  ========  ==================================  ==================================
 Row     Failing case                            Severity  Fix                                 Covered by

@@ -920,8 +920,13 @@ At the top a reach of 110 um would take about 82 groups (1,312 cells,
 about 0.61 ns of new wire at the weakest output, unless a spare buffer is
 placed in the connection. These are nominal figures for a full grid cell.
 The spare check of section 7 measures the distance from every row to the
-nearest spare of each kind, and its listing in the release 1.3 run record
-gives the measured figures.
+nearest spare of each kind. In the development runs of release 1.3 the
+tile's farthest row point lay 119 um (mux2) to 144 um (inv) from the
+nearest spare of each kind, since a group is 58.56 um wide and the rows
+snap to the grid. At the top 591 of the 634 rows lay within 200 um; the
+others are the rows of the gaps beside D (up to 223 um), the 19 um
+channel under the tiles (300 um) and the channels between the tiles of a
+column (670 um).
 
 Most grid cells of the top are taken by the tiles and the SRAMs. A grid
 cell gets a group only when its free rows cover at least a fifth of it

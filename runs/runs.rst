@@ -66,6 +66,11 @@ Run   Level           Commit   Stage       WNS     TNS     Hold     Overflow  DR
 42    bulldog_var     13c4e6e  release     0.000   0.000   +0.053   0         0      376,395   release_1_2.rst
 43    resolver_tile   f0b3b36  release     0.000   0.000   +0.033   0         0      255,493   release_1_2.rst
 44    bulldog_var     f0b3b36  release     0.000   0.000   +0.053   0         0      376,395   release_1_2.rst
+45    resolver_tile   n/a      sign-off    0.000   0.000   -0.001   0         0      264,980   spare_cells.rst (t6)
+46    resolver_tile   15eeb98  sign-off    0.000   0.000   +0.039   0         0      260,987   top_1_3.rst (c3)
+47    resolver_tile   5cef0e9  sign-off    0.000   0.000   +0.039   0         0      260,884   top_1_3.rst (c4)
+48    bulldog_var     56611a3  ECO         0.000   0.000   +0.077   0         0      386,310   top_1_3.rst (c5)
+49    bulldog_var     6553167  sign-off    0.000   0.000   +0.069   0         0      385,260   top_1_3.rst (c6)
 ====  ==============  =======  ==========  ======  ======  =======  ========  =====  ========  ================================
 
 Run 6's hold figure is with ideal clocks before any hold repair. Run 7 is
@@ -117,3 +122,11 @@ release 1.2 run, which gave SIGNOFF PASS at both levels and failed one own
 step (the flat-timing rejects test, which read release 1.1's paths). Runs
 43 and 44 are the release 1.2 run (``release_1_2.rst``). The top of runs
 42 and 44 has the netlist and GDS of run 39.
+
+Runs 45 to 49 are development runs of release 1.3 with spare cells. Run
+45 failed the tile's sign-off on its grid (spare supply pins on no net)
+and by 0.001 ns of hold. Runs 46 and 47 gave SIGNOFF PASS for the tile,
+run 46 with the release bars. Run 48's top missed the setup floor
+(+0.146 ns, a scan input reordered by the pin placer) and two load
+limits, and run 49's top failed sign-off on a clock slew, two clock
+fanouts and the power goal (``top_1_3.rst``).

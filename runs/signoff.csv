@@ -1,18 +1,18 @@
 name,figure,value
 bulldog_var,bench_frame_cycles,22114
-bulldog_var,cell_area_um2,375076
+bulldog_var,cell_area_um2,385259
 bulldog_var,core_area_um2,3.07255e+06
 bulldog_var,die_area_um2,3.20798e+06
 bulldog_var,excepted_endpoints,394
 bulldog_var,exceptions,8
-bulldog_var,hold_slack_ns,0.075551
+bulldog_var,hold_slack_ns,0.068641
 bulldog_var,max_delays_ns,47.519
 bulldog_var,period_ns,7.519
-bulldog_var,power_mw,125.05
-bulldog_var,setup_slack_ns,0.321094
-bulldog_var,synth_cells,15909
-bulldog_var,timed_endpoints,17160
-bulldog_var,wire_length_um,1.8394e+06
+bulldog_var,power_mw,126.818
+bulldog_var,setup_slack_ns,0.390971
+bulldog_var,synth_cells,15898
+bulldog_var,timed_endpoints,17270
+bulldog_var,wire_length_um,1.92639e+06
 bulldog_var_eco1,bench_frame_cycles,22114
 bulldog_var_eco1,cell_area_um2,376395
 bulldog_var_eco1,core_area_um2,3.07255e+06

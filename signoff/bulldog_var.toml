@@ -47,15 +47,16 @@ gds  = "build/resolver_tile/results/ihp-sg13g2/resolver_tile/base/6_final.gds"
 lib  = { slow = "$tile_views/resolver_tile_slow.lib", typical = "$tile_views/resolver_tile_typ.lib", fast = "$tile_views/resolver_tile_fast.lib" }
 
 # ============================================================================
-# Goals of release 1.1
+# Goals
 # ============================================================================
 
 # The two-unit feeder brings the top's own cells after routing from 29,351
 # (release 1.0) to at most 22,500, with power at typical no higher than
-# release 1.0's 126.19 mW under the workload's activity.
+# release 1.0's 126.19 mW under the workload's activity. Release 1.3 adds
+# the 640 spare cells of the specification's section 11 to that bound.
 [[goal]]
 figure = "placed_cells"
-max    = 22500
+max    = 23140
 
 [[goal]]
 figure = "power_mw"

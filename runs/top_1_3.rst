@@ -1,0 +1,134 @@
+.. ===========================================================================
+.. top_1_3.rst
+.. Release 1.3 development runs of both levels
+.. ===========================================================================
+
+=====================================
+Release 1.3: development runs
+=====================================
+
+The runs below built both levels of release 1.3 in the working tree with
+the settings of the release target (tile on cores 0 to 7, top on cores 7
+to 14, eight threads each), on 24 December 2026. They follow the spare-cell
+runs of ``spare_cells.rst``. No release 1.3 run has been made yet.
+
+Tile
+====
+
+The tile was signed off with the release bars in a run of the release
+script on commit 15eeb98 (run c3, 06:11 to 06:19 UTC). After the rule
+that joins spare gates to the tree changed in commit 5cef0e9, it was
+rebuilt and signed off again with ``--record`` (run c4), which gave SIGNOFF
+PASS with 29 checks passed and the record written. Run c3 gave::
+
+    SIGNOFF PASS resolver_tile: 30 passed; not applicable: frozen, macros, levels, faults
+
+The following table compares it with release 1.2's tile.
+
+=========================  ==============  ==============
+Figure                     Release 1.2     Run c4
+=========================  ==============  ==============
+Cells                      15,688          16,127
+Spare groups, cells        none            28, 448
+Cell area (um2)            255,493         260,884
+Power, typical (mW)        23.27           23.21
+Setup, slow (ns)           +0.713          +0.835
+Hold, fast (ns)            +0.033          +0.039
+Wire length (um)           696,456         707,582
+=========================  ==============  ==============
+
+The spare check passed (28 groups, 448 cells in place and tied, every
+spare flop on a whole chain of 221 to 223 flops), and the LEF comparison
+found the outline and all 272 signal pins equal to release 1.2's.
+
+Top
+===
+
+Run c5 routed the top of commit 56611a3 and ran its ECO stage. Sign-off
+with ``--only timing,placement,routing,size,power,bench`` gave::
+
+    setup/func/slow_1p08V_125C 0.14608 ns (at least 0), scan_in[13] to u_tile1/scan_in[5]
+    fail capacitance/func/slow_1p08V_125C: 2 pins over; worst u_feeder/snapshot[247]$_DFF_PN0_/Q 304.3 fF (at most 300), u_sram_s2/u_macro/A_DOUT[13] 65.45 fF (at most 64)
+    figures: ... cell_area_um2=3.8631e+05 ... power_mw=126.12 ... setup_slack_ns=0.14608 hold_slack_ns=0.076989
+
+and the LEF comparison with release 1.2's top failed on all 88 test pins
+of the west edge. Release 1.2 let the pin placer put the scan, scan_en
+and test_mode pins anywhere in their region, so each new placement
+reordered them, and the stitch gave them other chains. The worst setup,
++0.146 ns from scan_in[13] to u_tile1's scan input, lies below the floor
+of release 1.2's +0.319 ns less 0.150 ns. The spare check
+passed with five of the 40 spare clock gates left PLACED rather than FIRM
+by the detailed-route stage, at their recorded places.
+
+The fixes in commit 6553167 are the following.
+
+- The test pins are placed at release 1.2's places from
+  ``flow/bulldog_var/test_pins.tcl``, which ``scripts/pin_table.py``
+  generates from ``views/release_1_2/bulldog_var.lef``.
+- The ECO stage sizes up scan flops as well as buffers and inverters
+  whose routed load comes within 15% of 0.3 pF per unit of drive, and
+  buffers SRAM outputs from 70% of their 64 fF limit instead of 85%.
+- The spare check holds a spare's place against its record and reports a
+  spare left PLACED, instead of failing on the status alone.
+
+Run c6 builds the top of that commit; its figures follow.
+
+Run c6
+======
+
+Run c6 built the top of commit 6553167 from its floorplan, with the tile
+of run c4, and ``signoff run signoff/bulldog_var.toml --record`` (without
+the release bars) gave::
+
+    figures: ... cell_area_um2=3.8526e+05 wire_length_um=1.9264e+06 power_mw=126.82 ... setup_slack_ns=0.39097 hold_slack_ns=0.068641
+    SIGNOFF FAIL bulldog_var (not signed off): 28 passed; failed: clocks, electrical, goals; not applicable: frozen, faults, record
+
+The LEF comparison found the outline and all 227 signal pins equal to
+release 1.2's, and the spare check passed (40 groups, 640 cells in place
+and tied, all FIRM, one group on clk_fab). The following table compares
+the top with release 1.2.
+
+============================  =================  =================
+Figure                        Release 1.2        Run c6
+============================  =================  =================
+Cells after routing           21,920             22,681
+Spare groups, cells           none               40, 640
+Cell area (um2)               376,395            385,260
+Power, typical (mW)           125.22             126.82
+Setup, slow (ns)              +0.319             +0.391
+Hold, fast (ns)               +0.053             +0.069
+Worst s_axis, global route    +0.734 / +0.676    +0.641 / +0.571
+Worst s_axis, routed          +0.739 / +0.689    +0.840 / +0.776
+s_axis nets over 110%         48 of 201          33 of 201
+Frame of 256 detections       22,114 cycles      22,114 cycles
+============================  =================  =================
+
+The s_axis figures are platform and kit Liberty, from
+``scripts/gap_usage.tcl`` with sign-off's slow extraction for the routed
+top. The worst routed net is a hold delay cell's net of s_axis_tdata[10]
+at 65.2 um against 39.1 um, and most of the others are port nets, which
+the ECO stage's diode beside each pin makes three-pin nets that jog round
+the via-stack columns. At the most used cut the west gap's Metal2 is at
+92% (41 of 44.5 tracks) and the east gap's at 76%.
+
+Three checks failed, and the power goal with them.
+
+- clocks: one clock pin, u_reduction/stage_valid[5], has 245 ps of slew
+  at typical against 150 ps. Its tree net, clknet_3_7_1_clk_core_regs,
+  is an upper branch of the register tree that also drives one register,
+  so ``spare_clocks.tcl`` took it as a leaf and hung four spare clock
+  gates on it, up to 1,000 um from its driver. The rule must take only
+  nets whose loads are all sinks, near the gate.
+- electrical: the tree's first buffers of the ingest's two slot clocks
+  drive 16 buffers each, against the kit's fanout limit of 8. Release 1.2
+  had no such miss; the cause has not been traced.
+- goals: power is 126.82 mW against 126.19. The spare gates and flops are
+  clocked in every cycle (about 0.25 mW at the top by the figures of
+  specification section 11.1), and the long spare clock wires of the
+  first point add to it. The goal on placed cells was raised by the 640
+  spare cells, as the specification's section 11 sizes them, to 23,140.
+
+Hold at fast, +0.069 ns, is 0.007 ns below release 1.1's +0.076 ns. No
+release 1.3 run was made, so the own checks of the release target (scan
+shift, four-state, flat timing, strict antennas, current density) have not
+run on this top.
