@@ -13,20 +13,6 @@ bulldog_var,setup_slack_ns,0.390971
 bulldog_var,synth_cells,15898
 bulldog_var,timed_endpoints,17270
 bulldog_var,wire_length_um,1.92639e+06
-bulldog_var_eco1,bench_frame_cycles,22114
-bulldog_var_eco1,cell_area_um2,376395
-bulldog_var_eco1,core_area_um2,3.07255e+06
-bulldog_var_eco1,die_area_um2,3.20798e+06
-bulldog_var_eco1,excepted_endpoints,394
-bulldog_var_eco1,exceptions,8
-bulldog_var_eco1,hold_slack_ns,0.052966
-bulldog_var_eco1,max_delays_ns,47.519
-bulldog_var_eco1,period_ns,7.519
-bulldog_var_eco1,power_mw,125.222
-bulldog_var_eco1,setup_slack_ns,0.31943
-bulldog_var_eco1,synth_cells,15898
-bulldog_var_eco1,timed_endpoints,17190
-bulldog_var_eco1,wire_length_um,1.85049e+06
 resolver_tile,bench_frame_cycles,22114
 resolver_tile,cell_area_um2,260884
 resolver_tile,core_area_um2,371988
