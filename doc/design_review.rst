@@ -289,13 +289,15 @@ Row     Failing case                            Severity  Fix                   
 R13-1   A spare flop used as a reduction or     high      Each group holds an                 The spare check of each level in
         lane register sat on the ungated                  sg13g2_slgcp_1 in front of its      the release run (each flop clocked
         root, while its neighbours sit behind             flop, with GATE tied high, SCE on   by its group's gate, and its root
-        stage or lane gates balanced only to              scan_en and GCLK to the flop        clock), and the sign-off clocks
-        about 300 ps. Hold at fast came to                alone. The gate's CLK joins a leaf  and slack checks at both levels in
-        about -0.13 ns, more than the group's             of the built tree, so the flop      the release run. Hold on a used
-        two buffers could repair, and the                 sees a leaf plus one gate, as the   flop: not run, since no trial
-        stage enable took the group's only                gated registers do. A fix moves     change was made in release 1.3.
-        mux2.                                             GATE to the stage's enable in
-                                                          metal (sections 11.1 and 11.5).
+        stage or lane gates balanced only to              scan_en and GCLK open, its CLK on   clock), and the sign-off clocks
+        about 300 ps. Hold at fast came to                a leaf of the built tree. A fix     and slack checks at both levels in
+        about -0.13 ns, more than the group's             moves the flop's CLK to GCLK, the   the release run. Hold on a used
+        two buffers could repair, and the                 gate's CLK to the flop's leaf and   flop: not run, since no trial
+        stage enable took the group's only                GATE to the stage's enable in       change was made in release 1.3.
+        mux2.                                             metal, so the flop then sees a
+                                                          leaf plus one gate, as the gated
+                                                          registers do (sections 11.1 and
+                                                          11.5, and R13-15).
 R13-2   Nothing gave clk_fab a spare flop.      medium    Each group takes the domain of the  The insertion log of the top in
         Groups near the m_axis register could             nearest chained flop, and a domain  the release run, and the spare
         take clk_core, and re-clocking one in             that none takes gets the group      check's group listing (clock and
@@ -377,5 +379,14 @@ R13-14  The table of section 11.4 gave          low       Sections 11.4 and 11.6
         stock report also needs 6_1_fill.sdc.             tile run), 6_1_fill.sdc written     release 1.3.
         The [frozen] table had no start.                  with 6_1_fill.odb, and start
                                                           named.
-        The [frozen] table had no start.
+R13-15  A spare flop clocked through its        high      The flop is a sink of the tree,     The tile's spare flops at 1.201 to
+        group's gate (R13-1's first fix) came             its gate idle with GCLK open. The   1.321 ns against its registers'
+        0.14 ns behind every register of the              gate's CLK joins a leaf whose       1.096 to 1.356 ns (placed tree,
+        tile, so the tile view's clock tree               loads are all sinks, at most two    development run d8), the join
+        path grew from 1.355 to 1.479 ns and              spares a net, within 200 um, and    report of each level (FLW-9318)
+        the top balanced against it with 64               the stage stops on a slew,          and the sign-off clocks and power
+        delay buffers (36 in release 1.2).                capacitance or fanout miss. Four    checks. The top and the release
+        Four spare gates at the top joined an             top gates joined an upper branch    run: not run in this form.
+        upper branch up to 1,218 um away                  before (section 11.5).
+        (245 ps of slew).
 ======  ======================================  ========  ==================================  ==================================

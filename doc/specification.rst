@@ -687,8 +687,9 @@ that their insertion writes. It fails on any of the following:
   from the record,
 - an untied spare input, or one tied to the wrong level or from another
   group,
-- a spare flop whose CLK is not driven by its group's clock gate or
-  reaches no clock port, or a gate or flop whose SCE is not on scan_en,
+- a spare flop or clock gate whose CLK reaches no clock port, a gate
+  whose GCLK drives a load (except in a spare that ``--used`` names), or
+  a gate or flop whose SCE is not on scan_en,
 - a spare flop outside a whole chain, or on a chain of more than 400
   flops.
 
@@ -828,19 +829,19 @@ The inverters and buffers are of drive 2, because a spare usually drives a
 longer wire than the cell that it replaces. The ECO of release 1.2 needed
 no XOR, but a fix to an equality compare, a count or a parity does. The
 flop is the kit's scan flop with reset and a Q output only. The gate is
-the clock gate that the design uses (section 7), and it clocks the flop
-(section 11.5).
+the clock gate that the design uses (section 7). It is left idle and is
+clocked only so that its inputs stay timed (section 11.5).
 
 The leakage is the cell_leakage_power of the slow Liberty that the flow
 reads (1.08 V, 125 C, leakage_power_unit 1 pW), summed over the group,
 which gives 11.99 nW a group. A tile's 28 groups leak 0.336 uW, the four
 tiles 1.343 uW, and the top's 40 groups 0.480 uW.
 
-The spare flop is clocked in every cycle, because the GATE input of its
-clock gate is tied high, so that sign-off times it like any register (with
-GATE tied low the first top run found the flop unclocked in functional
-mode). The gate's CLK pin and the flop's CLK pin take the domain's clock.
-The gate's share is its CLK pin's internal energy (rise plus fall, at an
+The spare flop is a sink of its domain's clock tree and is clocked in
+every cycle, so that sign-off times it like any register. The gate's CLK
+pin takes the domain's clock at a leaf, so that its GATE and SCE inputs
+are timed (with its CLK tied off, both were unconstrained endpoints). The
+gate's share is its CLK pin's internal energy (rise plus fall, at an
 input slew of 18.6 ps) and the switching of its capacitance. The following
 table gives it at 133 MHz from the slow and typical Liberty.
 
@@ -855,17 +856,16 @@ At typical the 152 gates (112 in the four tiles and 40 in the top) take
 about 0.45 mW, and the flops' clock pins and the tree's buffers that drive
 the gates add about as much again, together near 1% of the block's power.
 The sign-off power of each level, on the workload at typical, includes
-them and does not list them apart. The gate serves the clock balance of
-section 11.5, not power.
+them and does not list them apart.
 
 11.2 Tie-offs
 -------------
 
 Every input of a spare cell is tied, except the clock and scan pins that
 section 11.5 connects (the gate's CLK and SCE, and the flop's CLK, SCD and
-SCE). Every output is left open except the gate's GCLK, which clocks the
-flop, and the flop's Q, which drives the scan input of the next flop in
-its chain. The kit limits a tie output to a fanout of 8. The following
+SCE). Every output is left open except the flop's Q, which drives the
+scan input of the next flop in its chain. The gate's GCLK stays open until
+a fix uses it. The kit limits a tie output to a fanout of 8. The following
 table gives the tie nets of a group, with the cells named by kind and
 index as in section 11.4.
 
@@ -970,8 +970,7 @@ counted from the west and rows from the south of the core, both from 0, and
 n counting the cells of one kind in the group from 0 (for example
 ``spare_2_5_nand2_1``, ``spare_2_5_gate_0`` and ``spare_2_5_flop_0``). The
 group's tie nets are named ``spare_<column>_<row>_<tie>_net`` (for example
-``spare_2_5_tielo_1_net``), the gated clock of its flop
-``spare_<column>_<row>_clock``, and the net from its flop to the next
+``spare_2_5_tielo_1_net``), and the net from its flop to the next
 chained flop ``spare_<column>_<row>_scan``. The following table gives how
 each step of the flow leaves the groups in place.
 
@@ -988,9 +987,9 @@ Resizing and repair                dont_touch from insertion on every spare
 Detailed placement                 placement status FIRM (FIXED in DEF),
                                    which also holds them through ECO
                                    legalization
-Clock tree                         the gate's CLK stays open while the
-                                   tree is built and then joins a leaf of
-                                   the built tree
+Clock tree                         the flop is a sink of the tree; the
+                                   gate's CLK stays open while the tree is
+                                   built and then joins a leaf of it
 Fill                               fillers go into empty sites only
 =================================  ==========================================
 
@@ -1012,22 +1011,50 @@ of clk_fab (the m_axis register, the FIFO's read side and their
 synchronizers) is small and lies away from the grid points, and the rule
 gives it at least one spare flop, stitched into a clk_fab chain.
 
-The group's clock gate has GATE tied high through the group's tiehi_0,
-SCE on scan_en, and GCLK driving the flop's CLK alone. The flop is
-therefore clocked in every cycle, and in shift mode it shifts like any
-chained flop. The gate's CLK stays open while the tree is built, and
-``flow/common/spare_clocks.tcl`` then joins it to the nearest leaf net of
-its domain's ungated tree that drives fewer than 8 loads. The flop then
-sees a leaf's arrival plus one clock gate, as the design's gated stage and
-lane registers of section 7 see their gate's branch, so a spare flop used
-as a pipeline or lane register is timed against its neighbours as two of
-the design's gated registers are. On the root net instead, the tree
-builder balanced each one-flop branch against the deep register tree with
-about three sg13g2_buf_16 delay buffers (84 in the first tile run, which
-took 2.0 mW of the tile's 25.4 mW). A fix that uses the flop for a
-register that loads only with a stage's enable cuts GATE from the tiehi
-net and connects it in metal to that enable, so the group's mux2 stays
-free for the fix's logic.
+The flop's CLK hangs on its domain's root net from insertion on, so that
+the tree builder takes it as one more register sink. Its clock then
+arrives within the spread of its neighbours', and in shift mode it shifts
+like any chained flop. In the first release 1.3 runs the flop was clocked
+through the group's gate, which put it one gate delay (about 0.14 ns at
+slow) behind every register of the tile. The tile view's
+max_clock_tree_path grew from 1.355 to 1.479 ns, and the top's tree,
+which balances its registers against that figure, took 64 delay buffers
+where release 1.2 had 36.
+
+The group's clock gate has GATE tied high through the group's tiehi_0, SCE
+on scan_en, and GCLK open. Its CLK stays open while the tree is built,
+because on the root net the tree builder balanced each gate against the
+register tree with about three sg13g2_buf_16 delay buffers (84 in the
+first tile run, which took 2.0 mW of the tile's 25.4 mW).
+``flow/common/spare_clocks.tcl`` then joins it to a leaf net of its
+domain's tree, which is a net whose loads are all clock sinks (registers,
+clock gates and the tree's dummy loads) and no tree buffer. The following
+table gives the rules of the join.
+
+=====================  ======================================================
+Rule                   Value
+=====================  ======================================================
+Loads before the join  at most 7, so that the fanout limit of 8 holds
+Spare gates per net    at most 2
+Distance               a sink of the net within 200 um of the gate's CLK pin
+Choice                 the net whose nearest sink is nearest
+Check                  slew of every touched net at most 150 ps, no slew,
+                       capacitance or fanout violation, else the stage stops
+=====================  ======================================================
+
+The distance follows from the slew limit. A leaf is driven by
+sg13g2_buf_16, whose output slew rises 0.375 ps/fF at slow. A branch of
+200 um adds 29 fF of clock wire (0.145 fF/um) and 4.61 fF of pin, so 12.6
+ps at the driver, and its 497 ohm adds about 21 ps at the far pin. The
+leaves of the built trees reach at most 80 ps, so a joined net stays
+within about 115 ps, under sign-off's clock slew limit of 150 ps. Since
+GCLK drives nothing, the leaf may be a gated one and the gate's arrival
+does not matter. In the tile of development run d8 (with one spare a
+net) the joins measured 11.8 um (median) and 38.7 um (largest). A fix that uses the gate for a
+register that loads only with a stage's enable moves the flop's CLK from
+its leaf to GCLK, the gate's CLK to the flop's former leaf (so that the
+leaf keeps its fanout), and GATE from the tiehi net to the enable. The
+group's mux2 then stays free for the fix's logic.
 
 RESET_B is tied high through the group's tiehi. A fix that needs a reset
 connects the pin in metal to the domain's reset net after the test_mode

@@ -276,12 +276,15 @@ def main():
             if kind == "gate":
                 if port_behind(inst.findITerm("SCE").getNet()) != args.scan_enable:
                     errors.append(f"{name}: SCE is not driven from {args.scan_enable}")
+                gate_clock = clock_root(inst.findITerm("CLK").getNet())
+                if gate_clock in ("open", "undriven", "too deep") or gate_clock.startswith("cell "):
+                    errors.append(f"{name}: CLK reaches no clock port ({gate_clock})")
+                gated = inst.findITerm("GCLK").getNet()
+                if gated is not None and name not in used and \
+                        any(iterm.isInputSignal() for iterm in gated.getITerms()):
+                    errors.append(f"{name}: GCLK drives a load")
             if is_flop:
-                gate = layout.get(members.get("gate_0", ""))
                 clock_net = inst.findITerm("CLK").getNet()
-                driver = driver_of(clock_net) if clock_net is not None else None
-                if gate is None or driver is None or driver.getInst() != gate:
-                    errors.append(f"{name}: CLK is not driven by its group's clock gate")
                 clock = clock_root(clock_net)
                 if clock in ("open", "undriven", "too deep") or clock.startswith("cell "):
                     errors.append(f"{name}: clock pin reaches no clock port ({clock})")

@@ -386,17 +386,19 @@ dict for {domain entries} $flops_of {
   }
 }
 
-# The flop is clocked through the group's own clock gate, whose GATE is
-# tied high, so that the flop is timed like any register and a fix can
-# move GATE to a stage's enable. With GATE tied low the flop took no clock
-# in functional mode, and the top's SRAM clock balancing read its arrival
-# as -inf. The gate hangs on the domain's root net until the clock tree,
-# when spare_clock_hold.tcl takes it off and spare_clocks.tcl joins it to
-# a nearby leaf of the built tree: on the root, the tree builder balanced
-# each one-flop branch against the deep register tree with delay buffers
-# (84 buf_16 in a tile run, 2.0 mW). The root net's name is kept as a
-# property of the gate. The flop is stitched into its domain's chain just ahead
-# of the nearest chained flop of that domain.
+# The flop hangs on its domain's root net, so that the tree builder takes
+# it as one more register sink and its clock arrives with its neighbours'.
+# Behind the group's gate it came one gate delay late, 0.14 ns past every
+# register of the tile, and the tile view's clock tree path grew by as
+# much. The gate's GCLK stays open until a fix uses it. Its CLK also hangs
+# on the root, with the root's name kept as a property, and is taken off
+# while the tree is built (spare_clock_hold.tcl) and joined to a leaf after
+# it (spare_clocks.tcl): on the root, the tree builder balanced each gate
+# against the register tree with delay buffers (84 buf_16 in a tile run,
+# 2.0 mW). GATE stays tied high and SCE on scan_en, so that the gate is
+# timed against its clock. With its clock tied off, GATE and SCE were
+# unconstrained endpoints. The flop is stitched into its domain's chain
+# just ahead of the nearest chained flop of that domain.
 set domains [dict create]
 dict for {key cells} $group_cells {
   lassign [split $key ,] column row_index
@@ -409,9 +411,7 @@ dict for {key cells} $group_cells {
   odb::dbStringProperty_create $gate spare_clock_root [$root getName]
   [$gate findITerm CLK] connect $root
   [$gate findITerm SCE] connect $scan_enable
-  set gated [odb::dbNet_create $block "spare_${column}_${row_index}_clock"]
-  [$gate findITerm GCLK] connect $gated
-  [$flop findITerm CLK] connect $gated
+  [$flop findITerm CLK] connect $root
   [$flop findITerm SCE] connect $scan_enable
 
   set next_data [$next findITerm $::env(SCAN_DATA_PIN)]

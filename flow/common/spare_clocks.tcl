@@ -4,45 +4,99 @@
 # ============================================================================
 
 # Each spare group's clock gate was held off the root while the tree was
-# built (spare_clock_hold.tcl). It now joins the nearest net of its
-# domain's ungated tree, below the root, that drives fewer than eight
-# loads (the kit's fanout limit) and clocks registers. Sourced after the
-# tree is built and before timing repair.
+# built (spare_clock_hold.tcl). It now joins a leaf net of its domain's
+# tree: a net whose loads are all clock sinks (registers, clock gates, the
+# tree's dummy loads) and no tree buffer, with fewer than eight
+# loads (the kit's fanout limit), at most two spare gates, and a sink within
+# SPARE_JOIN_DISTANCE of the gate's pin (specification, Spare cells). The
+# nearest such net is taken. Its GCLK drives nothing, so the leaf may be a
+# gated one: the join only keeps GATE and SCE timed against a clock. A fix
+# that uses the gate moves its CLK to the leaf of the group's flop, which
+# the flop's own CLK leaves for GCLK. Sourced after the tree is built and
+# before timing repair.
 
-set spare_block [ord::get_db_block]
+# The top sources this ahead of its SRAM joins and again through
+# post_cts.tcl; the second time finds nothing to do.
+if {[info exists ::spare_clocks_done]} {
+  return
+}
+set ::spare_clocks_done 1
 
-proc ::spare_tree_nets {root_net} {
-  set nets {}
+set spare_block      [ord::get_db_block]
+set spare_max_join   [ord::microns_to_dbu $::env(SPARE_JOIN_DISTANCE)]
+set spare_max_slew   $::env(SPARE_CLOCK_SLEW)
+set spare_max_loads  8
+set spare_per_net    2
+
+proc ::spare_point {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc ::spare_has_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Leaf nets of the tree below a root, gated branches included, with the
+# loads of each
+proc ::spare_leaves {root_net} {
+  set leaves [dict create]
   set pending [list $root_net]
   while {[llength $pending] > 0} {
     set net     [lindex $pending 0]
     set pending [lrange $pending 1 end]
-    lappend nets $net
+    set driver "NULL"
+    set sinks {}
+    set is_leaf 1
     foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        continue
+      }
       if {![$iterm isInputSignal]} {
         continue
       }
-      set inst [$iterm getInst]
+      set inst   [$iterm getInst]
       set master [$inst getMaster]
-      if {[$master isSequential] || [$master isBlock] || [$inst findITerm GCLK] ne "NULL"} {
-        continue
-      }
-      set outputs {}
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend outputs [$output getNet]
+      if {[$master isBlock]} {
+        set is_leaf 0
+      } elseif {[$inst findITerm GCLK] ne "NULL"} {
+        lappend sinks $iterm
+        set gated [[$inst findITerm GCLK] getNet]
+        if {$gated ne "NULL"} {
+          lappend pending $gated
+        }
+      } elseif {[$master isSequential] || ![spare_has_output $inst]} {
+        lappend sinks $iterm
+      } else {
+        set is_leaf 0
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
         }
       }
-      if {[llength $outputs] == 1} {
-        lappend pending [lindex $outputs 0]
-      }
+    }
+    if {$is_leaf && $driver ne "NULL" && [llength $sinks] > 0} {
+      dict set leaves [$net getName] [list $net $sinks]
     }
   }
-  return $nets
+  return $leaves
 }
 
-set spare_joined 0
-set spare_leaves [dict create]
+# ============================================================================
+# Joins
+# ============================================================================
+
+set spare_joined    {}
+set spare_distances {}
+set spare_leaf_sets [dict create]
+set spare_taken     [dict create]
 foreach gate [$spare_block getInsts] {
   if {![string match spare_* [$gate getName]] || [$gate findITerm GCLK] eq "NULL"} {
     continue
@@ -56,60 +110,105 @@ foreach gate [$spare_block getInsts] {
     utl::error FLW 9311 "spare_clocks: [$gate getName] names no clock root"
   }
   set root_name [$property getValue]
-  if {![dict exists $spare_leaves $root_name]} {
-    dict set spare_leaves $root_name [spare_tree_nets [$spare_block findNet $root_name]]
+  if {![dict exists $spare_leaf_sets $root_name]} {
+    dict set spare_leaf_sets $root_name [spare_leaves [$spare_block findNet $root_name]]
   }
 
-  lassign [$gate getLocation] gate_x gate_y
+  lassign [spare_point $clock] gate_x gate_y
   set best ""
-  foreach net [dict get $spare_leaves $root_name] {
-    set driver "NULL"
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      } else {
-        incr loads
-      }
-    }
-    if {$driver eq "NULL" || $loads >= 8} {
+  dict for {name leaf} [dict get $spare_leaf_sets $root_name] {
+    lassign $leaf net sinks
+    set taken [expr {[dict exists $spare_taken $name] ? [dict get $spare_taken $name] : 0}]
+    if {[llength $sinks] + $taken >= $spare_max_loads || $taken >= $spare_per_net} {
       continue
     }
-
-    # Only leaves that clock registers, so that the gate's arrival comes
-    # near the registers'. The top's delay chains ahead of its clock gates
-    # drive one load each and drew gates up to 974 um away in the first
-    # top run that took any net with a free slot.
-    # A net that clocks a hardened block runs early by the block's own
-    # insertion delay, so it is no leaf for a spare.
-    set registers 0
-    set blocks 0
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      if {[[$inst getMaster] isBlock]} {
-        incr blocks
-      } elseif {[$inst findITerm GCLK] eq "NULL" && [[$inst getMaster] isSequential]} {
-        incr registers
+    set nearest ""
+    foreach sink $sinks {
+      lassign [spare_point $sink] sink_x sink_y
+      set distance [expr {abs($sink_x - $gate_x) + abs($sink_y - $gate_y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
       }
     }
-    if {$registers == 0 || $blocks > 0} {
-      continue
-    }
-    lassign [[$driver getInst] getLocation] driver_x driver_y
-    set distance [expr {abs($driver_x - $gate_x) + abs($driver_y - $gate_y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $net]
+    if {$nearest <= $spare_max_join && ($best eq "" || $nearest < [lindex $best 0])} {
+      set best [list $nearest $net]
     }
   }
   if {$best eq ""} {
-    utl::error FLW 9312 "spare_clocks: no leaf of $root_name has room for [$gate getName]"
+    utl::error FLW 9312 [format "spare_clocks: no leaf of %s with room has a sink within %.0f um of %s" \
+      $root_name $::env(SPARE_JOIN_DISTANCE) [$gate getName]]
   }
-  $clock connect [lindex $best 1]
-  incr spare_joined
-  utl::info FLW 9313 [format "spare_clocks: %s on %s, %.1f um from its driver" [$gate getName] \
-    [[lindex $best 1] getName] [ord::dbu_to_microns [lindex $best 0]]]
+  lassign $best distance net
+  $clock connect $net
+  dict incr spare_taken [$net getName]
+  lappend spare_joined [list [$gate getName] $net]
+  lappend spare_distances [ord::dbu_to_microns $distance]
+  utl::info FLW 9313 [format "spare_clocks: %s on %s, %.1f um from its nearest sink" \
+    [$gate getName] [$net getName] [ord::dbu_to_microns $distance]]
 }
-utl::info FLW 9314 "spare_clocks: $spare_joined spare clock gates joined to the tree"
+
+if {[llength $spare_distances] > 0} {
+  set sorted [lsort -real $spare_distances]
+  utl::info FLW 9314 [format "spare_clocks: %d spare clock gates joined, distance median %.1f um, largest %.1f um" \
+    [llength $sorted] [lindex $sorted [expr {[llength $sorted] / 2}]] [lindex $sorted end]]
+} else {
+  utl::info FLW 9314 "spare_clocks: no spare clock gate to join"
+}
+
+# ============================================================================
+# Touched nets at slow
+# ============================================================================
+
+# Slew, capacitance and fanout of every net that took a gate. The stage
+# stops on a slew over the limit, a fanout over eight, or any slew,
+# capacitance or fanout violation that the Liberty limits give.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set limit_words [split [sta::redirect_string_end] " \n\t"]
+
+set spare_misses 0
+foreach entry $spare_joined {
+  lassign $entry gate_name net
+  set driver "NULL"
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  set driver_name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+
+  set slew 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin_slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+      if {$pin_slew > $slew} {
+        set slew $pin_slew
+      }
+    }
+  }
+
+  sta::redirect_string_begin
+  report_net -digits 4 [$net getName]
+  set net_report [sta::redirect_string_end]
+  if {![regexp {Total capacitance: ([0-9.]+)(?:-([0-9.]+))?} $net_report -> low high]} {
+    utl::error FLW 9317 "spare_clocks: no capacitance reported for [$net getName]"
+  }
+  set capacitance [expr {$high ne "" ? $high : $low}]
+
+  set verdict ok
+  if {$slew > $spare_max_slew || $loads > $spare_max_loads \
+      || [lsearch -exact $limit_words $driver_name] >= 0 || [lsearch -exact $limit_words $gate_name/CLK] >= 0} {
+    set verdict MISS
+    incr spare_misses
+  }
+  utl::info FLW 9318 [format "spare_clocks: %-40s %-22s slew %.3f ns, %.1f fF, fanout %d, %s" \
+    [$net getName] $gate_name $slew [expr {$capacitance * 1000.0}] $loads $verdict]
+}
+if {$spare_misses > 0} {
+  utl::error FLW 9319 "spare_clocks: $spare_misses spare clock joins miss the slew, capacitance or fanout limit"
+}

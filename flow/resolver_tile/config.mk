@@ -136,6 +136,12 @@ export POST_CTS_TCL           = $(COMMON_DIR)/post_cts.tcl
 export PRE_CTS_TCL            = $(COMMON_DIR)/spare_clock_hold.tcl
 export SPARE_CLOCKS_TCL       = $(COMMON_DIR)/spare_clocks.tcl
 
+# Spare clock gates join a leaf with a sink within 200 um, and the join
+# must leave the net's slew under sign-off's clock limit of 150 ps
+# (specification, Spare cells).
+export SPARE_JOIN_DISTANCE    = 200
+export SPARE_CLOCK_SLEW       = 0.150
+
 # ============================================================================
 # Routing and finish
 # ============================================================================

@@ -80,6 +80,12 @@ $inst setPlacementStatus PLACED
 $inst setLocation [expr {$x + 4800}] $y'
 damage untied  '[$inst findITerm A] disconnect'
 damage reset   '[$flop findITerm RESET_B] disconnect'
+damage gate_open '[[$block findInst [string map {_flop_0 _gate_0} [$flop getName]]] findITerm CLK] disconnect'
+damage gated_flop 'set gate [$block findInst [string map {_flop_0 _gate_0} [$flop getName]]]
+set gated [odb::dbNet_create $block spare_test_gated]
+[$gate findITerm GCLK] connect $gated
+[$flop findITerm CLK] disconnect
+[$flop findITerm CLK] connect $gated'
 
 cases=(
   "removed cell|$work/removed.odb|$record|$groups|was removed"
@@ -87,6 +93,8 @@ cases=(
   "moved cell|$work/moved.odb|$record|$groups|moved from"
   "untied input|$work/untied.odb|$record|$groups|untied spare input"
   "untied flop reset|$work/reset.odb|$record|$groups|untied spare input"
+  "spare clock gate off the tree|$work/gate_open.odb|$record|$groups|CLK reaches no clock port"
+  "flop behind its idle gate|$work/gated_flop.odb|$record|$groups|GCLK drives a load"
   "group count one short of the specification|$database|$record|$((groups + 1))|groups, the specification"
 )
 
