@@ -175,12 +175,26 @@ export CAP_MARGIN             = 20
 # register tree after the tree builder, and repair follows there, against
 # port budgets taken from the built tree.
 export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
+
+# The tree builder puts no buffer on an H-tree path shorter than the buffer
+# distance. Each of u_ingest's slot clocks drives 66 registers within
+# 194 x 128 um, whose four H-tree levels came to 90 um, so one buffer drove
+# all 16 leaf buffers at 100 um. At 80 um a buffer stands at the second
+# level. Clusters of 80 um keep the leaf count, and the clock power at
+# placement, as at 100 um and 50 um clusters.
+export CTS_BUF_DISTANCE       = 80
+export CTS_CLUSTER_DIAMETER   = 80
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(BULLDOG_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(BULLDOG_FLOW_DIR)/cts_post.tcl
 export SPARE_CLOCK_HOLD_TCL   = $(COMMON_DIR)/spare_clock_hold.tcl
 export SPARE_CLOCKS_TCL       = $(COMMON_DIR)/spare_clocks.tcl
+
+# Spare clock gates join a leaf with a sink within 200 um, and the join
+# must leave the net's slew under sign-off's clock limit of 150 ps
+# (specification, Spare cells).
+export SPARE_JOIN_DISTANCE    = 200
+export SPARE_CLOCK_SLEW       = 0.150
 
 # ============================================================================
 # Routing and finish

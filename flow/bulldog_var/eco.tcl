@@ -266,8 +266,9 @@ utl::info FLW 9204 "ECO made [dict size $delay_cells] delay cells on setup-criti
 set ::env(SETUP_SLACK_MARGIN) 0.1
 
 # The route stage's variables leave out the flow's hold margin, and a round
-# without one left input-port hold paths at -5 ps once routed.
-set ::env(HOLD_SLACK_MARGIN) 0.05
+# without one left input-port hold paths at -5 ps once routed. At 50 ps the
+# routed top held an SRAM data input at +69 ps, below release 1.1's +76 ps.
+set ::env(HOLD_SLACK_MARGIN) 0.09
 
 # Snapshot-input hold
 # Routing the repaired nets took up to 50 ps more from the snapshot inputs'
