@@ -71,6 +71,8 @@ Run   Level           Commit   Stage       WNS     TNS     Hold     Overflow  DR
 47    resolver_tile   5cef0e9  sign-off    0.000   0.000   +0.039   0         0      260,884   top_1_3.rst (c4)
 48    bulldog_var     56611a3  ECO         0.000   0.000   +0.077   0         0      386,310   top_1_3.rst (c5)
 49    bulldog_var     6553167  sign-off    0.000   0.000   +0.069   0         0      385,260   top_1_3.rst (c6)
+50    resolver_tile   n/a      sign-off    0.000   0.000   +0.039   0         0      261,310   top_1_3.rst (d8)
+51    bulldog_var     11a8ef2  CTS         n/a     n/a     n/a      n/a       n/a    n/a       top_1_3.rst (d8, stopped)
 ====  ==============  =======  ==========  ======  ======  =======  ========  =====  ========  ================================
 
 Run 6's hold figure is with ideal clocks before any hold repair. Run 7 is
@@ -129,4 +131,6 @@ and by 0.001 ns of hold. Runs 46 and 47 gave SIGNOFF PASS for the tile,
 run 46 with the release bars. Run 48's top missed the setup floor
 (+0.146 ns, a scan input reordered by the pin placer) and two load
 limits, and run 49's top failed sign-off on a clock slew, two clock
-fanouts and the power goal (``top_1_3.rst``).
+fanouts and the power goal (``top_1_3.rst``). Run 50 gave SIGNOFF PASS
+for the tile with the spare flop on the tree, and run 51's top stopped in
+its clock-tree stage on the spare clock joins (``top_1_3.rst``, run d8).

@@ -132,3 +132,72 @@ Hold at fast, +0.069 ns, is 0.007 ns below release 1.1's +0.076 ns. No
 release 1.3 run was made, so the own checks of the release target (scan
 shift, four-state, flat timing, strict antennas, current density) have not
 run on this top.
+
+Run d8
+======
+
+Run d8 built both levels again with the spare flop as a sink of its
+domain's tree and the spare gate idle with GCLK open, after a trace of
+runs c4 and c6 against release 1.2's databases. The tile was built from
+the working tree just before commit de9e1e7, which differs from it only in
+allowing two spare gates a leaf where the tile took one.
+
+The trace found three causes. Behind its group's gate each tile spare
+flop was clocked 0.14 ns after every register of the tile (1.561 to
+1.706 ns against at most 1.565 ns, slow, routed c4), so the tile view's
+max_clock_tree_path read 1.479 ns for release 1.2's 1.355 ns, while the
+registers of both trees arrived within 0.01 ns of each other. The top's
+tree balances its registers against that figure, and the top took 64
+delay buffers for release 1.2's 36: 1.7 mW against 1.0 mW of the top's
+own power, by sign-off's instance report. In the top's tree the first
+buffers of the two slot clocks drove 16 leaf buffers, because their 66
+registers now lie within 194 x 128 um (463 x 177 um in release 1.2), and
+the four H-tree levels came to 90 um, under the 100 um buffer distance,
+so no level took a buffer. At 80 um, with clusters of 80 um, the placed
+top of run c6 had no clock net over a fanout of 8, and its clock power by
+the placed estimate stayed at 14.7 mW against 14.9 mW at 100 um.
+
+The tile signed off::
+
+    SIGNOFF PASS resolver_tile: 30 passed; not applicable: frozen, macros, levels, faults
+
+The following table compares it with run c4.
+
+=========================  ==============  ==============
+Figure                     Run c4          Run d8
+=========================  ==============  ==============
+Setup, slow (ns)           +0.835          +0.806
+Hold, fast (ns)            +0.039          +0.039
+Power, typical (mW)        23.21           23.37
+Clock power (mW)           n/a             10.34
+Tree path, view (ns)       1.111 / 1.479   1.103 / 1.338
+Placed cells               16,127          16,138
+=========================  ==============  ==============
+
+Release 1.2's tile had 10.39 mW of clock power, so the tile's tree is now
+within release 1.2's. The spare check passed (28 groups, 448 cells), and
+its rejects test failed on each of its damaged copies, the two new ones
+included (a gate off the tree, a flop behind its idle gate). The 28 gate
+joins measured 11.8 um (median) and 38.7 um (largest), every touched net
+at 33 to 43 ps of slew.
+
+The top stopped in its clock-tree stage::
+
+    [ERROR FLW-9312] spare_clocks: no leaf of clk_core with room has a sink within 200 um of spare_0_2_gate_0
+
+With two spare gates a leaf it stopped again on spare_1_2_gate_0. A trial
+with no distance limit (variant exp11) joined every gate, at most 392.7 um
+away, and then stopped on the slew check::
+
+    [INFO FLW-9318] spare_clocks: clknet_4_7_0_clk_core_regs  spare_7_0_gate_0  slew 0.176 ns, 176.0 fF, fanout 6, MISS
+    [INFO FLW-9318] spare_clocks: clknet_4_3_0_clk_core_regs  spare_4_8_gate_0  slew 0.317 ns, 190.7 fF, fanout 6, MISS
+
+Both nets are leaves that the tree builder made for spare flops of the
+SRAM channels and the spine's edge, which lie far from the top's other
+ungated registers. They carry 176 to 250 fF before any gate joins, and
+the stock tree settings (100 um, 50 um clusters) gave the same misses
+(0.150 to 0.153 ns at 210 to 249 fF). Taken as sinks of the top's small
+ungated tree (213 registers), the spread spare flops stretch its leaves,
+and the repair of clock nets in the tree builder does not shorten them.
+The top therefore has no routed database in this form, and its power,
+hold and sign-off figures remain those of run c6.
