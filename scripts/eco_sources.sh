@@ -8,7 +8,29 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 copy=${ECO_COPY:-build/eco2/src}
+patch_dir=${ECO_PATCHES:-eco}
 [ -n "$copy" ] || { echo "eco_sources: ECO_COPY is empty" >&2; exit 1; }
+
+# Rejects: a patch whose context was changed, and an empty patch folder,
+# must both stop the copy.
+if [ "${1:-}" = "--rejects" ]; then
+  rejects=build/eco2/rejects
+  rm -rf "$rejects"
+  mkdir -p "$rejects/changed" "$rejects/empty"
+  first=$(ls eco/*.patch | head -1)
+  sed '0,/^ endmodule$/s//  endmodule/' "$first" > "$rejects/changed/$(basename "$first")"
+  broken=0
+  for case_name in changed empty; do
+    if ECO_PATCHES="$rejects/$case_name" ECO_COPY="$rejects/src" bash "$0" > "$rejects/$case_name.log" 2>&1; then
+      echo "rejects: the copy with the $case_name patch folder was made, so the script cannot fail"
+      broken=1
+    else
+      echo "rejects: $case_name patch folder stopped the copy as it must"
+      grep '^eco_sources:' "$rejects/$case_name.log" | sed 's/^/    /'
+    fi
+  done
+  exit $broken
+fi
 
 # Fresh copy of release 1.3's sources
 rm -rf "$copy"
@@ -18,9 +40,9 @@ cp -r tests/cases tests/reduction_latency tests/feeder_reset tests/scan "$copy/t
 
 # Patches in name order
 shopt -s nullglob
-patches=(eco/*.patch)
+patches=("$patch_dir"/*.patch)
 if [ ${#patches[@]} -eq 0 ]; then
-  echo "eco_sources: no patches in eco/" >&2
+  echo "eco_sources: no patches in $patch_dir" >&2
   exit 1
 fi
 for patch_file in "${patches[@]}"; do
