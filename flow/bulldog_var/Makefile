@@ -297,3 +297,4 @@ early:
 
 clean:
 	$(ORFS) clean_all
+include $(CURDIR)/eco2.mk

@@ -1,0 +1,81 @@
+# ============================================================================
+# bulldog_var_eco2.toml
+# Sign-off configuration of the frame-parity change
+# ============================================================================
+
+include  = "signoff/bulldog_var.limits.toml"
+design   = "build/eco2/src/design.json"
+patience = 4
+
+# The changed top is a variant of its own; release 1.3's final top stays in
+# the variant eco, from which the change starts.
+[vars]
+tile_views = "build/bulldog_var/tile_views"
+results    = "build/bulldog_var/results/ihp-sg13g2/bulldog_var"
+final      = "eco2"
+
+[files]
+synth = "$results/eco2_synth/1_2_yosys.v"
+odb   = "$results/$final/6_final.odb"
+gds   = "$results/$final/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/bulldog_var.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/bulldog_var.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "resolver_tile"
+lef  = "$tile_views/resolver_tile.lef"
+gds  = "build/resolver_tile/results/ihp-sg13g2/resolver_tile/base/6_final.gds"
+lib  = { slow = "$tile_views/resolver_tile_slow.lib", typical = "$tile_views/resolver_tile_typ.lib", fast = "$tile_views/resolver_tile_fast.lib" }
+
+# ============================================================================
+# Goals
+# ============================================================================
+
+# Release 1.3's goals stand: 22,500 cells of logic and 512 spare cells, and
+# power at typical within release 1.0's figure under the workload.
+[[goal]]
+figure = "placed_cells"
+max    = 23012
+
+[[goal]]
+figure = "power_mw"
+max    = 126.19
+
+# ============================================================================
+# Clock-domain crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fifo.read_binary[2]", "u_fifo.read_pointer", "u_fifo.write_binary[2]", "u_fifo.write_pointer"]
+reason = "FIFO pointers cross in Gray code, each bit through two flops"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset.stage2", "u_fab_reset.stage2", "u_fifo.u_core_hold.q", "u_fifo.u_fab_hold.q"]
+reason = "each reset's assertion reaches the other domain's hold through two flops, and the two holds make the FIFO clear, released by each side's reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_fifo.g_word[*].word_data"]
+to     = ["u_fifo.m_axis_tdata", "u_fifo.m_axis_tlast", "u_fifo.frame_parity"]
+reason = "FIFO words are held while the synchronized write pointer shows them, and the m_axis register and the frame parity load only then"
+
+# ============================================================================
+# Inserted test logic
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched by location after synthesis, and the parity flop is a spare flop that keeps its place in its chain"
