@@ -37,6 +37,7 @@ rm -rf "$copy"
 mkdir -p "$copy/tests"
 cp -r rtl tb model design.json "$copy/"
 cp -r tests/cases tests/reduction_latency tests/feeder_reset tests/scan "$copy/tests/"
+cp tests/test_model.py tests/test_model_tie.py "$copy/tests/"
 
 # Patches in name order
 shopt -s nullglob
