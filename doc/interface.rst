@@ -162,7 +162,7 @@ Bits        Field
 [51:42]     Doppler bin
 [59:52]     saturated flags, bit 52 + s for sub-frame s
 [60]        tie flag
-[61]        0
+[61]        frame parity
 [62]        first word of a frame
 [63]        0 (result)
 ==========  =================================================
@@ -176,6 +176,16 @@ the tied hypotheses differ in fold (h = 5 and h = 6 both lie in fold 0).
 When every magnitude is 0, as when no snapshot is valid, h is 0 and the
 flag is 1. Releases 1.0 and 1.1 always send bit 60 as 0, and a receiver
 written for release 1.1 reads it as reserved.
+
+The frame parity is 1 for the first frame whose first word leaves after
+rst_fab_n, 0 for the next, and so on, and it is 0 in the words that leave
+before that first word. It is held in one register beside the m_axis
+register, which inverts it whenever it loads a word with bit 62 set, so
+the first word of a frame already carries the new value and the rest of
+the frame keeps it. rst_fab_n clears the parity together with the m_axis
+register. rst_core_n does not clear it, and the first frame after a core
+reset inverts it like any other. Releases 1.0 to 1.3 always send bit 61
+as 0, so a receiver written for release 1.3 reads it as 0.
 
 3.2 Report word
 ---------------
@@ -192,7 +202,8 @@ Bits        Field
 [31:24]     header bits [27:20] (the tag of a detection)
 [41:32]     header bits [9:0]
 [51:42]     header bits [19:10]
-[61:52]     0
+[60:52]     0
+[61]        frame parity
 [62]        first word of a frame
 [63]        1 (report)
 ==========  =================================================
@@ -202,6 +213,8 @@ previous frame short. A receiver should drop an unfinished frame when a
 word with bit 62 set arrives, and after its own reset should discard words
 until it sees one. A report for a packet whose header did not have the
 detection type has bits 62 and TLAST clear and is not counted in the frame.
+A report word carries the frame parity of section 3.1 as a result word
+does, whether it is counted or not.
 
 4 Configuration registers
 =========================

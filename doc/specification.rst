@@ -135,6 +135,14 @@ packet that is applied restarts the count. A malformed packet whose header
 had the detection type counts as one of the frame's N words, and so keeps
 TLAST aligned. A report for any other malformed packet is not counted.
 
+Every word, result or report, carries the frame parity P in bit 61. A fab
+reset clears P, and each word with bit 62 set inverts it as the m_axis
+register loads that word, so the first word of a frame already carries
+the new value. The first frame whose first word leaves after a fab reset
+therefore has P = 1, the next P = 0, and so on, and words that leave
+before it have P = 0. A core reset does not change P, and the first frame
+after it inverts P like any other. Releases 1.0 to 1.3 sent bit 61 as 0.
+
 3 Interfaces, clocks and modes
 ==============================
 
@@ -476,12 +484,20 @@ the bit was a constant 0 in releases 1.0 and 1.1, because the top is
 synthesized with its module hierarchy kept and the constant never reached
 the FIFO.
 
+Bit 61 of the port comes from the register ``frame_parity`` of the FIFO,
+which holds P (section 2.6). It is clocked by clk_fab, cleared by the fab
+reset like the m_axis register, and loads in the same cycles, from bit 62
+of the word being loaded. Bit 61 of the FIFO words is stored as 0 and
+still loaded into the m_axis register, whose bit 61 is left unread. The
+m_axis register thus keeps the flops and names of release 1.3.
+
 Paths between clk_core and clk_fab are constrained by clock and not by
 name. Each has a maximum delay of the faster period (7.519 ns) without
 clock latency, and none has a hold check. A FIFO word is held while the
 synchronized write pointer shows it, and the m_axis register loads it only
 then. Both rules cover bit 60 as they cover bits 59:0, so the flag needs
-no change to the constraints.
+no change to the constraints. ``frame_parity`` reads bit 62 of the same
+word and loads in the same cycle, so the second rule covers it as well.
 
 4.7 Throughput and latency
 --------------------------
