@@ -5,7 +5,9 @@
 
 import argparse
 import fnmatch
+import os
 import re
+import subprocess
 import sys
 import traceback
 import xml.etree.ElementTree as ElementTree
@@ -286,13 +288,7 @@ def reached_at(properties, steps):
     return steps[-1][0]
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--report", required=True)
-    parser.add_argument("--top", required=True)
-    parser.add_argument("--waivers")
-    arguments = parser.parse_args()
-
+def summarize(arguments):
     categories, items = read_report(arguments.report, arguments.top)
     missing = [rule for rule in RULES if rule not in categories]
     if missing:
@@ -376,10 +372,387 @@ def main():
         plural = "gate" if gates == 1 else "gates"
         print(f"ANTENNA FAIL {arguments.top}: {len(open_violations)} markers not waived on {gates} {plural} "
               f"({listed}), {worst_text}")
-        return 1
+        return 1, categories
     waived = f"{len(violations)} waived markers" if violations else "no violation"
     print(f"ANTENNA PASS {arguments.top}: {waived}, {worst_text}")
-    return 0
+    return 0, categories
+
+
+# ============================================================================
+# Gate table
+# ============================================================================
+
+# Layers that tie a standard cell's gates to its pins, and its outline
+ACTIV = (1, 0)
+GATPOLY = (5, 0)
+CONT = (6, 0)
+METAL1 = (8, 0)
+METAL1_LABEL = (8, 25)
+VIA1 = (19, 0)
+METAL2 = (10, 0)
+CELL_BOUNDARY = (189, 4)
+
+# The derived deck writes the ratios of the gates that hold each probe point.
+# It is inserted where the strict deck lets go of the gate ratios.
+PROBE_BLOCK = r"""
+# ============================================================================
+# Gate probes (added by antenna_strict.py)
+# ============================================================================
+
+logger.info('antenna_strict.py: probing gates')
+bin_size = 10_000
+bins = {}
+probe_count = 0
+File.foreach($gate_probes) do |line|
+  fields = line.split
+  next if fields.empty?
+  raise "gate probe line '#{line.strip}' unparsed" unless fields.size == 3
+  point = RBA::Point.new(Integer(fields[1]), Integer(fields[2]))
+  (bins[[point.x.div(bin_size), point.y.div(bin_size)]] ||= []) << [fields[0], point]
+  probe_count += 1
+end
+
+probe_hits = 0
+File.open($gate_ratios, 'w') do |file|
+  ar_all_layers.data.each do |gate_shape|
+    box = gate_shape.bbox
+    (box.left.div(bin_size)..box.right.div(bin_size)).each do |bin_x|
+      (box.bottom.div(bin_size)..box.top.div(bin_size)).each do |bin_y|
+        (bins[[bin_x, bin_y]] || []).each do |name, point|
+          next unless gate_shape.inside?(point)
+          probe_hits += 1
+          values = gate_shape.properties.map { |key, value| "#{key}=#{value}" }
+          file.puts([name, *values].join("\t"))
+        end
+      end
+    end
+  end
+end
+logger.info("antenna_strict.py: #{probe_count} probes, #{probe_hits} gates hit")
+"""
+STRICT_MARKER = "Largest cumulative ratios (added by antenna_strict.sh)"
+RATIO_TOLERANCE_RELATIVE = 1e-9
+
+
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def read_net_list(path):
+    try:
+        lines = open(path, encoding="utf-8").read().splitlines()
+    except (OSError, UnicodeDecodeError) as error:
+        raise ReportError(f"net list {path} unreadable ({error})")
+    nets = [line.strip() for line in lines if line.strip() and not line.lstrip().startswith("#")]
+    if not nets:
+        raise ReportError(f"net list {path} names no net")
+    if len(set(map(unescape, nets))) != len(nets):
+        raise ReportError(f"net list {path} names a net twice")
+    return nets
+
+
+def def_section(text, name, path):
+    match = re.search(rf"^{name}\s+\d+\s*;(.*?)^END {name}\b", text, re.S | re.M)
+    if not match:
+        raise ReportError(f"DEF {path} has no {name} section")
+    return [statement.split() for statement in match.group(1).split(";") if statement.strip()]
+
+
+def read_def(path, nets):
+    """DEF units, placement of every component and pins of the listed nets."""
+    try:
+        text = open(path, encoding="utf-8").read()
+    except (OSError, UnicodeDecodeError) as error:
+        raise ReportError(f"DEF {path} unreadable ({error})")
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)\s*;", text, re.M)
+    if not units:
+        raise ReportError(f"DEF {path} gives no distance units")
+
+    components = {}
+    for tokens in def_section(text, "COMPONENTS", path):
+        if len(tokens) < 3 or tokens[0] != "-":
+            raise ReportError(f"DEF component unparsed: {' '.join(tokens[:8])}")
+        location = None
+        for index, token in enumerate(tokens):
+            if token in ("PLACED", "FIXED", "COVER") and len(tokens) > index + 5 and tokens[index + 1] == "(":
+                location = (int(tokens[index + 2]), int(tokens[index + 3]))
+        components[unescape(tokens[1])] = (tokens[1], tokens[2], location)
+
+    wanted = {unescape(net): net for net in nets}
+    pins = {}
+    for tokens in def_section(text, "NETS", path):
+        if len(tokens) < 2 or tokens[0] != "-":
+            raise ReportError(f"DEF net unparsed: {' '.join(tokens[:8])}")
+        name = unescape(tokens[1])
+        if name not in wanted:
+            continue
+        connections = []
+        index = 2
+        while index < len(tokens) and tokens[index] == "(":
+            if index + 3 >= len(tokens) or tokens[index + 3] != ")":
+                raise ReportError(f"DEF net {tokens[1]}: unparsed connection near token {index}")
+            connections.append((tokens[index + 1], tokens[index + 2]))
+            index += 4
+        pins[name] = (tokens[1], connections)
+    missing = [net for net in nets if unescape(net) not in pins]
+    if missing:
+        raise ReportError(f"DEF {path} lacks the nets {', '.join(missing)}")
+    return int(units.group(1)), components, [pins[unescape(net)] for net in nets]
+
+
+def probe_point(polygon):
+    """A point inside a gate polygon, in the middle for a rectangle."""
+    if polygon.is_box():
+        return polygon.bbox().center()
+    parts = sorted(polygon.decompose_trapezoids(), key=lambda part: part.area(), reverse=True)
+    point = parts[0].bbox().center()
+    if not polygon.inside(point):
+        raise ReportError(f"no probe point found inside gate {polygon}")
+    return point
+
+
+def cell_gate_pins(layout, cell):
+    """Gate polygons of every input pin of a cell, found from its Metal1 labels.
+
+    A pin whose conductors reach diffusion (an output or a supply) is left
+    out, since its gates sit behind a junction from the start.
+    """
+    def region(layer):
+        return db.Region(cell.begin_shapes_rec(layout.layer(*layer)))
+
+    activ = region(ACTIV)
+    poly = region(GATPOLY).merged()
+    contacts = region(CONT)
+    metal1 = region(METAL1).merged()
+    via1 = region(VIA1)
+    metal2 = region(METAL2).merged()
+    labels = db.Texts(cell.begin_shapes_rec(layout.layer(*METAL1_LABEL)))
+    gates = poly & activ
+    diffusion_contacts = contacts.interacting(activ - poly)
+
+    pins = {}
+    for name in sorted({text.string for text in labels.each()}):
+        # Conductors of the pin, grown until no shape joins
+        pin_metal1 = metal1.interacting(labels.with_text(name, False))
+        pin_poly = db.Region()
+        pin_metal2 = db.Region()
+        extent = -1
+        while extent != pin_metal1.area() + pin_poly.area() + pin_metal2.area():
+            extent = pin_metal1.area() + pin_poly.area() + pin_metal2.area()
+            pin_contacts = contacts.interacting(pin_metal1)
+            pin_poly = poly.interacting(pin_contacts)
+            pin_metal2 = metal2.interacting(via1.interacting(pin_metal1))
+            pin_metal1 = metal1.interacting(contacts.interacting(pin_poly)) + \
+                metal1.interacting(via1.interacting(pin_metal2)) + pin_metal1
+            pin_metal1 = pin_metal1.merged()
+        if not pin_metal1.interacting(diffusion_contacts).is_empty():
+            continue
+        pin_gates = gates & pin_poly
+        if not pin_gates.is_empty():
+            pins[name] = list(pin_gates.each())
+    return pins
+
+
+def make_probes(arguments, layout, units, components, nets):
+    """One row per pin of the listed nets that carries gates."""
+    top = layout.cell(arguments.top)
+    if top is None:
+        raise ReportError(f"GDS {arguments.gds} has no cell {arguments.top}")
+    wanted = {unescape(instance) for _, connections in nets for instance, _ in connections if instance != "PIN"}
+    instances = {}
+    for instance in top.each_inst():
+        name = instance.property(1)
+        if name in wanted:
+            instances[name] = instance
+    boundary = layout.layer(*CELL_BOUNDARY)
+    scale = 1.0 / (units * layout.dbu)
+
+    cell_pins = {}
+    pins = []
+    for net, connections in nets:
+        for instance_name, pin in connections:
+            if instance_name == "PIN":
+                continue
+            key = unescape(instance_name)
+            if key not in components:
+                raise ReportError(f"net {net}: instance {instance_name} is not among the DEF components")
+            _, master, location = components[key]
+            instance = instances.get(key)
+            if instance is None:
+                raise ReportError(f"instance {instance_name} is not in GDS {arguments.gds}")
+            if instance.cell.name != master:
+                raise ReportError(f"instance {instance_name} is {master} in the DEF, {instance.cell.name} in the GDS")
+            outline = instance.cell.bbox_per_layer(boundary)
+            if location is not None and not outline.empty():
+                corner = outline.transformed(instance.trans).p1
+                expected = db.Point(round(location[0] * scale), round(location[1] * scale))
+                if corner != expected:
+                    raise ReportError(f"instance {instance_name} stands at {corner} in the GDS, "
+                                      f"{expected} in the DEF")
+            if instance.cell.name not in cell_pins:
+                cell_pins[instance.cell.name] = cell_gate_pins(layout, instance.cell)
+            gates = cell_pins[instance.cell.name].get(pin)
+            if gates is None:
+                labelled = db.Texts(instance.cell.begin_shapes_rec(layout.layer(*METAL1_LABEL)))
+                if any(text.string == pin for text in labelled.each()):
+                    continue
+                pins.append({"net": net, "instance": instance_name, "pin": pin, "master": master,
+                             "gates": None, "area": 0.0, "points": []})
+                continue
+            placed = [gate.transformed(instance.trans) for gate in gates]
+            pins.append({"net": net, "instance": instance_name, "pin": pin, "master": master,
+                         "gates": len(placed), "area": sum(gate.area() for gate in placed) * layout.dbu ** 2,
+                         "points": [probe_point(gate) for gate in placed]})
+    return pins
+
+
+def derived_deck(path):
+    try:
+        text = open(path, encoding="utf-8").read()
+    except (OSError, UnicodeDecodeError) as error:
+        raise ReportError(f"strict deck {path} unreadable ({error})")
+    lines = text.split("\n")
+    anchors = [index for index, line in enumerate(lines) if line == "ar_all_layers.forget"]
+    if text.count(STRICT_MARKER) != 1 or "put('has_diode', 0)" not in text:
+        raise ReportError(f"{path} is not a strict deck written by antenna_strict.sh")
+    if len(anchors) != 1:
+        raise ReportError(f"strict deck {path}: ar_all_layers.forget found {len(anchors)} times, expected 1")
+    lines[anchors[0]:anchors[0]] = PROBE_BLOCK.split("\n")
+    return "\n".join(lines)
+
+
+def probe_gates(arguments):
+    """Runs the strict deck with the gate probes and returns pins and hits."""
+    for option, path in (("--deck", arguments.deck), ("--gds", arguments.gds), ("--def", arguments.def_file),
+                         ("--nets", arguments.nets)):
+        if path is None:
+            raise ReportError(f"--gate-table needs {option}")
+        if not os.path.isfile(path):
+            raise ReportError(f"{option} {path} not found")
+    nets = read_net_list(arguments.nets)
+    units, components, net_pins = read_def(arguments.def_file, nets)
+    layout = db.Layout()
+    try:
+        layout.read(arguments.gds)
+    except RuntimeError as error:
+        raise ReportError(f"GDS {arguments.gds} unreadable ({error})")
+    pins = make_probes(arguments, layout, units, components, net_pins)
+
+    base = os.path.splitext(os.path.abspath(arguments.gate_table))[0]
+    paths = {kind: f"{base}.{kind}" for kind in ("probes", "drc", "ratios")}
+    paths["log"] = f"{base}.drc.log"
+    paths["out"] = f"{base}.klayout.out"
+    with open(paths["probes"], "w") as file:
+        for index, pin in enumerate(pins):
+            for number, point in enumerate(pin["points"]):
+                file.write(f"{index}.{number} {point.x} {point.y}\n")
+    with open(paths["drc"], "w") as file:
+        file.write(derived_deck(arguments.deck))
+    for stale in (paths["ratios"], arguments.report):
+        if os.path.exists(stale):
+            os.remove(stale)
+
+    command = ["klayout", "-b", "-r", paths["drc"], "-rd", f"input={os.path.abspath(arguments.gds)}",
+               "-rd", f"topcell={arguments.top}", "-rd", f"report={os.path.abspath(arguments.report)}",
+               "-rd", f"log={paths['log']}", "-rd", f"threads={arguments.threads}",
+               "-rd", f"gate_probes={paths['probes']}", "-rd", f"gate_ratios={paths['ratios']}"]
+    print(f"Gate probes of {len(pins)} pins on {len(nets)} nets, deck {paths['drc']}")
+    try:
+        with open(paths["out"], "w") as output:
+            status = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT,
+                                    timeout=arguments.timeout).returncode
+    except FileNotFoundError:
+        raise ReportError("klayout is not on PATH")
+    except subprocess.TimeoutExpired:
+        raise ReportError(f"klayout timed out after {arguments.timeout} s")
+    with open(paths["out"], errors="replace") as output:
+        log = output.read()
+    if status != 0:
+        raise ReportError(f"klayout exited with status {status}, see {paths['out']}")
+    if "Executing rule Ant.i" not in log or "antenna_strict.py: " not in log:
+        raise ReportError(f"klayout log {paths['out']} ends before the last rule")
+    if not os.path.isfile(paths["ratios"]):
+        raise ReportError(f"klayout wrote no gate ratios {paths['ratios']}")
+
+    hits = {}
+    with open(paths["ratios"]) as file:
+        for number, line in enumerate(file, 1):
+            fields = line.rstrip("\n").split("\t")
+            values = {}
+            for field in fields[1:]:
+                key, _, value = field.partition("=")
+                try:
+                    values[key] = float(value)
+                except ValueError:
+                    raise ReportError(f"gate ratios line {number}: unparsed value '{field}'")
+            hits.setdefault(fields[0], []).append(values)
+    return pins, hits
+
+
+def same_values(first, second):
+    return first.keys() == second.keys() and all(
+        abs(first[key] - second[key]) <= RATIO_TOLERANCE_RELATIVE * max(1.0, abs(first[key])) for key in first)
+
+
+def write_gate_table(arguments, pins, hits, categories):
+    metal_limit = rule_limit(categories, f"Ant.b_{METAL_STEPS[0][0]}")
+    via_limit = rule_limit(categories, f"Ant.d_{VIA_STEPS[0][0]}")
+    keys = [key for _, key in METAL_STEPS + VIA_STEPS]
+    rows = []
+    for index, pin in enumerate(pins):
+        name = f"{pin['instance']}/{pin['pin']}"
+        if pin["gates"] is None:
+            rows.append([pin["net"], pin["instance"], pin["pin"], pin["master"], "unmapped", "-"]
+                        + ["-"] * len(keys) + [f"{metal_limit:g}", f"{via_limit:g}"])
+            continue
+        values = None
+        for number, point in enumerate(pin["points"]):
+            found = hits.get(f"{index}.{number}", [])
+            if not found:
+                raise ReportError(f"gate of {name} on {pin['net']} at {point} is not among the deck's gates")
+            for value in found:
+                missing = [key for key in keys if key not in value]
+                if missing:
+                    raise ReportError(f"gate of {name} carries no {', '.join(missing)}")
+                if values is None:
+                    values = value
+                elif not same_values(values, value):
+                    raise ReportError(f"gates of {name} on {pin['net']} carry different ratios")
+        rows.append([pin["net"], pin["instance"], pin["pin"], pin["master"], str(pin["gates"]),
+                     f"{pin['area']:.4f}"] + [f"{values[key]:.4f}" for key in keys]
+                    + [f"{metal_limit:g}", f"{via_limit:g}"])
+    with open(arguments.gate_table, "w") as file:
+        file.write("\t".join(["net", "instance", "pin", "master", "gates", "gate_area"] + keys
+                             + ["metal_limit", "via_limit"]) + "\n")
+        for row in rows:
+            file.write("\t".join(row) + "\n")
+        file.write(f"# end of table, {len(rows)} rows\n")
+    print(f"Gate table {arguments.gate_table}: {len(rows)} pins")
+
+
+# ============================================================================
+# Command line
+# ============================================================================
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--waivers")
+    parser.add_argument("--gate-table", help="runs --deck again and writes the ratios of the gates on --nets")
+    parser.add_argument("--deck", help="strict_antenna.drc that antenna_strict.sh wrote")
+    parser.add_argument("--gds")
+    parser.add_argument("--def", dest="def_file")
+    parser.add_argument("--nets", help="one net a line")
+    parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--timeout", type=int, default=3600)
+    arguments = parser.parse_args()
+
+    probes = probe_gates(arguments) if arguments.gate_table else None
+    code, categories = summarize(arguments)
+    if probes:
+        write_gate_table(arguments, *probes, categories)
+    return code
 
 
 if __name__ == "__main__":
