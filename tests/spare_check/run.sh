@@ -4,8 +4,10 @@
 # Spare check on a layout and on damaged copies
 # ============================================================================
 
-# bash tests/spare_check/run.sh DB RECORD GROUPS
-# The check must pass on the layout and fail on each damaged copy.
+# bash tests/spare_check/run.sh DB RECORD GROUPS [USED]
+# The check must pass on the layout and fail on each damaged copy. USED is a
+# comma-separated list of spares that still hold their ties in DB, by default
+# the flop, XOR and MUX of the first group in the record.
 
 set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -16,10 +18,11 @@ fail() {
   exit 1
 }
 
-[ $# -eq 3 ] || fail "usage: run.sh DB RECORD GROUPS"
+[ $# -eq 3 ] || [ $# -eq 4 ] || fail "usage: run.sh DB RECORD GROUPS [USED]"
 database=$1
 record=$2
 groups=$3
+used=${4:-}
 [ -f "$database" ] || fail "missing database $database"
 [ -f "$record" ] || fail "missing record $record"
 command -v openroad > /dev/null || fail "missing tool openroad"
@@ -28,7 +31,7 @@ work=$(mktemp -d "${TMPDIR:-/tmp}/spare_check.XXXXXX")
 trap 'rm -rf "$work"' EXIT
 
 check() {
-  openroad -python -exit "$root/scripts/spare_check.py" -- --odb "$1" --record "$2" --groups "$3" \
+  openroad -python -exit "$root/scripts/spare_check.py" -- --odb "$1" --record "$2" --groups "$3" "${@:4}" \
     > "$work/check.log" 2>&1
 }
 
@@ -113,4 +116,49 @@ for entry in "${cases[@]}"; do
   grep -q "$message" "$work/check.log" || { tail -5 "$work/check.log"; fail "no '$message' on: $label"; }
   echo "spare check fails on: $label, as it must"
 done
+
+# ============================================================================
+# Used spares left tied
+# ============================================================================
+
+# A change that uses a spare cuts its ties. Named as used while every tie is
+# still in place, the spares must fail the check on each tied pin.
+if [ -z "$used" ]; then
+  used="${group}_flop_0,${group}_xor2_0,${group}_mux2_0"
+fi
+cat > "$work/tied.tcl" <<EOF
+read_db $database
+set block [ord::get_db_block]
+foreach name [split {$used} ,] {
+  set inst [\$block findInst \$name]
+  if {\$inst eq "NULL"} {
+    puts "missing \$name"
+    continue
+  }
+  foreach iterm [\$inst getITerms] {
+    set net [\$iterm getNet]
+    if {![\$iterm isInputSignal] || \$net eq "NULL"} {
+      continue
+    }
+    foreach driver [\$net getITerms] {
+      if {[\$driver isOutputSignal] && [string match sg13g2_tie* [[[\$driver getInst] getMaster] getName]]} {
+        puts "tied \$name/[[\$iterm getMTerm] getName]"
+      }
+    }
+  }
+}
+EOF
+openroad -exit "$work/tied.tcl" > "$work/tied.log" 2>&1 || fail "cannot list the tied pins of $used"
+! grep '^missing ' "$work/tied.log" || fail "a used spare is not in $database"
+tied=$(awk '$1 == "tied" { print $2 }' "$work/tied.log")
+[ -n "$tied" ] || fail "the spares $used hold no tied pin, so the case proves nothing"
+echo "used spares still tied at:" $tied
+
+if check "$database" "$record" "$groups" --used "$used"; then
+  fail "the check passes on: used spares left tied ($used)"
+fi
+for pin in $tied; do
+  grep -qF "$pin" "$work/check.log" || { tail -5 "$work/check.log"; fail "no '$pin' on: used spares left tied"; }
+done
+echo "spare check fails on: used spares left tied, as it must"
 echo "spare check rejects: PASS"
