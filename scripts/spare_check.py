@@ -191,8 +191,13 @@ def main():
     errors = []
     notes = []
     used = {name for name in args.used.split(",") if name}
+    for name in sorted(used):
+        if not NAME.match(name):
+            errors.append(f"--used names {name}, which is no spare cell name")
 
     record = read_record(args.record, errors)
+    for name in sorted(used - set(record)):
+        errors.append(f"--used names {name}, which the record does not hold")
     db = odb.dbDatabase.create()
     odb.read_db(db, args.odb)
     chip = db.getChip()
@@ -264,15 +269,27 @@ def main():
                 pin = iterm.getMTerm().getName()
                 if pin in LIVE_PINS.get(kind, ()):
                     continue
-                if name in used:
-                    continue
                 want = TIED_LEVEL.get((kind, pin))
                 net = iterm.getNet()
                 driver = driver_of(net) if net is not None else None
                 level = TIE_MASTERS.get(driver.getInst().getMaster().getName()) if driver else None
+                # A used spare's inputs must all have left the ties for logic.
+                if name in used:
+                    if driver is None:
+                        errors.append(f"used spare input {name}/{pin} is undriven")
+                    elif level is not None:
+                        errors.append(f"used spare input {name}/{pin} is still tied {level}")
+                    continue
                 if level is None or (want is not None and level != want) \
                         or not driver.getInst().getName().startswith(f"spare_{key[0]}_{key[1]}_"):
                     untied.append(f"{name}/{pin}")
+            if name in used:
+                outputs = [iterm for iterm in inst.getITerms() if iterm.isOutputSignal()]
+                if not any(iterm.getNet() is not None and
+                           any(load.isInputSignal() for load in iterm.getNet().getITerms()) or
+                           iterm.getNet() is not None and len(iterm.getNet().getBTerms()) > 0
+                           for iterm in outputs):
+                    errors.append(f"used spare {name} drives nothing")
             if kind == "gate":
                 if port_behind(inst.findITerm("SCE").getNet()) != args.scan_enable:
                     errors.append(f"{name}: SCE is not driven from {args.scan_enable}")
@@ -389,7 +406,8 @@ def main():
     if errors:
         print(f"SPARE CHECK FAIL: {len(errors)} errors")
         return 1
-    print(f"SPARE CHECK PASS: {len(groups)} groups, {len(record)} cells in place and tied")
+    joined = f", {len(used)} used and joined" if used else ""
+    print(f"SPARE CHECK PASS: {len(groups)} groups, {len(record)} cells in place, unused ones tied{joined}")
     return 0
 
 
