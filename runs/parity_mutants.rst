@@ -146,6 +146,11 @@ took 228 s (load average 8.50). Two earlier runs, which differed from the
 script only in the order of the builds or in how it reads the file lists,
 took 327 s and 286 s at a load average of 10 to 11.
 
+Each mutant's build holds about 160 MB, so the script now removes it after
+the mutant's runs, and its work folder keeps 174 MB instead of 1.9 GB. With
+that change the first command gave the same table in 118 s (189 s of CPU,
+load average 3.53 at its start).
+
 4 Checks seen to fail
 =====================
 

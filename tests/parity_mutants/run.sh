@@ -394,7 +394,8 @@ run_case() {
 
 # The clean copy on both threads, then its runs and the others two at a
 # time on one thread each. The cases that rebuild the whole top start
-# first. The inverted cases take the clean build.
+# first. The inverted cases take the clean build. A mutant's build of
+# 160 MB is removed after its runs.
 build_case clean 2 || fail "the patched copy does not build, see $work/clean/build.log"
 
 first=" parity_no_fab_reset parity_fifo_clear parity_core_reset bench_parity_inverted clean "
@@ -417,7 +418,8 @@ for name in "${order[@]}"; do
       run_case "$name" "$runs" "$work/clean/obj/bench" "$inverted_cases" &
       ;;
     *)
-      { build_case "$name" 1 && run_case "$name" "$runs" "$work/$name/obj/bench" "$source/tests/cases"; } &
+      { build_case "$name" 1 && run_case "$name" "$runs" "$work/$name/obj/bench" "$source/tests/cases"
+        rm -rf "$work/$name/obj"; } &
       ;;
   esac
 done
