@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ============================================================================
 # run_signoff.sh
-# Both levels to GDS, sign-off and own checks
+# Tile, release 1.3's top and its change, sign-off and own checks
 # ============================================================================
 
 set -uo pipefail
@@ -86,7 +86,10 @@ TILE_RESULTS=build/resolver_tile/results/ihp-sg13g2/resolver_tile/base
 TILE_REPORTS=build/resolver_tile/reports/ihp-sg13g2/resolver_tile/base
 TOP_FLOW=build/bulldog_var/results/ihp-sg13g2/bulldog_var/base
 TOP_REPORTS=build/bulldog_var/reports/ihp-sg13g2/bulldog_var/base
-TOP_RESULTS=build/bulldog_var/results/ihp-sg13g2/bulldog_var/eco
+RELEASE_13=build/bulldog_var/results/ihp-sg13g2/bulldog_var/eco
+TOP_RESULTS=build/bulldog_var/results/ihp-sg13g2/bulldog_var/eco2
+TOP_SIGNOFF=build/signoff/bulldog_var_eco2
+SPARES_USED=spare_3_11_flop_0,spare_3_11_xor2_0,spare_3_11_nor2_0
 
 # ============================================================================
 # Tile
@@ -122,23 +125,46 @@ done
 finish_background
 
 # ============================================================================
-# Top
+# Release 1.3's top
 # ============================================================================
 
+# The top is rebuilt by release 1.3's scripts and must equal what release
+# 1.3 handed off, with the tile, before the change starts from it.
 required top_views make --no-print-directory -C flow/bulldog_var tile_views TILE_SOURCE=6_final \
   CORE_LIST="$TOP_CORES"
 required top_flow make --no-print-directory -C flow/bulldog_var finish CORE_LIST="$TOP_CORES"
 required top_eco make --no-print-directory -C flow/bulldog_var eco CORE_LIST="$TOP_CORES"
-step top_handoff_views make --no-print-directory -C flow/bulldog_var top_views CORE_LIST="$TOP_CORES"
-required top_signoff signoff run signoff/bulldog_var.toml -j 8 "${release[@]}"
-tail -1 build/signoff_logs/top_signoff.log
+required release_1_3_identity sha256sum --check eco/release_1_3.sha256
 
-background top_antenna_strict taskset -c "$TOP_CORES" bash scripts/antenna_strict.sh --gds "$TOP_RESULTS/6_final.gds" \
-  --top bulldog_var --work build/antenna_strict/bulldog_var --threads 4
+# ============================================================================
+# Frame-parity change
+# ============================================================================
+
+# The stage stops on a changed wire or via of an unchanged net and on a
+# clock arrival that moved, at slow, typical and fast.
+required eco2_synth make --no-print-directory -C flow/bulldog_var eco2_synth CORE_LIST="$TOP_CORES"
+required eco2 make --no-print-directory -C flow/bulldog_var eco2 CORE_LIST="$TOP_CORES"
+step eco2_handoff_views make --no-print-directory -C flow/bulldog_var top_views ECO_VARIANT=eco2 \
+  CORE_LIST="$TOP_CORES"
+required eco2_signoff signoff run signoff/bulldog_var_eco2.toml -j 8 "${release[@]}"
+tail -1 build/signoff_logs/eco2_signoff.log
+
+# Strict antennas of the changed top, then every gate of a changed net
+# before and after
+background eco2_antenna sh -c "taskset -c $TOP_CORES bash scripts/antenna_strict.sh --gds $TOP_RESULTS/6_final.gds \
+  --top bulldog_var --work build/antenna_strict/bulldog_var_eco2 --threads 4 && \
+  taskset -c $TOP_CORES bash scripts/antenna_change.sh $RELEASE_13 $TOP_RESULTS $TOP_RESULTS/eco2_changed_nets.txt \
+  build/antenna_change/ratios.rst 4"
+
+# The kit's extra DRC rules and its density rules on both levels
+background decks sh -c "taskset -c $TILE_CORES signoff run signoff/resolver_tile_decks.toml --only drc \
+  --out build/signoff/tile_decks && taskset -c $TILE_CORES signoff run signoff/bulldog_var_eco2_decks.toml \
+  --only drc --out build/signoff/top_decks"
 
 for liberty in platform kit; do
-  step "top_flat_timing_$liberty" bash scripts/flat_timing.sh --liberty $liberty \
-    slow:func slow:shift fast:func fast:shift
+  step "top_flat_timing_$liberty" env FLAT_OUTPUT="$PWD/build/flat_timing_eco2" \
+    FLAT_TOP_NETLIST="$PWD/$TOP_SIGNOFF/layout/final.v" FLAT_TOP_PARASITICS="$PWD/$TOP_SIGNOFF/parasitics" \
+    bash scripts/flat_timing.sh --liberty $liberty slow:func slow:shift fast:func fast:shift
 done
 
 # The SRAM model is read in its functional form, whose specify block yosys
@@ -153,46 +179,35 @@ step top_four_state bash scripts/four_state_sim.sh --netlist "$TOP_RESULTS/6_fin
   --model "$SRAM_MODELS/RM_IHPSG13_1P_core_behavioral_bm_bist.v" --define FUNCTIONAL \
   --top bulldog_var --clock clk_core=7.519 --clock clk_fab=10 --reset rst_core_n --reset rst_fab_n \
   --hold scan_en=0 --hold test_mode=0 --check s_axis_tready --check m_axis_tvalid \
-  --check m_axis_tlast --timeout 3600 --work build/four_state/bulldog_var
-step top_current_density python3 scripts/current_density.py build/signoff/bulldog_var --lef "$TECH_LEF" \
+  --check m_axis_tlast --check "m_axis_tdata[61]" --timeout 3600 --work build/four_state/bulldog_var
+step top_current_density python3 scripts/current_density.py "$TOP_SIGNOFF" --lef "$TECH_LEF" \
   --macro-lef build/bulldog_var/tile_views/resolver_tile.lef \
   --macro-lef "${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef"
-for corner in slow fast; do
-  step "top_physical_$corner" env LEVEL=bulldog_var CORNER=$corner ODB_FILE="$TOP_RESULTS/6_final.odb" \
-    openroad -no_init -exit scripts/physical_summary.tcl
+for corner in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do
+  step "top_physical_${corner%%:*}" env LEVEL=bulldog_var CORNER=${corner%%:*} ODB_FILE="$TOP_RESULTS/6_final.odb" \
+    SPEF_FILE="$TOP_SIGNOFF/parasitics/${corner#*:}.spef" openroad -no_init -exit scripts/physical_summary.tcl
 done
 
 step top_lef_compare python3 scripts/lef_compare.py views/release_1_2/bulldog_var.lef \
   build/handoff/views/bulldog_var.lef
 step top_spares openroad -python -exit scripts/spare_check.py -- --odb "$TOP_RESULTS/6_final.odb" \
-  --record "$TOP_REPORTS/spare_groups.txt" --groups 32 --rows-out build/spares/bulldog_var_rows.txt
-step top_spare_view make --no-print-directory -C flow/bulldog_var spare_view
+  --record "$TOP_REPORTS/spare_groups.txt" --groups 32 --used "$SPARES_USED" \
+  --rows-out build/spares/bulldog_var_rows.txt
+step top_spare_view make --no-print-directory -C flow/bulldog_var spare_view ECO_VARIANT=eco2
 
-# Snapshot inputs through the gaps beside D, at global route and on the
-# final top with sign-off's slow extraction. Both steps hold the worst
-# setup to +0.30 ns with either cell Liberty, a net over 100 um of Steiner
-# length to 10% over it and a shorter net to 30 um over it.
-gap_limits="GAP_MIN_SLACK=0.30 GAP_LENGTH_LIMITS=1 GAP_LONG_NET=100 GAP_LONG_EXCESS=0.10 GAP_SHORT_EXCESS=30"
-step gap_usage_global_route env GAP_DATABASE="$PWD/$TOP_FLOW/5_1_grt.odb" GAP_STAGE="global route" \
-  GAP_OUTPUT="$PWD/build/gap_usage/global_route.txt" $gap_limits \
-  openroad -exit scripts/gap_usage.tcl
-step gap_usage_routed env GAP_DATABASE="$PWD/$TOP_RESULTS/6_final.odb" GAP_STAGE="detailed route" \
-  GAP_SPEF="$PWD/build/signoff/bulldog_var/parasitics/slow_1p08V_125C.spef" \
-  GAP_OUTPUT="$PWD/build/gap_usage/detailed_route.txt" $gap_limits \
-  openroad -exit scripts/gap_usage.tcl
-
-step reduction_latency bash tests/reduction_latency/run.sh
-step tie_flags bash tests/tie_flags/run.sh
-step worst_paths sh -c "python3 scripts/worst_paths.py build/signoff/resolver_tile build/signoff/bulldog_var \
+step reduction_latency bash build/eco2/src/tests/reduction_latency/run.sh
+step parity_mutants bash tests/parity_mutants/run.sh
+step worst_paths sh -c "python3 scripts/worst_paths.py build/signoff/resolver_tile $TOP_SIGNOFF \
   > build/signoff_logs/worst_paths.txt"
 finish_background
-step handoff env CORE_LIST="$TOP_CORES" bash scripts/handoff.sh
+step handoff env CORE_LIST="$TOP_CORES" TOP_VARIANT=eco2 TOP_SIGNOFF="$TOP_SIGNOFF" bash scripts/handoff.sh
 
 # ============================================================================
 # Own checks on bad inputs
 # ============================================================================
 
-step flat_timing_rejects bash tests/flat_timing/run.sh
+step flat_timing_rejects env FLAT_TOP_NETLIST="$PWD/$TOP_SIGNOFF/layout/final.v" \
+  FLAT_TOP_PARASITICS="$PWD/$TOP_SIGNOFF/parasitics" bash tests/flat_timing/run.sh
 step physical_summary_rejects bash tests/physical_summary/run.sh
 step current_density_rejects bash tests/current_density/run.sh
 step antenna_strict_rejects bash tests/antenna_strict/run.sh
@@ -200,6 +215,11 @@ step gds_final_rejects bash tests/gds_final/run.sh
 step lef_compare_rejects bash tests/lef_compare/run.sh
 step spare_check_rejects bash tests/spare_check/run.sh "$TILE_RESULTS/6_final.odb" \
   "$TILE_REPORTS/spare_groups.txt" 27
+step spare_used_rejects bash tests/spare_check/used_tied.sh "$TOP_RESULTS/6_final.odb" \
+  "$TOP_REPORTS/spare_groups.txt" 32 "$SPARES_USED"
+step wire_compare_rejects env TEST_CPUS="$TOP_CORES" bash tests/wire_compare/run.sh
+step clock_insertion_rejects env TEST_CPUS="$TOP_CORES" bash tests/clock_insertion/run.sh
+step antenna_ratio_list_rejects bash tests/antenna_ratio_list/run.sh
 
 echo "steps that failed:${failures:- none}"
 echo "$passed passed, $failed failed"

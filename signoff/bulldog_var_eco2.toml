@@ -37,8 +37,43 @@ gds  = "build/resolver_tile/results/ihp-sg13g2/resolver_tile/base/6_final.gds"
 lib  = { slow = "$tile_views/resolver_tile_slow.lib", typical = "$tile_views/resolver_tile_typ.lib", fast = "$tile_views/resolver_tile_fast.lib" }
 
 # ============================================================================
+# Frozen from release 1.3
+# ============================================================================
+
+# The change starts from release 1.3's final top, which make rebuilds and
+# holds to release 1.3's hashes first. Only the signal layers and cuts that
+# the changed nets' wiring uses may differ; Metal1 and Via1 come in with the
+# vias that land on the used cells' pins.
+[frozen]
+start  = "$results/eco/6_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
+except = ["spare_3_11_flop_0", "spare_3_11_xor2_0", "spare_3_11_nor2_0"]
+reason = "the clk_fab spare group's flop holds the frame parity, its xor2 toggles it and its nor2 takes the load and bit 62 into the data path; their ties are cut and their pins joined by the change"
+
+# ============================================================================
 # Goals
 # ============================================================================
+
+# A metal-only change adds, removes, resizes and moves no cell.
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
 
 # Release 1.3's goals stand: 22,500 cells of logic and 512 spare cells, and
 # power at typical within release 1.0's figure under the workload.
@@ -67,8 +102,8 @@ reason = "each reset's assertion reaches the other domain's hold through two flo
 [[crossing]]
 scheme = "qualified"
 from   = ["u_fifo.g_word[*].word_data"]
-to     = ["u_fifo.m_axis_tdata", "u_fifo.m_axis_tlast", "u_fifo.frame_parity"]
-reason = "FIFO words are held while the synchronized write pointer shows them, and the m_axis register and the frame parity load only then"
+to     = ["u_fifo.m_axis_tdata", "u_fifo.m_axis_tlast", "spare_3_11_flop_0"]
+reason = "FIFO words are held while the synchronized write pointer shows them, and the m_axis register and the frame parity (the spare flop spare_3_11_flop_0) load only then"
 
 # ============================================================================
 # Inserted test logic

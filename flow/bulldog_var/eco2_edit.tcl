@@ -68,17 +68,14 @@ proc buffer_tree {net} {
   return $tree
 }
 
-# Net of a tree with a pin nearest a place; leaf_only keeps nets that
-# drive no buffer of the tree
-proc nearest_net {tree place leaf_only} {
+# Net of a tree with a pin nearest a place, among the nets that can take
+# one more load within the library's fanout limit of 8
+proc nearest_net {tree place} {
   set best ""
   set best_distance 1e9
   foreach net $tree {
-    set leaf 1
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [is_repeater [$iterm getInst]]} { set leaf 0 }
-    }
-    if {$leaf_only && !$leaf} continue
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    if {$loads >= 8} continue
     foreach iterm [$net getITerms] {
       set d [distance [pin_center $iterm] $place]
       if {$d < $best_distance} {
@@ -87,6 +84,7 @@ proc nearest_net {tree place leaf_only} {
       }
     }
   }
+  if {$best == ""} { fail "no net of the tree can take another load" }
   return [list $best $best_distance]
 }
 
@@ -122,13 +120,13 @@ if {$bit62_driver == "" || [[[$bit62_driver getInst] getMaster] getName] ne "sg1
 }
 set word62_net [[[$bit62_driver getInst] findITerm A2] getNet]
 set hold_tree [buffer_tree [[[$bit62_driver getInst] findITerm A1] getNet]]
-lassign [nearest_net $hold_tree [pin_center [pin_of $enable A]] 0] hold_net hold_distance
+lassign [nearest_net $hold_tree [pin_center [pin_of $enable A]]] hold_net hold_distance
 
-# The m_axis register's reset after the test_mode multiplexer: the leaf
-# net of its buffer tree nearest the parity flop, so that the flop's reset
-# branch is short and no net that reaches a synchronizer is rerouted.
+# The m_axis register's reset after the test_mode multiplexer: the net of
+# its buffer tree nearest the parity flop, so that the reset branch is
+# short.
 set reset_tree [buffer_tree [[pin_of $bit62_register RESET_B] getNet]]
-lassign [nearest_net $reset_tree [pin_center [pin_of $flop RESET_B]] 1] reset_net reset_distance
+lassign [nearest_net $reset_tree [pin_center [pin_of $flop RESET_B]]] reset_net reset_distance
 
 # Port m_axis_tdata[61] keeps its output buffer, whose input moves from the
 # unused bit 61 of the m_axis register to the parity flop.
