@@ -177,14 +177,40 @@ test_mode        west   y = 634.62
 ===============  =====  ================
 
 Every s_axis pin register, and the register that drives s_axis_tready,
-stands in the rows of the gap above its pin, in the order of the pins. In
-release 1.3 each takes a row of its own there, from the die edge up
-(specification, section 6.2). In release 1.2 (run e5) each of these 68
-registers stood 112.6 um or less from the centre of its pin (57.5 um at
-the median), and this distance was not measured again for release 1.3.
-The input budget inside the block goes to the input buffer and the hold
-delay that the flow adds, and to the wire from pin to register (section
-6.2).
+stands in the rows of the gap above its pin, in the order of the pins,
+each in a row of its own from the die edge up (specification, section
+6.2). The m_axis registers stand in the spine, near the result group. The
+following table gives the distance from the centre of each stream pin to
+the origin (lower-left corner) of the cell that captures or drives it,
+along x and y, on the release 1.4 top of development run p1.
+``scripts/port_registers.py`` writes the table from the run's final
+database, tracing each port through its buffers and hold delay cells.
+
+======  ==========  =====  ===========  ============  ================
+Ports   Cell        Count  Median (um)  Largest (um)  Farthest port
+======  ==========  =====  ===========  ============  ================
+s_axis  register    68     94.1         196.0         s_axis_tready
+m_axis  register    65     97.3         186.5         m_axis_tlast
+m_axis  spare flop  1      215.7        215.7         m_axis_tdata[61]
+======  ==========  =====  ===========  ============  ================
+
+In release 1.2 (run e5) the 68 s_axis registers stood 112.6 um or less
+from their pins, with 57.5 um at the median, against 196.0 and 94.1 um
+now. The change dates from release 1.3, which gave each register a row of
+its own, and the same script gives the s_axis figures above on the final
+top of release 1.3. The input budget inside the block goes to the input
+buffer and the hold delay that the flow adds, and to the wire from pin to
+register (section 6.2). The m_axis distances were not measured for
+release 1.2.
+
+Bit 61 of the result stream is new in release 1.4 and carries the frame
+parity (Bulldog-VAR interface, section 3.1), which releases 1.0 to 1.3
+send as 0. A metal-only change can not move a cell, so the parity is held
+in the spare flop spare_3_11_flop_0 where it stands, and the output
+buffer of m_axis_tdata[61] (output172) takes its input from that flop.
+The flop stands 215.7 um from the pin, farther than any m_axis register.
+On the final top of release 1.3 the same script gives 48.5 um for the
+m_axis register of bit 61, which stays in place in release 1.4, unused.
 
 2.2 Tile pins
 -------------
@@ -214,23 +240,26 @@ Inside the block each macro carries a hard placement blockage, and no
 instance halo is set in the database. The blockage reaches 10 um beyond
 a tile and 5 um beyond an SRAM, clipped to the core. A strip narrower than
 30 um between a macro and the core edge is blocked whole. The following
-table gives the result, measured from the 13 blockages of run e5.
+table gives the result, measured from the 13 blockages of the release 1.4
+top of development run p1. ``scripts/keepout_table.py`` writes it from
+the run's final database. The rows left are those of release 1.2 (run
+e5).
 
 ================================  ==========================================
 Place                             Rows left for cells
 ================================  ==========================================
 Between the tiles of a column     none (the 18.90 um channel is blocked)
-Central column                    x = 439.88 to 946.84 um from y = 142.68
-                                  up to the tiles, then x = 530.80 to
-                                  855.92 um (spine and its channels) to
-                                  the core's top edge
+Central column                    x = 439.88 to 946.84 um from y = 142.68 to
+                                  677.96, then x = 530.80 to 855.92 um
+                                  (spine and its channels) up to the core's
+                                  top edge at y = 2,294.46
 SRAM pin channels                 71.56 um of each 81.56 um channel (S0 and
                                   S1, S2 and S3, S4 and S5, S6 and S7),
                                   across the stack's width
-SRAM backs, SRAM to tile          none (3.52 and 2.30 um are left, less
-                                  than one row of 3.78 um)
-Gaps beside D                     x = 439.88 to 479.80 and 906.44 to
-                                  946.84 um, below y = 142.68
+SRAM backs, SRAM to tile          none (3.52 and 2.30 um are left, less than
+                                  one row of 3.78 um)
+Gaps beside D                     x = 439.88 to 479.80 and 906.44 to 946.84
+                                  um, below y = 142.68
 ================================  ==========================================
 
 No signal of the block crosses a macro. An SRAM blocks routing on Metal1
@@ -734,10 +763,12 @@ tile views. No such change has been made.
 Appendix A Pin positions
 ========================
 
-The following tables give every signal pin of run e5 in order along
-its edge, by the position of its centre in um from the die origin (x on
-the south and north edges, y on the west edge). They are generated by
-``scripts/pin_map.py`` from the run's placed database.
+The following tables give every signal pin of the release 1.4 top of
+development run p1 in order along its edge, by the position of its centre
+in um from the die origin (x on the south and north edges, y on the west
+edge). They are generated by ``scripts/pin_map.py`` from the run's final
+database. Every pin stands where release 1.2 (run e5) has it in its LEF
+abstract.
 
 A.1 South edge
 --------------
