@@ -1229,20 +1229,38 @@ about 180 um of minimum-width wire, before the driver joins. No diode can
 be added, since base_layers holds every cell.
 
 The change is made by a flow stage of its own, in a new FLOW_VARIANT, in
-the following steps.
+the following steps (``flow/bulldog_var/eco2.mk``).
 
-1. Incremental global routing is started (global_route
-   -start_incremental).
-2. The spare pins are reconnected, and the routing of each touched net is
-   removed (odb dbWire_destroy).
-3. Incremental global routing ends (global_route -end_incremental), and
-   detailed routing follows.
-4. check_antennas runs, and the stage stops on any violation. Diode
+1. The spare pins are reconnected in the final database, each pin checked
+   against the net that it must leave, and the wiring of every net whose
+   pins change is removed. Nets that only lose a pin (the tie nets, and a
+   net whose load moves to a spare) count as changed.
+2. The changed nets are routed in a scratch session read from the DEF.
+   There every other net, clock nets included, is a special net whose
+   shapes (segments, vias and patches) are special wires, which the router
+   neither moves nor routes. The router moves wires of unchanged nets
+   otherwise, whether they are marked fixed or dont_touch. The route must
+   end with no violation.
+3. A changed wire within two tracks of a clock wire, outside 3 um of a
+   connected pin and 1 um of the net's other pins, adds coupling that
+   moves the clock arrivals. Such a clock wire is given a margin of two
+   tracks on each side in the scratch session, and the changed nets are
+   routed again, up to three passes.
+4. The router's wiring of each changed net is encoded into the edited
+   database and must read back as the router wrote it. The result is
+   6_1_fill.odb of the new variant, with 6_1_fill.sdc beside it, because
+   the stock report step reads both.
+5. check_antennas runs, and the stage stops on any violation. Diode
    repair (repair_antennas) is never run, because it adds cells.
-5. The result is written as 6_1_fill.odb of the new variant, with
-   6_1_fill.sdc beside it, because the stock report step reads both and
-   the new variant has no 5_route.sdc to copy it from. The stock report
-   and GDS steps follow.
+6. The corners are extracted, and the stock report and GDS steps follow.
+7. Every unchanged net's wires and vias, the special nets, the cells and
+   the pins are compared with the release's DEF
+   (``scripts/wire_compare.py``), and every clock sink's arrival at slow,
+   typical and fast with the release's (``scripts/clock_insertion.tcl``,
+   one corner a session). The stage stops on any difference of wiring and
+   on an arrival that moved by more than 1 ps, the resolution to which
+   sign-off and the integration notes give times. With every clock wire
+   unchanged, an arrival moves only by the coupling of a new wire nearby.
 
 The change is signed off with its own configuration. The spare check
 (section 7) runs on the changed layout with ``--used`` naming the spares

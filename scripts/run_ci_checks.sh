@@ -58,6 +58,17 @@ step flag_mutants bash tests/mutants/flag_run.sh
 step feeder_reset bash tests/feeder_reset/run.sh
 
 # ============================================================================
+# Frame-parity change: patched sources, model, bench and mutants
+# ============================================================================
+
+step eco2_sources bash scripts/eco_sources.sh
+step eco2_model_tests python3 -m pytest -q build/eco2/src/tests/test_model.py build/eco2/src/tests/test_model_tie.py \
+  build/eco2/src/tests/test_model_parity.py
+step eco2_function signoff run signoff/bulldog_var_eco2.toml --only design,bench,coverage,mutants \
+  --out build/signoff/ci_eco2_function -j 8
+step parity_mutants bash tests/parity_mutants/run.sh
+
+# ============================================================================
 # Tile through global placement
 # ============================================================================
 

@@ -103,6 +103,9 @@ tail -1 build/signoff_logs/tile_signoff.log
 background tile_antenna_strict taskset -c "$TILE_CORES" bash scripts/antenna_strict.sh --gds "$TILE_RESULTS/6_final.gds" \
   --top resolver_tile --work build/antenna_strict/resolver_tile --threads 4
 
+background tile_decks taskset -c "$TILE_CORES" signoff run signoff/resolver_tile_decks.toml --only drc \
+  --out build/signoff/tile_decks
+
 step tile_scan_shift python3 scripts/scan_shift_sim.py --netlist "$TILE_RESULTS/6_final.v" \
   --top resolver_tile --hold scan_en=1 --hold rst_core_n=1 --work build/scan_shift/resolver_tile
 step tile_four_state bash scripts/four_state_sim.sh --netlist "$TILE_RESULTS/6_final.v" \
@@ -122,7 +125,9 @@ for liberty in platform kit; do
   step "tile_flat_timing_$liberty" bash scripts/flat_timing.sh --level resolver_tile --liberty $liberty \
     slow:func slow:shift fast:func fast:shift
 done
-finish_background
+
+# The tile's background checks go on beside the top and are collected at
+# the end.
 
 # ============================================================================
 # Release 1.3's top
@@ -156,10 +161,10 @@ background eco2_antenna sh -c "taskset -c $TOP_CORES bash scripts/antenna_strict
   taskset -c $TOP_CORES bash scripts/antenna_change.sh $RELEASE_13 $TOP_RESULTS $TOP_RESULTS/eco2_changed_nets.txt \
   build/antenna_change/ratios.rst 4"
 
-# The kit's extra DRC rules and its density rules on both levels
-background decks sh -c "taskset -c $TILE_CORES signoff run signoff/resolver_tile_decks.toml --only drc \
-  --out build/signoff/tile_decks && taskset -c $TILE_CORES signoff run signoff/bulldog_var_eco2_decks.toml \
-  --only drc --out build/signoff/top_decks"
+# The kit's extra DRC rules and its density rules on the changed top; the
+# density misses stand in signoff/pending, since neither level has fill.
+background top_decks taskset -c "$TOP_CORES" signoff run signoff/bulldog_var_eco2_decks.toml --only drc \
+  --out build/signoff/top_decks
 
 for liberty in platform kit; do
   step "top_flat_timing_$liberty" env FLAT_OUTPUT="$PWD/build/flat_timing_eco2" \
@@ -197,6 +202,11 @@ step top_spare_view make --no-print-directory -C flow/bulldog_var spare_view ECO
 
 step reduction_latency bash build/eco2/src/tests/reduction_latency/run.sh
 step parity_mutants bash tests/parity_mutants/run.sh
+for corner in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do
+  step "parity_paths_${corner%%:*}" env PATHS_DB="$TOP_RESULTS/6_final.odb" \
+    PATHS_SPEF="$TOP_SIGNOFF/parasitics/${corner#*:}.spef" PATHS_CORNER=${corner%%:*} \
+    openroad -no_init -exit scripts/parity_paths.tcl
+done
 step worst_paths sh -c "python3 scripts/worst_paths.py build/signoff/resolver_tile $TOP_SIGNOFF \
   > build/signoff_logs/worst_paths.txt"
 finish_background
@@ -220,6 +230,7 @@ step spare_used_rejects bash tests/spare_check/used_tied.sh "$TOP_RESULTS/6_fina
 step wire_compare_rejects env TEST_CPUS="$TOP_CORES" bash tests/wire_compare/run.sh
 step clock_insertion_rejects env TEST_CPUS="$TOP_CORES" bash tests/clock_insertion/run.sh
 step antenna_ratio_list_rejects bash tests/antenna_ratio_list/run.sh
+step parity_paths_rejects bash tests/parity_paths/run.sh
 
 echo "steps that failed:${failures:- none}"
 echo "$passed passed, $failed failed"
