@@ -202,6 +202,14 @@ step top_spare_view make --no-print-directory -C flow/bulldog_var spare_view ECO
 
 step reduction_latency bash build/eco2/src/tests/reduction_latency/run.sh
 step parity_mutants bash tests/parity_mutants/run.sh
+# Tables of the integration notes held to the changed top
+step notes_pins openroad -python -exit scripts/pin_map.py "$TOP_RESULTS/6_final.odb" p1 doc/integration.rst \
+  --release 1.4 --previous views/release_1_2/bulldog_var.lef "release 1.2 (run e5)" --check
+step notes_registers openroad -python -exit scripts/port_registers.py "$TOP_RESULTS/6_final.odb" \
+  build/integration_1_4/port_registers.txt --check doc/integration.rst
+step notes_keepouts openroad -python -exit scripts/keepout_table.py "$TOP_RESULTS/6_final.odb" \
+  --check doc/integration.rst
+
 for corner in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do
   step "parity_paths_${corner%%:*}" env PATHS_DB="$TOP_RESULTS/6_final.odb" \
     PATHS_SPEF="$TOP_SIGNOFF/parasitics/${corner#*:}.spef" PATHS_CORNER=${corner%%:*} \
@@ -231,6 +239,8 @@ step wire_compare_rejects env TEST_CPUS="$TOP_CORES" bash tests/wire_compare/run
 step clock_insertion_rejects env TEST_CPUS="$TOP_CORES" bash tests/clock_insertion/run.sh
 step antenna_ratio_list_rejects bash tests/antenna_ratio_list/run.sh
 step parity_paths_rejects bash tests/parity_paths/run.sh
+step notes_tables_rejects env TMPDIR="$PWD/build/integration_1_4" bash tests/integration_tables/run.sh \
+  "$TOP_RESULTS/6_final.odb"
 
 echo "steps that failed:${failures:- none}"
 echo "$passed passed, $failed failed"

@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
 # ============================================================================
-# integration_tables_rejects.sh
+# run.sh
 # Integration table generators on good and broken inputs
 # ============================================================================
 
 set -uo pipefail
-root=$(cd "$(dirname "$0")/.." && pwd)
+root=$(cd "$(dirname "$0")/../.." && pwd)
 database=${1:-$root/build/bulldog_var/results/ihp-sg13g2/bulldog_var/eco/6_final.odb}
 lef=$root/views/release_1_2/bulldog_var.lef
 
