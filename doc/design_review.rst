@@ -286,13 +286,13 @@ table gives the findings.
 Row     Failing case                            Severity  Fix                                 Covered by
 ======  ======================================  ========  ==================================  ==================================
 R13-1   A spare flop used as a reduction or     high      Each group holds an                 The spare check of each level in
-        lane register sat on the ungated                  sg13g2_slgcp_1 in front of its      the release run (each flop clocked
-        root, while its neighbours sit behind             flop, with GATE tied high, SCE on   by its group's gate, and its root
-        stage or lane gates balanced only to              scan_en and GCLK open, its CLK on   clock), and the sign-off clocks
-        about 300 ps. Hold at fast came to                a leaf of the built tree. A fix     and slack checks at both levels in
-        about -0.13 ns, more than the group's             moves the flop's CLK to GCLK, the   the release run. Hold on a used
-        two buffers could repair, and the                 gate's CLK to the flop's leaf and   flop: not run, since no trial
-        stage enable took the group's only                GATE to the stage's enable in       change was made in release 1.3.
+        lane register sat on the ungated                  sg13g2_slgcp_1 in front of its      the release 1.3 run. Release 1.4
+        root, while its neighbours sit behind             flop, with GATE tied high, SCE on   used the top's clk_fab flop on its
+        stage or lane gates balanced only to              scan_en and GCLK open, its CLK on   own leaf with its gate idle
+        about 300 ps. Hold at fast came to                a leaf of the built tree. A fix     (R14-4), so a gated use stays not
+        about -0.13 ns, more than the group's             moves the flop's CLK to GCLK, the   run; the used flop's hold is in
+        two buffers could repair, and the                 gate's CLK to the flop's leaf and   the sign-off slack check of the
+        stage enable took the group's only                GATE to the stage's enable in       release 1.4 run (Release 1.4 run).
         mux2.                                             metal, so the flop then sees a
                                                           leaf plus one gate, as the gated
                                                           registers do (sections 11.1 and
@@ -312,43 +312,45 @@ R13-3   A group (then 50.40 um) was wider than  medium    No group stands in the
         2.393 ns path.                                    states the 0.41 ns as a limit that  gaps' routing. The limit itself is
                                                           the spare cells do not cover.       document only.
 R13-4   Every fix that uses a spare changes     high      Section 11.6: the RTL and test      The sign-off equiv and rtl checks
-        the function, yet section 11.6 gave no            changes are patches in eco/         at both levels in the release run,
-        RTL patch or resynthesis, so equiv and            applied to a copy, whose            for the unused spares. For a
-        rtl would compare with the unchanged              synthesized netlist is              change: not run, since no trial
-        design and fail on the first fix.                 files.synth. Its own configuration  change was made in release 1.3.
-                                                          includes the locked limits, the
-                                                          [frozen] table with start, and its
+        the function, yet section 11.6 gave no            changes are patches in eco/         at both levels in the release 1.3
+        RTL patch or resynthesis, so equiv and            applied to a copy, whose            run, for the unused spares, and
+        rtl would compare with the unchanged              synthesized netlist is              the equiv and rtl checks of
+        design and fail on the first fix.                 files.synth. Its own configuration  bulldog_var_eco2 in the release
+                                                          includes the locked limits, the     1.4 run, against the patched RTL's
+                                                          [frozen] table with start, and its  netlist.
                                                           own goals.
 R13-5   A tile change alters the tile GDS that  medium    Section 11.6: a tile change also    Not run: no trial change was made
         the top merges and the tile's views.              reruns the top's sign-off and the   in release 1.3.
         The top's [frozen] check does not see             flat timing with the new tile GDS
         them, and the top's DRC, LVS and flat             and views.
         timing were not rerun.
-R13-6   The smallest spare input allowed about  medium    Section 11.6: a new wire joins its  Not run: no trial change was made
-        213 um of minimum-width wire before               driver on its highest layer near    in release 1.3. The strict antenna
-        the driver joins, less than a detour              the spare, or is repeated through   check of the release run
-        at the top's reach. No diode may be               a spare buffer. The stage runs      (``scripts/antenna_strict.sh``)
-        added, and section 11.6 had no                    check_antennas and the strict       covers the unchanged layouts.
-        antenna step.                                     antenna check, never diode repair.
-                                                          The clock gate's GATE (0.181 um2,
-                                                          about 180 um) is now the smallest
+R13-6   The smallest spare input allowed about  medium    Section 11.6: a new wire joins its  The strict antenna check of the
+        213 um of minimum-width wire before               driver on its highest layer near    changed top and the list of every
+        the driver joins, less than a detour              the spare, or is repeated through   gate on a changed net, before and
+        at the top's reach. No diode may be               a spare buffer. The stage runs      after, in the release 1.4 run
+        added, and section 11.6 had no                    check_antennas and the strict       (runs/release_1_4.rst). No spare
+        antenna step.                                     antenna check, never diode repair.  buffer was needed; the longest new
+                                                          The clock gate's GATE (0.181 um2,   leg hangs on the xor2 and
+                                                          about 180 um) is now the smallest   output172.
                                                           input.
 R13-7   The weakest output is sg13g2_nand3_1    low       Section 11.3 restated with          Document only.
         falling (9.87 ps/fF, 1.708 ps/um), not            nand3_1: 110 um of reach, 0.394 ns
         a21oi_1, so 0.376 ns buys 110 um and              in the tile, about 0.61 ns at the
         the tile's 115.4 um costs 0.394 ns.               top's 179.2 um, or a spare buffer
                                                           in the connection.
-R13-8   The spare check failed on every untied  medium    The check takes ``--used`` with     ``tests/spare_check/run.sh`` shows
-        spare input, so on every layout that              the names of the spares that a      the check failing on damaged
-        carries a fix, and it never failed on             change uses and skips their ties.   copies, an untied input among
-        reach.                                            It lists the row distances and      them. The check with ``--used``:
-                                                          does not fail on them (section 7).  not run, since no trial change was
-                                                                                              made in release 1.3.
-R13-9   RESET_B was to join "the synchronized   low       Section 11.5 names the domain's     Document only. A scan shift
-        reset net". On the synchronizer's                 reset net after the test_mode       simulation with a used reset: not
-        output, whose second stage is a chain             multiplexer.                        run, since no trial change was
-        flop, the spare would be cleared in                                                   made in release 1.3.
-        mid-shift.
+R13-8   The spare check failed on every untied  medium    The check takes ``--used`` with     tests/spare_check/run.sh shows the
+        spare input, so on every layout that              the names of the spares that a      check failing on damaged copies.
+        carries a fix, and it never failed on             change uses and skips their ties.   The top's check with --used in the
+        reach.                                            It lists the row distances and      release 1.4 run, and
+                                                          does not fail on them (section 7).  tests/spare_check/used_tied.sh,
+                                                                                              which fails on a copy with one
+                                                                                              used input tied.
+R13-9   RESET_B was to join "the synchronized   low       Section 11.5 names the domain's     The scan shift simulation of the
+        reset net". On the synchronizer's                 reset net after the test_mode       changed top in the release 1.4
+        output, whose second stage is a chain             multiplexer.                        run, with the parity flop on the
+        flop, the spare would be cleared in                                                   m_axis register's reset after the
+        mid-shift.                                                                            test_mode multiplexer, in its
+                                                                                              chain.
 R13-10  A lane fault needs its fix in all 12    medium    Section 11.6: a fault repeated in   Document only.
         lanes, each near a spare flop, against            all 12 lanes is outside the scope
         28 groups (2.3 a lane) placed with no             of a metal-only change, except for
@@ -401,4 +403,79 @@ R13-17  On the root the top's spare flops       high      The top's spare flops 
         most groups, and the tree builder drew            clusters hold at most 7 sinks so    run, and the sign-off clocks,
         leaves of 176 to 250 fF and slews up              that each leaf has room (section    slack and power checks there.
         to 317 ps out to them (run d8).                   11.5).
+======  ======================================  ========  ==================================  ==================================
+
+
+5 Frame parity of release 1.4
+=============================
+
+The release 1.4 plan (section 12 of the specification, the change of the
+m_axis side with the clk_fab spare group) was read against the
+requirements, the interface, the specification's spare-cell section, the
+output FIFO's RTL and the sign-off tool's notes before any layout run.
+That reading gave rows R14-1 to R14-4. Rows R14-5 to R14-8 were found by
+the first routing trials and the first sign-off run of the changed top
+(development runs p0 and p1), and rows R14-9 to R14-11 by the
+verification of the change. The release 1.4 run (Release 1.4 run)
+signed off the changed top. The following table gives the findings.
+
+======  ======================================  ========  ==================================  ==================================
+Row     Failing case                            Severity  Fix                                 Covered by
+======  ======================================  ========  ==================================  ==================================
+R14-1   Rerouting a net that the change taps    high      Only the nets whose pins change     The list of every gate on a
+        gives new metal to the gates already              are routed, each as a whole in the  changed net with its strict and
+        on it, with no diode possible. The top            scratch session of section 11.6;    check_antennas ratios before and
+        read 199.56 against 200 in the strict             every other net is held as fixed    after, and the strict antenna
+        antenna check, and a rerouted net of              wiring. Taps are made on the        check of the changed top, in the
+        the release 1.2 ECO rose to 201.9.                nearest net of a buffer tree that   release 1.4 run.
+                                                          can take a load, so the new legs
+                                                          stay short where a tree allows.
+R14-2   A spare buffer standing at the spare    medium    A long connection's repeater is a   The same list and check in the
+        input would hang a long leg on its                spare buffer near the source. No    release 1.4 run.
+        0.213 um2 gate instead of the spare's.            group stands within 100 um of the
+                                                          taps by the m_axis register, so
+                                                          the change uses none, and the long
+                                                          legs hang on the nor2, the xor2
+                                                          and output172.
+R14-3   The router moves unchanged wiring,      medium    Section 11.6: every other net is    The stage's comparison in the
+        clock wires included, whether fixed or            special wiring in the scratch       release 1.4 run;
+        dont_touch, and sign-off's clock_tree             session, and the stage compares     tests/wire_compare/run.sh fails on
+        comparison sees only cells, places and            every unchanged net's wires and     a copy with one clock wire moved.
+        sinks.                                            vias and every clock arrival at
+                                                          three corners with release 1.3's,
+                                                          and stops on a difference.
+R14-4   Behind the group's clock gate the       medium    The flop keeps its leaf of the      Sign-off's clocks and slack checks
+        parity flop, a port register, would               ungated tree and the load enters    of the changed top, and
+        stand about 0.14 ns after its                     the data path (section 12); the     m_axis_tready's hold slack against
+        neighbours, outside the 300 ps of the             gate stays idle.                    release 1.3's, in the release 1.4
+        mean arrival and with no hold buffer                                                  run.
+        to add.
+R14-5   The group's mux2, which the plan took   medium    The nor2 of the inverted load and   The router's violation count (0)
+        as the hold multiplexer, has its                  the inverted word bit gives the     and sign-off's drc and equiv
+        output under an unchanged net's Metal2            toggle, and the xor2 applies it     checks in the release 1.4 run.
+        wire; the first routing trial left two            (section 12).
+        shorts there.
+R14-6   The reset leaf nearest the flop         low       The reset tap is the nearest net    Sign-off's electrical check in the
+        (net4754) had 8 loads, and a ninth                of the tree with fewer than 8       release 1.4 run.
+        broke the fanout limit of 8 in the                loads (net4763).
+        first sign-off trial (run p1).
+R14-7   With every clock wire unchanged, new    medium    Passes that keep changed wires two  The stage's clock comparison at
+        wires beside clock wires moved                    tracks off clock wires outside the  slow, typical and fast in the
+        arrivals by up to 1.0 ps at slow by               pins' reach (section 11.6);         release 1.4 run.
+        coupling (first trial).                           arrivals are held to within 1 ps,
+                                                          the resolution of the figures.
+R14-8   The spare check with --used only        medium    --used requires each named spare's  tests/spare_check/used_tied.sh and
+        skipped the named cells' tie checks,              inputs off the ties and its output  tests/spare_check/run.sh in the
+        so a used spare left tied passed.                 loaded.                             release 1.4 run.
+R14-9   The parity flop stands 215.7 um from    low       None needed: the path from the      The parity path report and sign-
+        the m_axis_tdata[61] pin, against 48.5            flop to the port keeps the 4.5 ns   off's slack check in the release
+        um for the unused register, since no              output budget.                      1.4 run.
+        cell may move.
+R14-10  tests/feeder_reset compares exact       low       None: it tests release 1.3's RTL,   Not run on the patched copy
+        words with the cases and fails on bit             which it still runs on in CI; it    (listed).
+        61 when run on the patched copy.                  has no patch for the copy.
+R14-11  The bench's reset runs compare bit 61   low       The bench keeps its own parity      tests/parity_mutants/run.sh: every
+        of few words with the cases, since                from what it receives and checks    parity mutant is caught
+        words lost to a reset make them                   every word against it.              (runs/parity_mutants.rst).
+        unknown there.
 ======  ======================================  ========  ==================================  ==================================

@@ -1270,3 +1270,56 @@ alters the tile GDS that the top merges and the tile's timing views, so
 it also reruns the top's sign-off, on a change configuration of the top
 with the new tile GDS and views, and the flat timing of the top with the
 new tile (``scripts/flat_timing.sh``).
+
+12 Frame-parity change
+======================
+
+Release 1.4 adds the frame parity of section 2.6 to release 1.3's final
+top by a change of the signal layers alone (section 11.6). The tile, the
+floorplans, outlines, pins, pin order, placement, clock trees and base
+layers are release 1.3's. The RTL register ``frame_parity`` of section 4.6
+is the clk_fab group's spare flop, and two gates of the same group feed
+it. The following table gives the cells that the change uses.
+
+======================  ================  =================  ==========================================
+Cell                    Master            Place (um)         Use
+======================  ================  =================  ==========================================
+spare_3_11_flop_0       sg13g2_sdfrbpq_1  621.60, 2196.18    parity register P
+spare_3_11_xor2_0       sg13g2_xor2_1     604.80, 2196.18    next P: P xor toggle
+spare_3_11_nor2_0       sg13g2_nor2_1     600.48, 2196.18    toggle: load and bit 62 of the FIFO word
+output172               sg13g2_buf_1      719.04, 2283.12    port buffer of m_axis_tdata[61], input moved
+======================  ================  =================  ==========================================
+
+The group at grid cell 3,11 holds the top's only spare flop on clk_fab
+(section 11.5), so the change takes its gates from the same group. The
+m_axis register's bit 62 takes its D from an o21ai whose A1 input is the
+load inverted and whose A2 input is bit 62 of the FIFO word at the read
+address, inverted. The nor2 of these two is high exactly when the m_axis
+register loads a word with bit 62 set, and the xor2 then inverts P. The
+load therefore enters the data path and not the clock, so the group's
+clock gate stays idle and the flop keeps its leaf of the ungated clk_fab
+tree (clknet_4_3_0_clk_fab), as a port register must (section 7). The
+group's mux2 would have served as a hold multiplexer, but an unchanged
+net's Metal2 wire lies over its output pin, and the first routing trial
+left two shorts there that no route without moving that wire can clear.
+
+The inverted load is taken from the net of its buffer tree nearest the
+nor2 (u_fifo/net4603, 40 um away). RESET_B joins the m_axis register's
+reset after the test_mode multiplexer, on the net of that buffer tree
+nearest the flop among those with fewer than 8 loads (net4763, 33 um), so
+that no driver exceeds the library's fanout limit of 8. The flop's Q
+drives the xor2, the port buffer output172, whose input leaves the unused
+bit 61 of the m_axis register, and, as before, the next flop of its scan
+chain.
+
+The change routes ten nets: the four nets that gain a pin (u_fifo/net4603,
+u_fifo/_0172_, net4763 and the flop's Q net spare_3_11_scan), the two new
+nets u_fifo/frame_parity_toggle and u_fifo/frame_parity_next, and four
+that lose a pin (net172, which fed output172, and the group's three tie
+nets). Every other net keeps its wires and vias. Its sign-off
+configuration is ``signoff/bulldog_var_eco2.toml``, whose [frozen] table
+starts from release 1.3's final top, keeps ports, pins, pin order,
+outline, placement, clock tree and base layers, allows Metal1 to Metal5
+and Via1 to Via4 to change, and names the three spare cells. Its goals
+add that no cell is added, removed, resized or moved, beside release
+1.3's cell count and power bound.

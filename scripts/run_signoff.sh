@@ -184,7 +184,7 @@ step top_four_state bash scripts/four_state_sim.sh --netlist "$TOP_RESULTS/6_fin
   --model "$SRAM_MODELS/RM_IHPSG13_1P_core_behavioral_bm_bist.v" --define FUNCTIONAL \
   --top bulldog_var --clock clk_core=7.519 --clock clk_fab=10 --reset rst_core_n --reset rst_fab_n \
   --hold scan_en=0 --hold test_mode=0 --check s_axis_tready --check m_axis_tvalid \
-  --check m_axis_tlast --check "m_axis_tdata[61]" --timeout 3600 --work build/four_state/bulldog_var
+  --check m_axis_tlast --check m_axis_tdata --timeout 3600 --work build/four_state/bulldog_var
 step top_current_density python3 scripts/current_density.py "$TOP_SIGNOFF" --lef "$TECH_LEF" \
   --macro-lef build/bulldog_var/tile_views/resolver_tile.lef \
   --macro-lef "${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef"
