@@ -41,15 +41,18 @@ lib  = { slow = "$tile_views/resolver_tile_slow.lib", typical = "$tile_views/res
 # ============================================================================
 
 # The change starts from release 1.3's final top, which make rebuilds and
-# holds to release 1.3's hashes first. Only the signal layers and cuts that
-# the changed nets' wiring uses may differ; Metal1 and Via1 come in with the
-# vias that land on the used cells' pins.
+# holds to release 1.3's hashes first. Every cell and connection is held
+# too, apart from the three spare cells that the change joins and the port
+# buffer whose input it moves. The listed layers are those held unchanged:
+# the TopMetal straps and their cuts. The signal layers Metal1 to Metal5
+# and Via1 to Via4 change only in the changed nets, which the change's own
+# stage compares wire by wire (scripts/wire_compare.py).
 [frozen]
 start  = "$results/eco/6_final.odb"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
-except = ["spare_3_11_flop_0", "spare_3_11_xor2_0", "spare_3_11_nor2_0"]
-reason = "the clk_fab spare group's flop holds the frame parity, its xor2 toggles it and its nor2 takes the load and bit 62 into the data path; their ties are cut and their pins joined by the change"
+keep   = ["ports", "netlist", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+except = ["spare_3_11_flop_0", "spare_3_11_xor2_0", "spare_3_11_nor2_0", "output172"]
+reason = "the clk_fab spare group's flop holds the frame parity, its xor2 toggles it and its nor2 takes the load and bit 62 into the data path, their ties cut; output172, the buffer of port m_axis_tdata[61], takes the parity flop in place of the unused bit 61 of the m_axis register"
 
 # ============================================================================
 # Goals
