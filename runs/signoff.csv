@@ -13,6 +13,20 @@ bulldog_var,setup_slack_ns,0.305513
 bulldog_var,synth_cells,15898
 bulldog_var,timed_endpoints,17254
 bulldog_var,wire_length_um,1.92044e+06
+bulldog_var_eco2,bench_frame_cycles,22114
+bulldog_var_eco2,cell_area_um2,373171
+bulldog_var_eco2,core_area_um2,3.07255e+06
+bulldog_var_eco2,die_area_um2,3.20798e+06
+bulldog_var_eco2,excepted_endpoints,398
+bulldog_var_eco2,exceptions,8
+bulldog_var_eco2,hold_slack_ns,0.099643
+bulldog_var_eco2,max_delays_ns,47.519
+bulldog_var_eco2,period_ns,7.519
+bulldog_var_eco2,power_mw,125.086
+bulldog_var_eco2,setup_slack_ns,0.305513
+bulldog_var_eco2,synth_cells,15903
+bulldog_var_eco2,timed_endpoints,17258
+bulldog_var_eco2,wire_length_um,1.92083e+06
 resolver_tile,bench_frame_cycles,22114
 resolver_tile,cell_area_um2,261125
 resolver_tile,core_area_um2,371988
