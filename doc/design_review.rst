@@ -319,9 +319,9 @@ R13-4   Every fix that uses a spare changes     high      Section 11.6: the RTL 
                                                           includes the locked limits, the     1.4 run, against the patched RTL's
                                                           [frozen] table with start, and its  netlist.
                                                           own goals.
-R13-5   A tile change alters the tile GDS that  medium    Section 11.6: a tile change also    Not run: no trial change was made
-        the top merges and the tile's views.              reruns the top's sign-off and the   in release 1.3.
-        The top's [frozen] check does not see             flat timing with the new tile GDS
+R13-5   A tile change alters the tile GDS that  medium    Section 11.6: a tile change also    Not run: release 1.3 made no trial
+        the top merges and the tile's views.              reruns the top's sign-off and the   change, and the change of release
+        The top's [frozen] check does not see             flat timing with the new tile GDS   1.4 touches the top only.
         them, and the top's DRC, LVS and flat             and views.
         timing were not rerun.
 R13-6   The smallest spare input allowed about  medium    Section 11.6: a new wire joins its  The strict antenna check of the

@@ -10,27 +10,31 @@ Bulldog-VAR chip integration
 1 Outline
 =========
 
-Bulldog-VAR release 1.3 is delivered as one hard block, ``bulldog_var``, on
+Bulldog-VAR release 1.4 is delivered as one hard block, ``bulldog_var``, on
 IHP SG13G2. It holds four ``resolver_tile`` hard blocks and nine
 RM_IHPSG13_1P_256x32_c2_bm_bist SRAMs, and the chip places it by its LEF
 abstract and times it by its Liberty views.
 
-Release 1.3 is a new base revision of both levels. The tie flag of
-release 1.2 is in the RTL, and both levels were placed and routed again
-from the same floorplans, outlines, pins and pin order, with groups of
-spare cells for metal-only fixes (section 12). Unless a figure says
+Release 1.4 is release 1.3 with a frame parity in bit 61 of every result
+and report word, added to release 1.3's routed top by a change of the
+signal layers alone with the top's spare cells (section 12.4). The tile,
+the floorplans, outlines, pins, pin order, placement, clock trees and base
+layers are release 1.3's, which was a new base revision of both levels:
+the tie flag of release 1.2 in the RTL, both levels placed and routed
+again from the same floorplans, outlines, pins and pin order, with groups
+of spare cells for metal-only fixes (section 12). Unless a figure says
 otherwise, positions, pins, clock insertion and port slack were measured
-on the final databases of the release 1.3 run, whose tile and top equal
-those of development run d9 (the same GDS and netlists). Its die, core and
-macros stand as sections 1.1 and 1.2 give them. Clock insertion and port
-slack were measured with the flow's own extraction of the final top, not
-with a sign-off extraction (sections 5.2 and 6.2).
+on the final databases of the release 1.4 run, whose changed top equals
+that of development run p2 (the same GDS and netlist). Clock insertion
+and port slack were measured with the flow's own extraction of the final
+top, not with a sign-off extraction (sections 5.2 and 6.2).
 ``scripts/integration_figures.tcl`` prints these figures from the run's
 results, except the power and static drop of section 4, which come from
-sign-off runs, and the register distances of section 2.1. Appendix A and
-section 2.1 were measured on release 1.2's run e5; the LEF comparison of
-the release 1.3 run found its outline and all 227 signal pins equal to
-release 1.2's, so they hold.
+sign-off runs. Appendix A, section 2.1 and section 3 were measured on the
+release 1.4 top of development run p1, which has the same cells, pins and
+places, by ``scripts/pin_map.py``, ``scripts/port_registers.py`` and
+``scripts/keepout_table.py``; the release run checks each table against
+its database.
 
 1.1 Die and orientation
 -----------------------
@@ -100,6 +104,21 @@ Inside the block both levels carry spare cells: 27 groups of 16 in each
 tile and 32 at the top (section 12). Each spare flop is a scan flop on a
 chain of its domain, so the chains grew (section 8), and the idle spare
 clock gates take clk_core or clk_fab at a leaf of the tree.
+
+1.4 Changes from release 1.3
+----------------------------
+
+Bit 61 of every m_axis word is new: it carries the frame parity, which
+releases 1.0 to 1.3 sent as 0 (interface, section 3.1). A receiver written
+for release 1.3 reads the bit as 0 and must ignore it. Nothing else
+changes at the ports: the pins, pin order and outline are release 1.2's
+by the LEF comparison of the release run, and the port budgets of section
+6.1 stand. Every clock arrival is release 1.3's to within 1 ps at each
+corner, and the latest clk_fab register arrival at slow reads 0.499 ns
+against 0.498 ns. Port m_axis_tdata[61] is now driven from the parity
+flop, 215.7 um from its pin, and its output path has +4.393 ns of setup
+slack against +4.418 ns for the worst m_axis output of release 1.3
+(section 6.2).
 
 2 Pins
 ======
@@ -377,14 +396,16 @@ Sinks                      Pins   slow             typ              fast
 clk_core, top registers    2,671  2.142 to 3.000   1.331 to 1.907   0.893 to 1.329
 clk_core, tile registers   7,060  2.057 to 2.615   1.308 to 1.677   0.891 to 1.158
 clk_core, SRAM clock pins  9      2.256 to 2.728   1.411 to 1.704   0.954 to 1.145
-clk_fab, registers         82     0.440 to 0.498   0.277 to 0.318   0.186 to 0.218
+clk_fab, registers         82     0.440 to 0.499   0.277 to 0.318   0.186 to 0.218
 clk_core, mean arrival            2.550            1.598            1.077
 clk_fab, mean arrival             0.469            0.297            0.201
 =========================  =====  ===============  ===============  ===============
 
 The arrivals were measured in OpenSTA sessions, one corner each, on
 netlists written from the final databases of the release 1.3 run, read
-flat with the cell Liberty that sign-off reads. The top takes the flow's
+flat with the cell Liberty that sign-off reads (the release 1.4 run; the
+top's figures equal release 1.3's but for the latest clk_fab arrival at
+slow, 0.498 ns before). The top takes the flow's
 extraction of its final database (capacitance times 1.12 at slow and 0.88
 at fast) and each tile its sign-off parasitics. The mean arrivals are those
 that the constraints compute in the sessions of section 6.2. Each is the
@@ -436,7 +457,7 @@ specification (Bulldog-VAR velocity-acceleration fold resolver, section
 6.2 Measured slack
 ------------------
 
-The following table gives the worst port-path slack of the release 1.3
+The following table gives the worst port-path slack of the release 1.4
 run in mode func, timed as sign-off times it, by the tile's views, with
 the flow's extraction of its final top (capacitance times 1.12 at slow and 0.88 at fast)
 and the cell Liberty that sign-off reads. Each corner has a session of its
@@ -449,7 +470,8 @@ Ports                         Setup (slow)   Hold (fast)  Worst setup path
 s_axis inputs                 +0.642 ns      +0.279 ns    s_axis_tuser to its pin register
 s_axis_tready                 +1.262 ns      +0.356 ns    from its register
 m_axis_tready                 +2.443 ns      +0.190 ns    to the m_axis register
-m_axis outputs                +4.418 ns      +0.162 ns    from the m_axis register
+m_axis outputs                +4.393 ns      +0.162 ns    from the parity flop to
+                                                          m_axis_tdata[61]
 rst_core_n                    +3.132 ns      +0.172 ns    recovery and removal at the core
                                                           reset synchronizer
 rst_fab_n                     +5.991 ns      +0.139 ns    recovery and removal at the fab
@@ -464,7 +486,12 @@ snapshot inputs by 80 ps, because routing takes up to 50 ps from those
 paths, and it restores the delay afterwards. The hold slack above is
 therefore against the constraints' own minimum of 0.0 ns.
 
-The worst setup path of the release 1.3 top lies inside the block, at
+The parity flop stands 215.7 um from its pin (section 2.1), so
+m_axis_tdata[61] is now the worst m_axis output, at +4.393 ns against
++4.418 ns for m_axis_tlast in release 1.3. The other rows equal release
+1.3's.
+
+The worst setup path of the release 1.4 top, as of release 1.3, lies inside the block, at
 +0.306 ns from u_reduction/cycles_left[5] to the s_axis_tready register,
 and the worst hold path ends on A_DIN[12] of SRAM s2 at +0.100 ns. Of the
 ports, the s_axis inputs have the least setup margin, and each now runs
@@ -549,7 +576,7 @@ driving cell and derates of the constraints, scan_en reaches every scan
 enable pin of the scan cells and clock gates within 9.554 ns at slow
 (9.020 ns to the tiles' flops) and 3.376 ns at fast. test_mode reaches
 every reset pin that it switches within 6.336 ns at slow and 2.416 ns at
-fast. These are 9,413 of the 9,813 reset pins, and the other 400 are tied
+fast. These are 9,414 of the 9,813 reset pins, and the other 399 are tied
 off (the spare flops' among them). A change of
 either must come at least that long, plus the chip's own delay to the
 port, before the next active clock edge.
@@ -758,7 +785,19 @@ synchronizer's output. The change names the spares it uses in the
 [frozen] exceptions of its own sign-off configuration, keeps the base
 layers, and is signed off again with the RTL change that it implements.
 A tile change also reruns the top's sign-off and flat timing with the new
-tile views. No such change has been made.
+tile views.
+
+Release 1.4 is the first such change. It used three cells of the clk_fab
+group at grid cell 3,11 (specification, section 12): spare_3_11_flop_0
+holds the frame parity on its own leaf of the ungated clk_fab tree, with
+RESET_B on the m_axis register's reset after the test_mode multiplexer
+and its place in its scan chain kept; spare_3_11_nor2_0 takes the inverted
+load and the inverted bit 62 of the FIFO word; and spare_3_11_xor2_0
+inverts the parity when both are on. The group's clock gate stayed idle,
+since the flop is a port register. The input of output172, the buffer of
+port m_axis_tdata[61], moved to the parity flop. Ten nets were routed
+again and every other wire and via stayed as release 1.3 had it. The
+tile was not changed.
 
 Appendix A Pin positions
 ========================
