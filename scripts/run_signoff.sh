@@ -6,7 +6,7 @@
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
-mkdir -p build/signoff_logs build/spares build/gap_usage
+mkdir -p build/signoff_logs build/spares build/gap_usage build/integration_1_4
 
 passed=0
 failed=0
