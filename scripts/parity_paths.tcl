@@ -4,11 +4,13 @@
 # ============================================================================
 
 # PATHS_DB=DB PATHS_SPEF=SPEF PATHS_CORNER=slow|typ|fast [SIGNOFF_MODE=func|shift] [PATHS_PARITY=0]
+#   [PATHS_NETS=FILE]
 #   openroad -no_init -exit scripts/parity_paths.tcl
 # Prints one PATH line for each path: its name, the check and the slack in
 # ns, and the worst hold slack from m_axis_tready for comparison with
 # release 1.3; PATHS_PARITY=0 gives that path alone, for release 1.3's
-# top. A path that does not exist in the database fails.
+# top. With PATHS_NETS it also prints the worst slew of each listed net
+# ("new" for a net the database lacks). A path that does not exist fails.
 
 set started [clock milliseconds]
 set root [file normalize [file join [file dirname [info script]] ..]]
@@ -140,10 +142,36 @@ proc slack_of {name check arguments} {
   puts [format "PATH %-24s %-4s %8.3f" $name $check $slack]
 }
 
+# Slew of each listed net, the worst over its pins and both edges
+proc net_slews {} {
+  if {[setting PATHS_NETS none] eq "none"} return
+  set handle [open [setting PATHS_NETS]]
+  set names [split [string trim [read $handle]] "\n"]
+  close $handle
+  foreach name $names {
+    set net [get_nets -quiet $name]
+    if {[llength $net] == 0} {
+      puts [format "SLEW %-28s %6s" $name new]
+      continue
+    }
+    set worst 0.0
+    foreach pin [get_pins -of_objects $net] {
+      foreach property {slew_max_rise slew_max_fall} {
+        set slew [get_property $pin $property]
+        if {$slew ne "" && $slew > $worst} {
+          set worst $slew
+        }
+      }
+    }
+    puts [format "SLEW %-28s %6.3f" $name $worst]
+  }
+}
+
 set check [expr {$corner eq "fast" ? "min" : "max"}]
 set flop spare_3_11_flop_0
 if {[setting PATHS_PARITY 1] eq "0"} {
   slack_of m_axis_tready $check [list -from [get_ports m_axis_tready]]
+  net_slews
   exit 0
 }
 slack_of load $check [list -through [get_pins spare_3_11_nor2_0/A] -to [get_pins $flop/D]]
@@ -151,6 +179,7 @@ slack_of bit_62 $check [list -through [get_pins spare_3_11_nor2_0/B] -to [get_pi
 slack_of parity_feedback $check [list -through [get_pins spare_3_11_xor2_0/A] -to [get_pins $flop/D]]
 slack_of parity_port $check [list -from [get_pins $flop/CLK] -to [get_ports {m_axis_tdata[61]}]]
 slack_of m_axis_tready $check [list -from [get_ports m_axis_tready]]
+net_slews
 } message]} {
   fail $message
 }
