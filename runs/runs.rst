@@ -80,6 +80,13 @@ Run   Level           Commit   Stage       WNS     TNS     Hold     Overflow  DR
 56    bulldog_var     e71f7b8  release     0.000   0.000   +0.100   0         0      373,171   release_1_3.rst (earlier run)
 57    resolver_tile   8ad35c0  release     0.000   0.000   +0.038   0         0      261,125   release_1_3.rst
 58    bulldog_var     8ad35c0  release     0.000   0.000   +0.100   0         0      373,171   release_1_3.rst
+59    bulldog_var     b20c77d  change      n/a     n/a     n/a      n/a       2      373,171   release_1_4.rst (p0, stopped)
+60    bulldog_var     n/a      sign-off    0.000   0.000   +0.100   0         0      373,171   release_1_4.rst (p1)
+61    bulldog_var     ba6362b  sign-off    0.000   0.000   +0.100   0         0      373,171   release_1_4.rst (p2)
+62    resolver_tile   49e6611  release     0.000   0.000   +0.038   0         0      261,125   release_1_4.rst (earlier run)
+63    bulldog_var     49e6611  release     0.000   0.000   +0.100   0         0      373,171   release_1_4.rst (earlier run)
+64    resolver_tile   31edf5e  release     0.000   0.000   +0.038   0         0      261,125   release_1_4.rst
+65    bulldog_var     31edf5e  release     0.000   0.000   +0.100   0         0      373,171   release_1_4.rst
 ====  ==============  =======  ==========  ======  ======  =======  ========  =====  ========  ================================
 
 Run 6's hold figure is with ideal clocks before any hold repair. Run 7 is
@@ -150,3 +157,16 @@ digits. Runs 55 to 58 are the release runs of release 1.3
 layouts of run d9. Runs 55 and 56 failed one own step (the spare check's
 rejects test, which named 28 tile groups), and runs 57 and 58 are the
 release.
+
+Runs 59 to 65 are release 1.4's frame-parity change on release 1.3's
+final top (``release_1_4.rst``), whose tile rows are release 1.3's tile
+rebuilt. Run 59 (p0) stopped with two routing shorts at the mux2's output
+pin, under an unchanged Metal2 wire. Run 60 (p1) failed sign-off's
+crossings check (the qualified crossing named the RTL register, not the
+spare flop that holds it) and its electrical check (a reset fanout of 9),
+and was stopped. Run 61 (p2) passed
+every check but frozen, whose configuration was then corrected, and the
+record, which was then written from it. Runs 62 and 63 gave SIGNOFF PASS
+at both levels and failed one own step (notes_registers, a missing build
+folder), and runs 64 and 65 are the release. The DRC column of run 59
+counts the router's violations; areas are sign-off's cell area.
