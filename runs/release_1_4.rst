@@ -108,7 +108,7 @@ empty build::
 
 Commit 31edf5e makes the folder at the start of the script, and
 ``make release`` ran again in a fresh clone of it (the release run,
-RUN2_TIME UTC on 25 December 2026, same cores). Both runs built the same
+01:16 to 03:01 UTC on 25 December 2026, same cores). Both runs built the same
 layouts: the tile's GDS (6f22ae56...) and release 1.3's top (315e60fb...)
 equal release 1.3's by ``eco/release_1_3.sha256``, and the changed top's
 GDS (be8772a8...) and netlist (57d87823...) equal development run p2's.
@@ -118,11 +118,13 @@ Verdicts
 
 The sign-off command's last lines in the release run::
 
-RUN2_VERDICTS
+    SIGNOFF PASS resolver_tile: 29 passed; not applicable: lock, frozen, macros, levels, faults
+    SIGNOFF PASS bulldog_var_eco2: 31 passed; not applicable: lock, rebuilt, faults
 
 and the run's own summary::
 
-RUN2_SUMMARY
+    steps that failed: none
+    57 passed, 0 failed
 
 The clone stood outside the project's workspace, so the sign-off left its
 lock check out; ``signoff lock`` in the workspace, on the same locked
