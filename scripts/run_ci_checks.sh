@@ -29,6 +29,42 @@ step() {
   fi
 }
 
+# A check that the design misses today, with its row in signoff/pending.
+# Only the check's own verdict of a miss (exit 1) counts as the listed miss.
+# A run that cannot judge (any other failing code) fails, and so does a pass
+# while the row still stands, since the row must then go.
+misses=0
+missed=""
+listed_miss() {
+  local name=$1
+  local key=$2
+  shift 2
+  local started code
+  started=$(date +%s)
+  echo "=== $name (listed as $key)"
+  "$@" > "build/ci/$name.log" 2>&1
+  code=$?
+  if ! grep -q "^$key " signoff/pending; then
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "FAIL $name: no row $key in signoff/pending"
+  elif [ $code -eq 1 ]; then
+    misses=$((misses + 1))
+    missed="$missed $name"
+    grep -m 2 'FIGURE' "build/ci/$name.log"
+    echo "MISS $name, listed as $key in signoff/pending ($(( $(date +%s) - started )) s)"
+  elif [ $code -eq 0 ]; then
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "FAIL $name: it passes while $key stands in signoff/pending"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    tail -40 "build/ci/$name.log"
+    echo "FAIL $name: no verdict (exit $code)"
+  fi
+}
+
 TILE_PLACED=build/resolver_tile/results/ihp-sg13g2/resolver_tile/ci/3_3_place_gp.odb
 TILE_SPARES=build/resolver_tile/reports/ihp-sg13g2/resolver_tile/ci/spare_groups.txt
 TOP_SYNTH=build/bulldog_var/results/ihp-sg13g2/bulldog_var/ci/1_2_yosys.v
@@ -67,6 +103,7 @@ step eco2_model_tests python3 -m pytest -q build/eco2/src/tests/test_model.py bu
 step eco2_function signoff run signoff/bulldog_var_eco2.toml --only design,bench,coverage,mutants \
   --out build/signoff/ci_eco2_function -j 8
 step parity_mutants bash tests/parity_mutants/run.sh
+listed_miss stated_rate stated_rate bash tests/stated_rate/run.sh build/ci/stated_rate
 
 # ============================================================================
 # Tile through global placement
@@ -92,5 +129,6 @@ step top_early signoff run signoff/bulldog_var.toml --early "$TOP_SYNTH" \
   -D tile_views=build/bulldog_var/ci_tile_views --out build/signoff/ci_bulldog_var.early
 
 echo "CI steps that failed:${failures:- none}"
-echo "$passed passed, $failed failed"
+echo "listed misses (signoff/pending):${missed:- none}"
+echo "$passed passed, $failed failed, $misses listed misses"
 [ "$failed" -eq 0 ]

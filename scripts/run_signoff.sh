@@ -29,6 +29,42 @@ step() {
   fi
 }
 
+# A check that the design misses today, with its row in signoff/pending.
+# Only the check's own verdict of a miss (exit 1) counts as the listed miss.
+# A run that cannot judge (any other failing code) fails, and so does a pass
+# while the row still stands, since the row must then go.
+misses=0
+missed=""
+listed_miss() {
+  local name=$1
+  local key=$2
+  shift 2
+  local started code
+  started=$(date +%s)
+  echo "=== $name, listed as $key ($(date -u +%H:%M))"
+  "$@" > "build/signoff_logs/$name.log" 2>&1
+  code=$?
+  if ! grep -q "^$key " signoff/pending; then
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "FAIL $name: no row $key in signoff/pending"
+  elif [ $code -eq 1 ]; then
+    misses=$((misses + 1))
+    missed="$missed $name"
+    grep -m 2 'FIGURE' "build/signoff_logs/$name.log"
+    echo "MISS $name, listed as $key in signoff/pending ($(( $(date +%s) - started )) s)"
+  elif [ $code -eq 0 ]; then
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "FAIL $name: it passes while $key stands in signoff/pending"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    tail -20 "build/signoff_logs/$name.log"
+    echo "FAIL $name: no verdict (exit $code)"
+  fi
+}
+
 # A stage that later stages build on stops the run when it fails.
 required() {
   step "$@"
@@ -202,6 +238,7 @@ step top_spare_view make --no-print-directory -C flow/bulldog_var spare_view ECO
 
 step reduction_latency bash build/eco2/src/tests/reduction_latency/run.sh
 step parity_mutants bash tests/parity_mutants/run.sh
+listed_miss stated_rate stated_rate bash tests/stated_rate/run.sh build/stated_rate
 # Tables of the integration notes held to the changed top
 step notes_pins openroad -python -exit scripts/pin_map.py "$TOP_RESULTS/6_final.odb" p1 doc/integration.rst \
   --release 1.4 --previous views/release_1_2/bulldog_var.lef "release 1.2 (run e5)" --check
@@ -243,5 +280,6 @@ step notes_tables_rejects env TMPDIR="$PWD/build/integration_1_4" bash tests/int
   "$TOP_RESULTS/6_final.odb"
 
 echo "steps that failed:${failures:- none}"
-echo "$passed passed, $failed failed"
+echo "listed misses (signoff/pending):${missed:- none}"
+echo "$passed passed, $failed failed, $misses listed misses"
 [ "$failed" -eq 0 ]
