@@ -372,13 +372,15 @@ clk_fab       100 MHz     10.0 ns      FIFO read side and the m_axis register
 scan shift    25 MHz      40.0 ns      carried by both clock ports in mode shift
 ============  ==========  ===========  ==========================================
 
-clk_core and clk_fab are asynchronous and may come from unrelated
-sources. Every path between them ends on a two-flop synchronizer, on a
-reset pin cleared by the FIFO flush, or on the m_axis register behind the
-FIFO's read multiplexer, and each is bounded to 7.519 ns without clock
-latency. The 84 functional clock gates inside the block (sg13g2_slgcp_1,
-36 in the top and 12 in each tile) are all on clk_core, and the 140 idle
-spare clock gates (section 12) hang on leaves of either clock.
+clk_core and clk_fab are asynchronous and may come from unrelated sources.
+Either clock may run slower than rated, with each reset then held low for
+at least four periods of the slower clock. Every path between them ends on
+a two-flop synchronizer, on a reset pin cleared by the FIFO flush, or on
+the m_axis register behind the FIFO's read multiplexer, and each is bounded
+to 7.519 ns without clock latency. The 84 functional clock gates inside the
+block (sg13g2_slgcp_1, 36 in the top and 12 in each tile) are all on
+clk_core, and the 140 idle spare clock gates (section 12) hang on leaves of
+either clock.
 
 5.2 Insertion delay
 -------------------
@@ -519,8 +521,10 @@ Reset       Domain      Minimum low  Alone, it
 ==========  ==========  ===========  ==================================================
 rst_core_n  clk_core    40 ns        clears the ingest, buffer, feeder, tiles,
                                      reduction and configuration. s_axis_tready is 0
-                                     while it is low and rises in the second clk_core
-                                     cycle after the synchronizer releases. The word
+                                     while it is low and rises at the third rising
+                                     clk_core edge after rst_core_n rises (the fourth
+                                     when the release falls in the synchronizer's
+                                     setup window). The word
                                      in the m_axis register stays offered, up to
                                      three more words may leave the FIFO before the
                                      fab side holds, and the rest of the FIFO is lost.
@@ -535,9 +539,17 @@ rst_fab_n   clk_fab     40 ns        clears the m_axis register and the FIFO, an
 
 Both clocks must run while either reset is low, because each reset reaches
 the other domain only through that domain's synchronizer, and the FIFO is
-cleared only once both sides hold. The minimum of 40 ns is derived from
-those edges in the specification (section 3.3). Both resets may be asserted
-together, in either order and overlapping in any way.
+cleared only once both sides hold. Outside reset either clock may stop.
+The minimum of 40 ns is derived from those edges at the rated clocks in
+the specification (section 3.3), and section 5.1 gives it for slower
+clocks.
+
+At power-up rst_core_n must go low before rst_fab_n is released. A core
+that was never reset otherwise writes words into the FIFO once the fab
+reset ends, and they leave on m_axis as words that no input produced. A
+core reset first, or overlapping resets, are clean. After that, both
+resets may be asserted together, in either order and overlapping in any
+way.
 
 The release may be asynchronous in mode func. The 3.0 ns budget on each
 reset port serves mode shift, where test_mode passes the raw ports to every
@@ -686,8 +698,23 @@ Scan controls                       A change of scan_en or test_mode is not time
 Static drop                         Static only, at the typical corner, with the workload's
                                     activity and ideal supplies. Glitch power and dynamic
                                     drop are not included.
-Density                             Neither level's DRC run checks density. The chip's
-                                    density check must cover the block.
+Density                             Neither level has fill, and the kit's density rules fail
+                                    at both in the release 1.4 run. In the tile Metal1 to
+                                    Metal5 cover 30.2%, 11.8%, 15.9%, 17.3% and 7.4% against
+                                    35% (M1.j to M5.j), and it draws no TopMetal1 or
+                                    TopMetal2 (TM1.c, TM2.c). In the top Activ covers 32.9%
+                                    against 35% (AFil.g), Metal1 to Metal5 27.6% to 7.9%
+                                    against 35%, TopMetal1 and TopMetal2 13.1% and 16.4%
+                                    against 25%, and every 800 um window on Metal2 to Metal5
+                                    reads 5.2% to 23.6% against 25% (M2Fil.h to M5Fil.h).
+                                    The chip's fill step must fill the merged block, inside
+                                    its whole outline, on Activ, Metal1 to Metal5, TopMetal1
+                                    and TopMetal2.
+Detection rate                      A detection takes 86 cycles of clk_core against the
+                                    requirement's 1,024/12 = 85.33. A source that offers
+                                    detections faster than one in 86 cycles fills the
+                                    buffer and is held by s_axis_tready (specification,
+                                    section 4.7).
 Black boxes                         The top's DRC and LVS treat the tiles and the SRAMs as
                                     black boxes. Each tile passed its own run, and the SRAM
                                     is the kit's.

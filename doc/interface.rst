@@ -102,8 +102,8 @@ Beat    Bits         Field
 2       [63:48]      Ka0
 ======  ===========  =============================================
 
-The header is held (not accepted) until every earlier detection has left
-the reduction and its result is in the FIFO. The configuration is applied
+The header waits in the input queue until every earlier detection has
+left the reduction and its result is in the FIFO. The configuration is applied
 when beat 2 arrives with TLAST, and it applies exactly to the detections
 after it. It restarts the frame count.
 
@@ -124,8 +124,9 @@ Code   Name         Case
                     stored
 3      unknown      the type is neither 4'h1 nor 4'h2; the packet ends
                     at its TLAST
-4      cut          a marked beat arrives before the packet's TLAST; the
-                    marked beat starts a new packet
+4      cut          a marked beat arrives before the packet's TLAST; a
+                    marked beat ends any packet, long and unknown ones
+                    included, with this code and starts a new packet
 =====  ===========  ======================================================
 
 A malformed configuration packet changes no configuration register and

@@ -31,7 +31,8 @@ the output FIFO.
 
 With L hypothesis lanes per tile (the package parameter ``LANES``, built
 at 12) one detection resolves every ceil(1024/L) cycles of clk_core, which
-is 86 cycles at L = 12 (64 at L = 16).
+is 86 cycles at L = 12 (64 at L = 16). The requirement's rate of 1,024/L
+cycles a detection, 85.33 at L = 12, is not met (section 4.7).
 
 2 Function
 ==========
@@ -164,7 +165,9 @@ clk_fab       100 MHz     10.0 ns      FIFO read side, m_axis register
 scan shift    25 MHz      40.0 ns      both clock ports in mode shift
 ============  ==========  ===========  ===================================
 
-clk_core and clk_fab are asynchronous. Setup uncertainty is 3% of each
+clk_core and clk_fab are asynchronous. Either clock may run slower than
+rated, and each reset must then be held low for at least four periods of
+the slower clock. Setup uncertainty is 3% of each
 period (0.226 ns on clk_core, 0.3 ns on clk_fab, 1.2 ns in shift) and hold
 uncertainty is 50 ps. Timing uses 5% on-chip variation on cells and nets.
 
@@ -184,9 +187,10 @@ test_mode is 1 the raw port drives the reset pins instead, so that scan
 controls every reset pin.
 
 rst_core_n clears the ingest, the buffer pointers, the feeder, the tiles
-and the reduction. s_axis_tready falls with it, and rises in the second
-clk_core cycle after the core synchronizer has released, so no beat is
-accepted while the core logic is in reset.
+and the reduction. s_axis_tready falls with it, and rises at the third
+rising clk_core edge after rst_core_n rises (the fourth when the release
+falls in the synchronizer's setup window), so no beat is accepted while
+the core logic is in reset.
 
 rst_fab_n clears the m_axis register, so m_axis_tvalid falls with it. It is
 the only reset that can withdraw an offered word, as AXI4-Stream allows for
@@ -238,7 +242,10 @@ rst_fab_n   40 ns               three clk_core edges to reach the core
                                 same length as rst_core_n
 ==========  ==================  ==========================================
 
-Both resets may be asserted together, in either order and overlapping in
+At power-up rst_core_n must go low before rst_fab_n is released, because
+a core that was never reset writes words into the FIFO once the fab reset
+ends. A core reset first, or overlapping resets, are clean. After that,
+both resets may be asserted together, in either order and overlapping in
 any way, with each held for at least its minimum.
 
 4 Units and pipeline
@@ -502,31 +509,44 @@ word and loads in the same cycle, so the second rule covers it as well.
 4.7 Throughput and latency
 --------------------------
 
-A detection takes ceil(1024/L) cycles. With the input offered back to back
-and m_axis_tready high, a 256-detection frame is measured from the
-acceptance of its first beat to the acceptance of its last result. The
-limit is floor(256 x 1024 / L) + 300 cycles of clk_core. At the built
-lane count L = 12 it is floor(256 x 1024 / 12) + 300 = 22,145 cycles
-(16,684 at L = 16). The fill is the time from the first beat to the first
-detection's start, plus the tile, reduction and FIFO latency after the last
+A detection holds the tiles for ceil(1024/L) cycles, and the next one
+starts only in the cycle after its last, so at L = 12 a detection takes 86
+cycles and its last cycle scores 4 of the 12 lanes. The requirement's rate
+is 1,024/L cycles a detection (85.33 at L = 12), and a 256-detection frame
+offered at that rate must leave its last result at most 300 cycles after
+its last snapshot is stored. The design meets neither at L = 12. A stream
+at the stated rate falls behind by 0.67 cycles a detection, and the
+frame's backlog of about 170 cycles adds to the latency of its last
 detection.
 
-The following table gives the frame at L = 12. The rate is 256 x 86 =
-22,016 cycles. The fill of the feeder with eight CORDIC units was measured
-by the bench's workload run of release 1.0 as 63 cycles (22,079 in all).
-The two-unit feeder adds 35 cycles to it.
+The following table gives the frame figures at L = 12. The stated-rate
+test (``tests/stated_rate``) offers the workload case's 256 detections
+with the header of detection k at floor(k x 1024 / 12) cycles after the
+first header, or at 86 k, and measures from the acceptance of the last
+snapshot beat to the acceptance of its result. The frame from the first
+beat is the bench's workload run, with the input offered back to back and
+m_axis_tready high, against the sign-off goal of floor(256 x 1024 / 12) +
+300 = 22,145 cycles.
 
-=========================  ============  ============  ==========
-Item                       Eight units   Two units     Limit
-=========================  ============  ============  ==========
-Feeder steps a detection   22            57            86
-Fill                       63            98            129
-Frame, 256 detections      22,079        22,114        22,145
-=========================  ============  ============  ==========
+==========================================  ==============  ==============  ===========================
+Item                                        Required        Measured        Run
+==========================================  ==============  ==============  ===========================
+Cycles a detection                          85.33           86, not met     the design (ceil(1024/12))
+Last snapshot to last result, stated rate   300 at most     334.3, not met  stated-rate test, commit
+                                                                            eaa90fc
+Last snapshot to last result, 86 k          none            164.3           stated-rate test, commit
+                                                                            eaa90fc
+Frame from the first beat, back to back     22,145 at most  22,114          bench, release 1.4 run
+==========================================  ==============  ==============  ===========================
 
-The two-unit figures are the sum above. The tie flag adds no cycle to
-them (section 4.5). The measured frame of each release is given in its run
-record.
+The feeder takes 57 cycles a detection (section 4.3), so the tiles set the
+rate. The frame from the first beat is 256 x 86 = 22,016 cycles of rate and
+98 cycles of fill, which is the time from the first beat to the first
+detection's start plus the tile, reduction and FIFO latency after the last
+detection. The goal of 22,145 cycles
+takes the rounding loss of 171 cycles from the 300-cycle fill, so it does
+not hold the stated rate. The tie flag and the frame parity add no cycle
+(sections 4.5 and 4.6).
 
 5 Timing budgets
 ================
@@ -740,9 +760,10 @@ The number of lanes L is set after the first synthesis, within 12 to 20,
 to bring the whole block (four tiles and the top) nearest 84,000 placed
 cells. Where two values come equally near, the one with the smaller
 rounding loss 256 ceil(1024/L) - floor(256 x 1024/L) is taken. The counts
-and the choice are recorded in the run records. The frame limit is always
-floor(256 x 1024/L) + 300 cycles, so any rounding loss comes out of the
-300-cycle fill.
+and the choice are recorded in the run records. A whole number of cycles a
+detection meets the requirement's rate of 1,024/L only where L divides
+1,024 (L = 16). At any other L, L = 12 included, the rounding loss misses
+the rate and adds to the fill at the stated rate (section 4.7).
 
 9 RTL freeze
 ============
