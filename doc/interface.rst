@@ -299,7 +299,9 @@ the next buffered detection.
 6.3 Minimum lengths
 -------------------
 
-Each reset must be held low for at least 40 ns. Shorter pulses are not
+Each reset must be held low for at least 40 ns at the rated clocks, and
+for at least four periods of the slower clock where a clock runs slower
+(section 3.1 of the specification). Shorter pulses are not
 supported.
 
 7 Tile ports
