@@ -128,7 +128,23 @@ and the run's own summary::
 
 The clone stood outside the project's workspace, so the sign-off left its
 lock check out; ``signoff lock`` in the workspace, on the same locked
-files, gave ``LOCK PASS``. The change's frozen figures::
+files, gave ``LOCK PASS``.
+
+``make release`` ran again in a fresh clone of commit cf55141, which adds
+the stated-rate test (``runs/stated_rate.rst``) as a listed miss, on
+another machine of the same kind with an empty build folder (09:56 to
+11:46 UTC on 25 December 2026, same cores). It gave the same two
+SIGNOFF PASS lines with the same figures, and the own summary::
+
+    steps that failed: none
+    listed misses (signoff/pending): stated_rate
+    57 passed, 0 failed, 1 listed misses
+
+The tile's GDS (6f22ae56...), release 1.3's top (315e60fb...) and the
+changed top's GDS (be8772a8...) and netlist (57d87823...) are those of
+the release run above.
+
+The change's frozen figures in the release run::
 
     cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 10
     PASS  frozen       13 of 13 items passed
