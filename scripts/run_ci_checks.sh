@@ -8,62 +8,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
 
-passed=0
-failed=0
-failures=""
-
-step() {
-  local name=$1
-  shift
-  local started
-  started=$(date +%s)
-  echo "=== $name"
-  if "$@" > "build/ci/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($(( $(date +%s) - started )) s)"
-  else
-    failed=$((failed + 1))
-    failures="$failures $name"
-    tail -40 "build/ci/$name.log"
-    echo "FAIL $name ($(( $(date +%s) - started )) s)"
-  fi
-}
-
-# A check that the design misses today, with its row in signoff/pending.
-# Only the check's own verdict of a miss (exit 1) counts as the listed miss.
-# A run that cannot judge (any other failing code) fails, and so does a pass
-# while the row still stands, since the row must then go.
-misses=0
-missed=""
-listed_miss() {
-  local name=$1
-  local key=$2
-  shift 2
-  local started code
-  started=$(date +%s)
-  echo "=== $name (listed as $key)"
-  "$@" > "build/ci/$name.log" 2>&1
-  code=$?
-  if ! grep -q "^$key " signoff/pending; then
-    failed=$((failed + 1))
-    failures="$failures $name"
-    echo "FAIL $name: no row $key in signoff/pending"
-  elif [ $code -eq 1 ]; then
-    misses=$((misses + 1))
-    missed="$missed $name"
-    grep -m 2 'FIGURE' "build/ci/$name.log"
-    echo "MISS $name, listed as $key in signoff/pending ($(( $(date +%s) - started )) s)"
-  elif [ $code -eq 0 ]; then
-    failed=$((failed + 1))
-    failures="$failures $name"
-    echo "FAIL $name: it passes while $key stands in signoff/pending"
-  else
-    failed=$((failed + 1))
-    failures="$failures $name"
-    tail -40 "build/ci/$name.log"
-    echo "FAIL $name: no verdict (exit $code)"
-  fi
-}
+STEP_LOGS=build/ci
+source scripts/steps.sh
 
 TILE_PLACED=build/resolver_tile/results/ihp-sg13g2/resolver_tile/ci/3_3_place_gp.odb
 TILE_SPARES=build/resolver_tile/reports/ihp-sg13g2/resolver_tile/ci/spare_groups.txt

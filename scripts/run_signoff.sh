@@ -8,111 +8,13 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff_logs build/spares build/gap_usage build/integration_1_4
 
-passed=0
-failed=0
-failures=""
-
-step() {
-  local name=$1
-  shift
-  local started
-  started=$(date +%s)
-  echo "=== $name ($(date -u +%H:%M))"
-  if "$@" > "build/signoff_logs/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($(( $(date +%s) - started )) s)"
-  else
-    failed=$((failed + 1))
-    failures="$failures $name"
-    tail -20 "build/signoff_logs/$name.log"
-    echo "FAIL $name ($(( $(date +%s) - started )) s)"
-  fi
-}
-
-# A check that the design misses today, with its row in signoff/pending.
-# Only the check's own verdict of a miss (exit 1) counts as the listed miss.
-# A run that cannot judge (any other failing code) fails, and so does a pass
-# while the row still stands, since the row must then go.
-misses=0
-missed=""
-listed_miss() {
-  local name=$1
-  local key=$2
-  shift 2
-  local started code
-  started=$(date +%s)
-  echo "=== $name, listed as $key ($(date -u +%H:%M))"
-  "$@" > "build/signoff_logs/$name.log" 2>&1
-  code=$?
-  if ! grep -q "^$key " signoff/pending; then
-    failed=$((failed + 1))
-    failures="$failures $name"
-    echo "FAIL $name: no row $key in signoff/pending"
-  elif [ $code -eq 1 ]; then
-    misses=$((misses + 1))
-    missed="$missed $name"
-    grep -m 2 'FIGURE' "build/signoff_logs/$name.log"
-    echo "MISS $name, listed as $key in signoff/pending ($(( $(date +%s) - started )) s)"
-  elif [ $code -eq 0 ]; then
-    failed=$((failed + 1))
-    failures="$failures $name"
-    echo "FAIL $name: it passes while $key stands in signoff/pending"
-  else
-    failed=$((failed + 1))
-    failures="$failures $name"
-    tail -20 "build/signoff_logs/$name.log"
-    echo "FAIL $name: no verdict (exit $code)"
-  fi
-}
-
-# A stage that later stages build on stops the run when it fails.
-required() {
-  step "$@"
-  if [[ " $failures " == *" $1 "* ]]; then
-    echo "stopped after $1"
-    echo "$passed passed, $failed failed:$failures"
-    exit 1
-  fi
-}
+source scripts/steps.sh
 
 # SIGNOFF_RELEASE=1 applies the release bars at both levels.
 release=()
 if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
   release=(--release)
 fi
-
-# Runs a step in the background, so that a long check goes on beside the
-# others; finish_background collects its verdict.
-background_steps=()
-background() {
-  local name=$1
-  shift
-  echo "=== $name, in the background ($(date -u +%H:%M))"
-  ( started=$(date +%s)
-    if "$@" > "build/signoff_logs/$name.log" 2>&1; then code=0; else code=1; fi
-    echo "$code $(( $(date +%s) - started ))" > "build/signoff_logs/$name.status" ) &
-  background_steps+=("$name:$!")
-}
-
-finish_background() {
-  local entry name process code seconds
-  for entry in "${background_steps[@]}"; do
-    name=${entry%%:*}
-    process=${entry#*:}
-    wait "$process"
-    read -r code seconds < "build/signoff_logs/$name.status" || code=1
-    if [ "${code:-1}" = 0 ]; then
-      passed=$((passed + 1))
-      echo "PASS $name ($seconds s)"
-    else
-      failed=$((failed + 1))
-      failures="$failures $name"
-      tail -20 "build/signoff_logs/$name.log"
-      echo "FAIL $name (${seconds:-?} s)"
-    fi
-  done
-  background_steps=()
-}
 
 TILE_CORES=${TILE_CORES:-0-7}
 TOP_CORES=${TOP_CORES:-7-14}

@@ -1,6 +1,6 @@
 # ============================================================================
 # steps.sh
-# Step runner shared by the release scripts
+# Step runner shared by the release and CI scripts
 # ============================================================================
 
 STEP_LOGS=${STEP_LOGS:-build/signoff_logs}
@@ -24,6 +24,42 @@ step() {
     failures="$failures $name"
     tail -20 "$STEP_LOGS/$name.log"
     echo "FAIL $name ($(( $(date +%s) - started )) s)"
+  fi
+}
+
+# A check that the design misses today, with its row in signoff/pending.
+# Only the check's own verdict of a miss (exit 1) counts as the listed miss.
+# A run that cannot judge (any other failing code) fails, and so does a pass
+# while the row still stands, since the row must then go.
+misses=0
+missed=""
+listed_miss() {
+  local name=$1
+  local key=$2
+  shift 2
+  local started code
+  started=$(date +%s)
+  echo "=== $name, listed as $key ($(date -u +%H:%M))"
+  "$@" > "$STEP_LOGS/$name.log" 2>&1
+  code=$?
+  if ! grep -q "^$key " signoff/pending; then
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "FAIL $name: no row $key in signoff/pending"
+  elif [ $code -eq 1 ]; then
+    misses=$((misses + 1))
+    missed="$missed $name"
+    grep -m 2 'FIGURE' "$STEP_LOGS/$name.log"
+    echo "MISS $name, listed as $key in signoff/pending ($(( $(date +%s) - started )) s)"
+  elif [ $code -eq 0 ]; then
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "FAIL $name: it passes while $key stands in signoff/pending"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    tail -20 "$STEP_LOGS/$name.log"
+    echo "FAIL $name: no verdict (exit $code)"
   fi
 }
 
