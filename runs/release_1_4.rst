@@ -140,9 +140,12 @@ SIGNOFF PASS lines with the same figures, and the own summary::
     listed misses (signoff/pending): stated_rate
     57 passed, 0 failed, 1 listed misses
 
-The tile's GDS (6f22ae56...), release 1.3's top (315e60fb...) and the
-changed top's GDS (be8772a8...) and netlist (57d87823...) are those of
-the release run above.
+It ran once more in a fresh clone of commit 345c83d, in which both the
+release script and CI take their step runner from ``scripts/steps.sh``
+(11:46 to 13:27 UTC, beside a CI run), with the same verdicts, figures and
+summary. In both runs the tile's GDS (6f22ae56...), release 1.3's top
+(315e60fb...) and the changed top's GDS (be8772a8...) and netlist
+(57d87823...) are those of the release run above.
 
 The change's frozen figures in the release run::
 

@@ -89,6 +89,8 @@ Run   Level           Commit   Stage       WNS     TNS     Hold     Overflow  DR
 65    bulldog_var     31edf5e  release     0.000   0.000   +0.100   0         0      373,171   release_1_4.rst
 66    resolver_tile   cf55141  release     0.000   0.000   +0.038   0         0      261,125   release_1_4.rst (rerun)
 67    bulldog_var     cf55141  release     0.000   0.000   +0.100   0         0      373,171   release_1_4.rst (rerun)
+68    resolver_tile   345c83d  release     0.000   0.000   +0.038   0         0      261,125   release_1_4.rst (rerun)
+69    bulldog_var     345c83d  release     0.000   0.000   +0.100   0         0      373,171   release_1_4.rst (rerun)
 ====  ==============  =======  ==========  ======  ======  =======  ========  =====  ========  ================================
 
 Run 6's hold figure is with ideal clocks before any hold repair. Run 7 is
@@ -173,4 +175,5 @@ at both levels and failed one own step (notes_registers, a missing build
 folder), and runs 64 and 65 are the release. The DRC column of run 59
 counts the router's violations; areas are sign-off's cell area. Runs 66
 and 67 are ``make release`` of commit cf55141 on another machine, with the
-stated-rate test as a listed miss, and built the same layouts.
+stated-rate test as a listed miss, and runs 68 and 69 the same of commit
+345c83d. Both built the same layouts.
