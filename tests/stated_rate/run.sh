@@ -52,7 +52,7 @@ done
 # ============================================================================
 
 # An unoptimized model builds about a second faster but runs five times
-# slower, so the default optimization is kept for four runs.
+# slower, so the default optimization is kept for the 27 runs.
 mkdir -p "$work"
 rm -rf "$work/obj"
 start=$(date +%s.%N)
@@ -100,33 +100,101 @@ show() {
   local title=$2
   local verdict=$3
   local note=$4
-  case $verdict in
-    pass)  verdict="pass" ;;
-    limit) verdict="fail, fill over the limit" ;;
-    word)  verdict="fail, word check" ;;
-    *)     verdict="error, no verdict" ;;
-  esac
-  echo "$title: $verdict$note ($(cat "$work/$name.seconds") s)"
-  grep -E '^(words:|fill after|mean result|frame from|FIGURE|over limit:|expected word)' "$work/$name.log" \
+  echo "$title: $(describe "$verdict")$note ($(cat "$work/$name.seconds") s)"
+  grep -E '^(shape:|words:|fill after|mean result|frame from|over limit:|expected word)' "$work/$name.log" \
     | sed 's/^/    /'
   grep -m 3 -e '^mismatch: ' -e '^time-out: ' -e '^case error: ' "$work/$name.log" | sed 's/^/    /'
   grep -v '^- ' "$work/$name.log" | tail -1 | sed 's/^/    /'
 }
 
+describe() {
+  case $1 in
+    pass)  echo "pass" ;;
+    limit) echo "fail, fill over the limit" ;;
+    word)  echo "fail, word check" ;;
+    *)     echo "error, no verdict" ;;
+  esac
+}
+
+# The fill moves by a fraction of a cycle with the clk_fab phase, because a
+# result is taken only at a clk_fab edge.
+phases="0.600 1.850 3.100 4.350 5.600 6.850 8.100 9.350"
+
+# Runs one frame shape at stated spacing over the phases and prints one
+# line a phase and the range. Sets sweep_verdict (pass, limit or error),
+# sweep_worst, sweep_ceiling and sweep_interval.
+sweep() {
+  local shape=$1
+  local title=$2
+  local index=0
+  local verdict fill ceiling interval lowest=""
+  sweep_verdict=pass
+  sweep_worst=""
+  sweep_ceiling=0
+  sweep_interval=""
+  echo "$title, limit 300, $(echo $phases | wc -w) clk_fab phases:"
+  for phase in $phases; do
+    index=$((index + 1))
+    verdict=$(run "${shape}_$index" +shape=$shape +spacing=stated +limit=300 +fab_start=$phase)
+    fill=$(sed -n 's/^fill after the last snapshot: \([0-9.]*\) clk_core cycles (\([0-9]*\))$/\1/p' \
+      "$work/${shape}_$index.log")
+    ceiling=$(sed -n 's/^fill after the last snapshot: \([0-9.]*\) clk_core cycles (\([0-9]*\))$/\2/p' \
+      "$work/${shape}_$index.log")
+    interval=$(sed -n 's/^mean result interval: \([0-9.]*\) clk_core cycles$/\1/p' "$work/${shape}_$index.log")
+    echo "    clk_fab from $phase ns: $(describe "$verdict"), fill ${fill:-none}," \
+      "result interval ${interval:-none} ($(cat "$work/${shape}_$index.seconds") s)"
+    if [ "$verdict" = "error" ] || [ "$verdict" = "word" ] || [ -z "$fill" ] || [ -z "$ceiling" ] \
+      || [ -z "$interval" ]; then
+      grep -m 3 -e '^mismatch: ' -e '^time-out: ' -e '^case error: ' "$work/${shape}_$index.log" | sed 's/^/        /'
+      grep -v '^- ' "$work/${shape}_$index.log" | tail -1 | sed 's/^/        /'
+      sweep_verdict=error
+      continue
+    fi
+    [ "$verdict" = "limit" ] && [ "$sweep_verdict" = "pass" ] && sweep_verdict=limit
+    if [ -z "$sweep_worst" ] || awk -v a="$fill" -v b="$sweep_worst" 'BEGIN { exit !(a > b) }'; then
+      sweep_worst=$fill
+    fi
+    if [ -z "$lowest" ] || awk -v a="$fill" -v b="$lowest" 'BEGIN { exit !(a < b) }'; then
+      lowest=$fill
+    fi
+    [ "$ceiling" -gt "$sweep_ceiling" ] && sweep_ceiling=$ceiling
+    if [ -z "$sweep_interval" ] || awk -v a="$interval" -v b="$sweep_interval" 'BEGIN { exit !(a > b) }'; then
+      sweep_interval=$interval
+    fi
+  done
+  if [ "$sweep_verdict" = "error" ]; then
+    echo "    error, no verdict"
+  else
+    echo "    fill $lowest to $sweep_worst clk_core cycles, $(describe "$sweep_verdict")"
+  fi
+}
+
 broken=0
 
-stated=$(run stated +spacing=stated +limit=300)
-show stated "stated rate, limit 300" "$stated" ""
+# The check is the worst shape: a core reset from idle, the configuration
+# packet from the first cycle after it and the detections right behind it.
+sweep reset "stated rate behind a core reset and its configuration"
+stated=$sweep_verdict
+if [ "$stated" != "error" ]; then
+  echo "FIGURE stated_rate_fill $sweep_ceiling"
+  echo "FIGURE result_interval $sweep_interval"
+fi
+
+# Figures only, for the two later starts of a frame
+sweep configuration "stated rate behind a configuration"
+[ "$sweep_verdict" = "error" ] && broken=1
+sweep settled "stated rate, first header 100 cycles after the configuration"
+[ "$sweep_verdict" = "error" ] && broken=1
 
 spaced=$(run spaced +spacing=86 +limit=300)
-show spaced "86-cycle spacing, limit 300" "$spaced" " (must pass)"
+show spaced "86-cycle spacing behind a core reset, limit 300" "$spaced" " (must pass)"
 if [ "$spaced" != "pass" ]; then
   echo "86-cycle spacing within 300 cycles did not pass, so the measurement cannot pass"
   broken=1
 fi
 
 bound=$(run bound +spacing=86 +limit=150)
-show bound "86-cycle spacing, limit 150" "$bound" " (must fail on the limit)"
+show bound "86-cycle spacing behind a core reset, limit 150" "$bound" " (must fail on the limit)"
 if [ "$bound" != "limit" ]; then
   echo "86-cycle spacing with a limit of 150 did not fail on the limit, so the limit cannot fail"
   broken=1
@@ -139,7 +207,7 @@ if [ "$corrupt" != "word" ]; then
   broken=1
 fi
 
-if [ $broken -ne 0 ] || [ "$stated" = "error" ] || [ "$stated" = "word" ]; then
+if [ $broken -ne 0 ] || [ "$stated" = "error" ]; then
   echo "stated rate: FAIL, no verdict"
   exit 2
 fi

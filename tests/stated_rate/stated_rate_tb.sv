@@ -12,7 +12,6 @@ module stated_rate_tb;
   localparam real CORE_PERIOD_NS  = 7.519;
   localparam real CORE_HIGH_NS    = 3.759;
   localparam real FAB_PERIOD_NS   = 10.0;
-  localparam real FAB_START_NS    = 3.217;
   localparam real DRIVE_DELAY_NS  = 0.25;
   localparam real FAB_RELEASE_NS  = 61.3;
   localparam real CORE_RELEASE_NS = 83.9;
@@ -25,12 +24,15 @@ module stated_rate_tb;
   localparam int  DRAIN_LIMIT     = 5000;
   localparam int  QUIET_CYCLES    = 400;
   localparam int  ERROR_LIMIT     = 20;
+  localparam int  IDLE_CYCLES     = 200;
+  localparam real RESET_DELAY_NS  = 2.1;
+  localparam real RESET_NS        = 40.0;
 
   // The configuration is applied at its last beat and its sequence takes
   // L + 10 = 22 cycles (specification, sections 2.6 and 4.3). The pin
   // register, the input queue and the parser add a few cycles more, so 100
   // cycles after the last beat is taken leaves the feeder idle with margin.
-  localparam int  CONFIG_WAIT     = 100;
+  localparam int  SETTLED_WAIT    = 100;
 
   // ==========================================================================
   // Device
@@ -87,9 +89,13 @@ module stated_rate_tb;
     end
   end
 
+  real fab_start_ns;
+
   initial begin
     clk_fab = 1'b0;
-    #(FAB_START_NS);
+    if (!$value$plusargs("fab_start=%f", fab_start_ns))
+      fab_start_ns = 3.217;
+    #(fab_start_ns);
     forever begin
       clk_fab = 1'b1;
       #(FAB_PERIOD_NS / 2.0);
@@ -214,6 +220,8 @@ module stated_rate_tb;
   int      late_headers;
   bit      source_done;
   int      offered_since;
+  int      config_wait;
+  bit      source_start;
   realtime first_header_time;
   realtime detection_end_time [DETECTIONS];
 
@@ -253,7 +261,7 @@ module stated_rate_tb;
     late_headers       = 0;
     offered_since      = 0;
     source_done        = 1'b0;
-    wait (rst_core_n === 1'b1);
+    wait (source_start === 1'b1 && rst_core_n === 1'b1);
     forever begin
       @(posedge clk_core);
       core_cycle++;
@@ -288,7 +296,7 @@ module stated_rate_tb;
       if (drive_position < CONFIG_BEATS || in_packet)
         present(drive_position);
       else if (drive_position < CASE_BEATS && config_done_cycle >= 0
-               && core_cycle >= config_done_cycle + CONFIG_WAIT) begin
+               && core_cycle >= config_done_cycle + config_wait) begin
         if (next_detection == 0)
           first_header_cycle = core_cycle;
         if (core_cycle >= first_header_cycle + header_offset(next_detection)) begin
@@ -340,6 +348,7 @@ module stated_rate_tb;
   initial begin : control
     string folder;
     string spacing_text;
+    string shape;
     int    limit;
     int    corrupt_word;
     int    waited;
@@ -352,6 +361,7 @@ module stated_rate_tb;
     timeouts    = 0;
     over_limit  = 1'b0;
     case_broken = 1'b0;
+    source_start = 1'b0;
     rst_core_n  = 1'b0;
     rst_fab_n   = 1'b0;
 
@@ -365,21 +375,35 @@ module stated_rate_tb;
       spacing_text = "stated";
     stated_spacing = spacing_text == "stated";
     spacing        = stated_spacing ? 0 : spacing_text.atoi();
+    // The process runs on to the end of the time step after $finish, so a
+    // bad argument also leaves the block.
     if (!stated_spacing && spacing <= 0) begin
       $display("BENCH FAIL: +spacing=%s is neither stated nor a cycle count", spacing_text);
       $finish;
+      disable control;
     end
+    if (!$value$plusargs("shape=%s", shape))
+      shape = "reset";
+    if (shape != "reset" && shape != "configuration" && shape != "settled") begin
+      $display("BENCH FAIL: +shape=%s is not reset, configuration or settled", shape);
+      $finish;
+      disable control;
+    end
+    config_wait = shape == "settled" ? SETTLED_WAIT : 0;
 
     load_case(folder, corrupt_word);
     if (case_broken) begin
       $display("BENCH FAIL: the case cannot be used");
       $finish;
+      disable control;
     end
     if (stated_spacing)
       $display("spacing: header k at floor(k x %0d / %0d) cycles", HYPOTHESES, LANES);
     else
       $display("spacing: header k at %0d k cycles", spacing);
     $display("limit: %0d clk_core cycles", limit);
+    $display("shape: %s, first header %0d cycles after the configuration, clk_fab from %0.3f ns",
+             shape, config_wait, fab_start_ns);
 
     // Both resets from power-up, released apart and off the clock edges
     #(FAB_RELEASE_NS);
@@ -387,12 +411,24 @@ module stated_rate_tb;
     #(CORE_RELEASE_NS - FAB_RELEASE_NS);
     rst_core_n = 1'b1;
 
+    // The reset configuration's sequence runs after every core reset, so a
+    // frame right behind a core reset and its configuration starts latest.
+    if (shape != "settled")
+      repeat (IDLE_CYCLES) @(posedge clk_core);
+    if (shape == "reset") begin
+      #(RESET_DELAY_NS);
+      rst_core_n = 1'b0;
+      #(RESET_NS);
+      rst_core_n = 1'b1;
+    end
+    source_start = 1'b1;
+
     // input
     waited = 0;
     while (!source_done && timeouts == 0) begin
       @(posedge clk_core);
       waited++;
-      if (waited > CONFIG_WAIT + header_offset(DETECTIONS) + 2 * STALL_LIMIT) begin
+      if (waited > config_wait + header_offset(DETECTIONS) + 2 * STALL_LIMIT) begin
         timeout($sformatf("the input did not end within %0d cycles (beat %0d)", waited, drive_position));
         break;
       end
