@@ -46,10 +46,12 @@ DR-5   The frame target for L other than 16    medium    The limit is floor(256 
        was looser than the requirement.                  + 300. It takes the rounding loss   ``FIGURE frame_cycles``, held by
                                                          from the fill, which the            the sign-off goal (22,114 against
                                                          requirement does not allow. At      22,145). ``tests/stated_rate``
-                                                         L = 12 the rate (85.33 cycles a     gives 334.3 cycles against 300 at
-                                                         detection, 86 built) and the fill   the stated rate (commit eaa90fc),
-                                                         after the last snapshot at the      listed in signoff/pending as
-                                                         stated rate are not met.            ``stated_rate``.
+                                                         L = 12 the rate (85.33 cycles a     gives up to 373.3 cycles against
+                                                         detection, 86 built) and the fill   300 at the stated rate behind a
+                                                         after the last snapshot at the      core reset and its configuration
+                                                         stated rate are not met.            (commit ed4fec0), listed in
+                                                                                             signoff/pending as
+                                                                                             ``stated_rate``.
 DR-6   The descriptor SRAM in the spine's      medium    D sits at the south end of the      The top's global route after its
        row left about 80 tracks for about                central column with 50 um gaps.     clock tree: no cell over capacity
        220 nets.                                                                             anywhere (run s4 of the top closure

@@ -357,7 +357,10 @@ both. A configuration waits until the feeder is idle and the detection
 boundary has passed, and no detection starts while a configuration is
 pending or running. The parser holds a configuration header until the
 buffer, the feeder and the reduction are empty (section 4.1), so a second
-configuration waits for the first one's sequence.
+configuration waits for the first one's sequence. A core reset leaves the
+reset configuration pending, so after every core reset the feeder runs the
+sequence once with the reset constants, and a configuration packet that
+follows at once waits for it.
 
 At configuration time the feeder computes each sub-frame's constants
 B(s) = s^2 Ka, the normal step L B(s) and the wrap step
@@ -517,27 +520,39 @@ offered at that rate must leave its last result at most 300 cycles after
 its last snapshot is stored. The design meets neither at L = 12. A stream
 at the stated rate falls behind by 0.67 cycles a detection, and the
 frame's backlog of about 170 cycles adds to the latency of its last
-detection.
+detection. The tiles never gain on such a stream, so a late start of the
+frame's first detection reaches its last result as well. Of the starts
+in the table below, a frame right behind a core reset and its
+configuration packet, as the workload case starts, has the longest fill,
+because the configuration's sequence waits for that of the reset
+configuration (section 4.3).
 
 The following table gives the frame figures at L = 12. The stated-rate
 test (``tests/stated_rate``) offers the workload case's 256 detections
 with the header of detection k at floor(k x 1024 / 12) cycles after the
 first header, or at 86 k, and measures from the acceptance of the last
-snapshot beat to the acceptance of its result. The frame from the first
-beat is the bench's workload run, with the input offered back to back and
-m_axis_tready high, against the sign-off goal of floor(256 x 1024 / 12) +
-300 = 22,145 cycles.
+snapshot beat to the acceptance of its result. The frame follows a core
+reset of 40 ns from idle and the configuration packet, the configuration
+packet alone, or the configuration packet and a wait of 100 cycles, each
+at eight clk_fab phases. The frame from the first beat is the bench's
+workload run, with the input offered back to back and m_axis_tready high,
+against the sign-off goal of floor(256 x 1024 / 12) + 300 = 22,145
+cycles.
 
-==========================================  ==============  ==============  ===========================
-Item                                        Required        Measured        Run
-==========================================  ==============  ==============  ===========================
-Cycles a detection                          85.33           86, not met     the design (ceil(1024/12))
-Last snapshot to last result, stated rate   300 at most     334.3, not met  stated-rate test, commit
-                                                                            eaa90fc
-Last snapshot to last result, 86 k          none            164.3           stated-rate test, commit
-                                                                            eaa90fc
-Frame from the first beat, back to back     22,145 at most  22,114          bench, release 1.4 run
-==========================================  ==============  ==============  ===========================
+=================================================  ==============  ===============  ==========================
+Item                                               Required        Measured         Run
+=================================================  ==============  ===============  ==========================
+Cycles a detection                                 85.33           86, not met      the design (ceil(1024/12))
+Fill at the stated rate, behind a core reset and   300 at most     372.1 to 373.3,  stated-rate test, commit
+its configuration                                                  not met          ed4fec0
+Fill at the stated rate, behind a configuration    300 at most     351.0 to 352.2,  stated-rate test, commit
+                                                                   not met          ed4fec0
+Fill at the stated rate, first header 100 cycles   300 at most     333.1 to 334.3,  stated-rate test, commit
+after the configuration                                            not met          ed4fec0
+Fill at 86 k, behind a core reset and its          none            203.0            stated-rate test, commit
+configuration                                                                       ed4fec0 (one phase)
+Frame from the first beat, back to back            22,145 at most  22,114           bench, release 1.4 run
+=================================================  ==============  ===============  ==========================
 
 The feeder takes 57 cycles a detection (section 4.3), so the tiles set the
 rate. The frame from the first beat is 256 x 86 = 22,016 cycles of rate and
