@@ -357,13 +357,13 @@ module stated_rate_tb;
     real   interval;
     real   frame;
 
-    word_errors = 0;
-    timeouts    = 0;
-    over_limit  = 1'b0;
-    case_broken = 1'b0;
+    word_errors  = 0;
+    timeouts     = 0;
+    over_limit   = 1'b0;
+    case_broken  = 1'b0;
     source_start = 1'b0;
-    rst_core_n  = 1'b0;
-    rst_fab_n   = 1'b0;
+    rst_core_n   = 1'b0;
+    rst_fab_n    = 1'b0;
 
     if (!$value$plusargs("case=%s", folder))
       folder = "tests/cases/workload";
@@ -402,12 +402,12 @@ module stated_rate_tb;
     else
       $display("spacing: header k at %0d k cycles", spacing);
     $display("limit: %0d clk_core cycles", limit);
-    $display("shape: %s, first header %0d cycles after the configuration, clk_fab from %0.3f ns",
-             shape, config_wait, fab_start_ns);
 
     // Both resets from power-up, released apart and off the clock edges
     #(FAB_RELEASE_NS);
     rst_fab_n = 1'b1;
+    $display("shape: %s, first header %0d cycles after the configuration, clk_fab from %0.3f ns",
+             shape, config_wait, fab_start_ns);
     #(CORE_RELEASE_NS - FAB_RELEASE_NS);
     rst_core_n = 1'b1;
 
